@@ -1,0 +1,189 @@
+=========================
+Toliara-L1D design review
+=========================
+
+The plan was reviewed from the requirements and the plan alone, in three
+independent reads: ordinary operation (O), limits, errors and mode changes
+(L), and the budgets (B). Each read worked concrete cases through the plan and
+reported faults with their failing case. A second review of the fixed plan
+gave R1 to R5. Every fix below is part of the Toliara-L1D specification.
+
+None of the covering runs exists yet. The column "Covered by" names the
+testbench run (see the Toliara-L1D specification, section Verification) or the
+check that is planned to cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - With no credits, a first byte store to a word drains slowly while a
+       second byte store to the same word opens a new entry. Its lookup reads
+       the old word from the array and its L1 write then undoes the first
+       byte. The L1 and the L2 disagree.
+     - serious
+     - The lookup reads the old word through ld1 with forwarding from all
+       older entries, draining ones included. An entry is freed only after
+       its L1 write.
+     - run stores (planned)
+   * - O2
+     - A store to an absent line and a load miss to it, in either order. The
+       L2 read overtakes the store's write, and the fill installs the line
+       without the store, so later loads hit stale bytes.
+     - serious
+     - A store landing after the read is sent marks the miss no-allocate, the
+       read waits for unsent stores of its line, and the L2 serves one line's
+       requests in order.
+     - run misses, message model (planned)
+   * - O3
+     - A TLB fill takes entry 7 while a store that matched entry 7 is between
+       the CAM and the store buffer. The busy check misses it, entry 7 gets a
+       new page, and the store drains into that page.
+     - serious
+     - After the valid bit is cleared, wait until all accesses that matched
+       have left F, then until no queue entry holds the index. Misses in
+       flight through it become no-allocate.
+     - run tlb, pipeline model (planned)
+   * - O4
+     - Two ASIDs map one physical page. The walker cannot fill the second
+       mapping without a duplicate PPN, so its loads replay without end, and
+       a repeated fill of a present VPN raises two match lines.
+     - serious
+     - The fill removes the entry with the same VPN and ASID and the one
+       with the same PPN (32 PPNs read from the macro). Invalidate
+       operations are added to the fill port.
+     - run tlb (planned)
+   * - O5
+     - The store lookup borrowed from ld1 loses its bank to ld0 or to a fill
+       beat and never reads the old word. Holding off fills by ready came a
+       cycle late.
+     - serious
+     - The lookup wins its bank over ld0 and is retried after a fill beat or
+       drain write. An entry does not drain before its old word is merged,
+       and a load that meets a fill-beat write replays.
+     - run conflicts (planned)
+   * - L1
+     - As O1 and O2, and a drain can write an old line's word into a new line
+       between the two beats of a fill when the way record is cleared only
+       at the fill.
+     - serious
+     - The way record is cleared when its set and way are chosen as a victim,
+       invalidated or swept.
+     - run misses (planned)
+   * - L2
+     - As O3, with the miss allocated in F. A miss allocated after the check
+       reads the old PPN and installs a line for the new page.
+     - serious
+     - As O3.
+     - run tlb, pipeline model (planned)
+   * - L3
+     - Five misses to one set (a column walk with a 4 KB stride). The fifth
+       takes a way with a fill pending, two fills land in one set and way,
+       and the L2's record of the L1 is wrong, which leaves a stale line.
+     - serious
+     - A miss that finds every way of its set pending replays with conflict,
+       and the queue never holds two entries for one set and way.
+     - run misses (planned)
+   * - L4
+     - core_rst_n alone with reads outstanding. A transfer completes in the
+       first reset cycle, credits restart while the L2 still holds requests,
+       and an old fill with a reused id lands under a new tag.
+     - serious
+     - The L2 and core ends are reset in the same cycle (integration rule).
+       Outputs are low from the first reset edge, fills, credits and
+       invalidates are ignored in reset, and credits restart.
+     - run core_reset (planned)
+   * - L5
+     - core_rst_n held during an AHB counter read stalls the bus, and
+       ahb_hresetn during a control write leaves the core side sampling a
+       changing address and data.
+     - serious
+     - Each reset is synchronized into the other domain, both ends of each
+       handshake are held in reset while either is asserted, and
+       core-domain registers answer ERROR while the core is in reset.
+     - run fabric_reset, run core_reset (planned)
+   * - B1
+     - Rotate, sign select and bypass straight to the pins take about 430 ps
+       at SS against about 470 ps inside a 555 ps output budget.
+     - serious
+     - All outputs come from a flop beside the pin, and the load latency is 4
+       cycles.
+     - sign-off timing of the routed block at SS (planned)
+   * - B2
+     - The 80 x 60 um leg cannot hold two 2 x 2 data clusters with tag copy 1
+       (about 91 um needed with channels and halos).
+     - serious
+     - Way 2 moves west of the corner, and the leg holds way 3, tag copy 1
+       and the ld1 and TLB fill registers. The floorplan is drawn to scale.
+     - floorplan check in CI, placement (planned)
+   * - B3
+     - The T-stage budget left out the CAM search, giving 758 to 798 ps with
+       pipe 1's match lines 60 to 85 um long.
+     - moderate
+     - The CAM search moves to A, with match lines registered beside each
+       tag copy. T is about 610 ps.
+     - placed timing through the match registers (planned)
+   * - B4
+     - Power density reaches 3.3 W/mm2, the tag macros 6.8 W/mm2 round the
+       sensor, and no feed lies near the corner, against 1% at the sensor's
+       pins.
+     - moderate
+     - The grid is sized for 80 mW, a VDD and a VSS feed lie within 10 um of
+       the corner, and the drop at the corner is reported.
+     - sign-off IR, own check of the drop at the sensor's pins (planned)
+   * - B5
+     - With its north-east corner on the inner corner, the sensor's north and
+       east sides face rows of the block, and the halo covered two sides.
+     - moderate
+     - Halo on all four sides, and load pins and registers start 3 um from
+       the corner.
+     - floorplan check in CI (planned)
+   * - R1
+     - A miss is allocated, and a store to its line enters the buffer before
+       the read is sent. The read is not held (the store is younger) and the
+       store does not mark the miss (the read is unsent), so the fill installs
+       the line without the store.
+     - serious
+     - The read is held while any unsent entry of its line exists, whatever
+       its age. An entry created in the cycle the read is sent or later marks
+       the miss no-allocate.
+     - run misses, message model (planned)
+   * - R2
+     - A fill of VPN A to page P2 while A maps P1 and another VPN maps P2.
+       Taking a single victim leaves two valid entries with PPN P2, so one
+       physical line can sit in two L1 places.
+     - serious
+     - A fill always runs both searches, and every entry found is cleared,
+       drained and swept before the new entry is written.
+     - run tlb (planned)
+   * - R3
+     - A fence passes while a store is still in the pipe, or sent to the L2
+       but not yet visible to other cores.
+     - serious
+     - New input l2_store_ack. st_sb_empty counts the pipe, the buffer and
+       unacknowledged writes, and is low in the cycle after an accepted
+       store.
+     - run stores (planned)
+   * - R4
+     - A store lookup hits set S way W, and before it records the way a miss
+       picks S/W as its victim. The lookup then records W, and its drain
+       writes the old line's word into the new line.
+     - serious
+     - A victim choice, invalidate or sweep that names the set and way (or
+       index) of a lookup in flight makes it record no way, and the store
+       goes to the L2 only.
+     - run invalidate, pipeline model (planned)
+   * - R5
+     - Two VAs of one PA used in turn. Each fill evicts the other entry
+       through the same-PPN search before the waiting load is retried, so
+       neither load ever hits.
+     - serious
+     - An entry written by a fill is protected from another fill's same-PPN
+       search until a load hits through it or 512 cycles pass, and that fill
+       waits.
+     - run tlb (planned)

@@ -1,0 +1,118 @@
+=============================
+Toliara-L1D integration notes
+=============================
+
+``toliara_l1d`` is placed once in each of the chip's 64 cores as a flat hard
+block. These notes give what the core and the chip must provide around it. The
+ports and their protocols are specified in the Toliara-L1D port interface, and
+the derivations of the sizes below are in the Toliara-L1D specification,
+section Floorplan.
+
+Outline
+=======
+
+The block is an L in a 240 x 120 um bounding box. The north-east notch of
+80 x 60 um belongs to the integer execution cluster, and the notch's inner
+corner C lies at (160, 60) from the block's south-west corner. The abstract
+describes the L shape with an overlap outline, so the notch is free for the
+neighbour's cells. The outline is fixed at RTL freeze, which has not been
+reached, so these figures can still change.
+
+The thermal sensor sits inside the block with its north-east corner on C,
+where it sees the load muxes and the neighbour's ALUs. Its halo and routing
+blockages lie inside the block.
+
+The block routes signals on M1 to M7. M8 and M9 belong to the core's power
+mesh, and no other routing may cross the block.
+
+Pins
+====
+
+=================================  ==========================================
+Edge                               Ports
+=================================  ==========================================
+notch, facing east (x = 160)       ld0 from 3 um above C, then store and
+                                   context
+notch, facing north (y = 60)       ld1 from 3 um east of C, then TLB fill
+south                              L2 request, fill, invalidate, credit and
+                                   store acknowledge
+west                               AHB-Lite, ts_alarm, core_clk, fabric_clk,
+                                   resets, scan
+=================================  ==========================================
+
+The load pins lie within about 40 um of C, so the execution cluster should
+place its load-pipe registers near the corner. All outputs come from flops
+beside their pins, and all inputs go straight into flops.
+
+Clocks
+======
+
+- core_clk at 900 MHz clocks the load, store, TLB fill and L2 interfaces.
+- fabric_clk at 450 MHz clocks the AHB-Lite slave and ts_alarm. The block
+  treats it as asynchronous to core_clk. If the chip makes it by dividing
+  core_clk, the divided clock itself, or its phase, must reach the fabric_clk
+  pin, because the AHB-Lite ports are timed against that pin.
+- sensor_clk (50 MHz) comes from the sensor inside the block and needs
+  nothing from outside.
+- In scan shift, core_clk and fabric_clk run at 100 MHz with scan_mode and
+  scan_en high. Chains 0 to 6 shift on core_clk and chain 7 on fabric_clk.
+
+Resets
+======
+
+core_rst_n and ahb_hresetn are active low and synchronous to core_clk and
+fabric_clk. Either can be asserted alone.
+
+The core and the L2 ends of the core_clk interfaces must be reset in the same
+cycles as core_rst_n. The block drops its outstanding requests in reset and
+restarts with L2_CREDITS credits, so an L2 that kept old requests, credits or
+fills across the block's reset would corrupt it. After core_rst_n rises, the
+block clears its tags and raises its ready outputs 65 to 72 cycles later.
+
+L2 rules
+========
+
+The block relies on the L2 for the following:
+
+- Requests for one line are served in the order they were sent. A line read
+  that follows a store write to the same line returns the written bytes.
+- Each store write is acknowledged once by an ``l2_store_ack`` pulse when it is
+  visible to all cores. Acknowledgements may come in any order, and fences in
+  the core depend on them.
+- A line that changes for another core is invalidated by set and way, using
+  the way sent with the read.
+- Every read is answered by one fill of two beats in consecutive cycles, and
+  each credit pulse returns one spent credit.
+
+Power
+=====
+
+The block has VDD and VSS pins on M9 and takes the core's M8 and M9 mesh over
+its area. The grid is sized for 80 mW (estimate). Until the core's bump map is
+known, the analysis assumes feed points on a 50 um lattice for each rail, with
+one VDD and one VSS feed within 10 um of C. The core should keep feeds near C,
+because the sensor's supply pins sit there.
+
+The block's static IR share is 2.5% a rail and 1% at the sensor's supply pins,
+measured from ideal sources at the M9 feed points down to the cell pins. The
+drop in the core's mesh and above adds to it and must fit in the rest of the
+chip's budget.
+
+Hand-off views
+==============
+
+=============  ==============================================================
+View           Content
+=============  ==============================================================
+GDS            the routed block with its memories and the sensor placed
+LEF            abstract with the L outline, pins, blockages and M9 supply pins
+Liberty        timing model of the block, one file per corner (slow, typical,
+               fast)
+netlist        gate-level Verilog of the routed block
+SPEF           parasitics of the routed block, one file per corner
+SDC            constraints of the block by mode (functional, scan shift)
+=============  ==============================================================
+
+The sensor's own abstract and timing view, and a note with the IR drop at the
+sensor's pins and the timing across its interface, are handed over with them.
+None of these views has been built yet.

@@ -1,0 +1,553 @@
+=========================
+Toliara-L1D specification
+=========================
+
+Toliara-L1D is the 16 KB four-way L1 data cache of the server core, built flat
+as one L-shaped block (``toliara_l1d``) on ASAP7 at 900 MHz. It holds about
+48,000 placed cells, 21 memory macros and the thermal sensor as a black box.
+The tags are prevalidated as in "The Spider and the Mountain", section "Intel
+and HP Caches in Their Chip". Each line stores a one-hot vector naming its TLB
+entry instead of a physical tag, so a hit is an AND-OR of that vector with the
+TLB's match lines. What the ports and registers do is specified in the
+Toliara-L1D port interface, and this document describes how the block does it.
+
+Organization
+============
+
+- 4 ways of 4 KB and 64 sets of 64-byte lines. A way is no larger than a page,
+  so all arrays are indexed by the virtual address.
+- Set = VA[11:6], word = VA[5:3], bank = VA[4:3], data row = {VA[11:6], VA[5]}
+  and PA = {PPN[29:0], VA[11:0]}.
+- Accesses are naturally aligned, and a misaligned one faults.
+- Write-through without write allocation, so an evicted line needs no
+  write-back.
+- The TLB never holds two valid entries with one PPN, or two with one VPN and
+  ASID, so a physical line has at most one copy in the L1. The L2
+  back-invalidates by set and way and serves the requests for one line in the
+  order they were sent.
+
+Units
+=====
+
+Each unit is one module in one file. The cell counts are estimates of
+synthesized cells before scan and repair, and trial synthesis replaces them.
+
+=====================  ======  ============================================
+Unit                   Cells   Contents
+=====================  ======  ============================================
+``l1d_tlb``            11,500  32-entry flop CAM (valid, VPN, ASID, global,
+                               read and write permission), three search
+                               ports (ld0, ld1, store) with registered match
+                               lines, replacement, invalidation, eviction
+                               and sweep sequencer, PPN macro and its read
+                               arbiter
+``l1d_tag``            1,500   2 copies of 2 tag macros (ways 0-1 and 2-3,
+                               32 bits a way), one copy per load pipe,
+                               shared write port, AND-OR hit per pipe
+``l1d_data``           4,500   16 data macros in four way clusters, bank
+                               arbitration, bank select per pipe in each
+                               cluster
+``l1d_load_pipe`` x 2  6,000   request register, stage control, replay
+                               causes, way select, byte rotate, sign
+                               extension, bypass
+``l1d_store_buffer``   9,000   STB_ENTRIES entries of word, byte mask, TLB
+                               index, VA[11:3] and L1 way status, merge,
+                               forwarding, drain
+``l1d_miss_queue``     3,000   8 entries, victim choice, L2 requests, credit
+                               counter, fill sequencing
+``l1d_replacement``    800     tree pseudo-LRU, 64 x 3 flops, two updates a
+                               cycle
+``l1d_ahb_regs``       2,000   AHB-Lite slave, registers, counters,
+                               crossings
+``l1d_sensor_if``      100     sensor capture, toggle handshake, alarm
+                               synchronizer
+=====================  ======  ============================================
+
+The sum is about 38,400 cells. Scan, the clock tree and hold and repair
+buffers are expected to add 20 to 25%, which gives 46,000 to 48,000 placed
+cells. Memories, clock gates, synchronizers and the sensor's clock mux sit
+behind wrappers.
+
+Load pipeline
+=============
+
+A load takes 4 cycles from pin to pin. A request on the pins in cycle 0 gives
+its response on the pins in cycle 4, driven from flops.
+
+=====  =====  ===============================================================
+Stage  Cycle  Work
+=====  =====  ===============================================================
+R      0      Request sampled into flops beside the notch-edge pins.
+A      1      CAM search of the registered VA on the pipe's own search port,
+              with the match lines registered beside the pipe's tag copy.
+              Bank arbitration, tag and data macro addresses.
+T      2      Tag vectors AND-OR the registered match lines into four way
+              hits. Bank select inside each way cluster, way select to one
+              word, store-buffer, miss-queue and fill compares.
+F      3      Byte rotate by VA[2:0], size and sign extension, byte-wise
+              bypass from the store buffer or the fill register, into the
+              response flops beside the pins.
+=====  =====  ===============================================================
+
+The CAM search sits in A, one cycle ahead of the tag read. This splits the
+cycle that would otherwise hold the TLB read, tag read, AND-OR hit and way
+select at the match-line registers.
+
+A data bank has one user a cycle, in this order: fill-beat write, store-buffer
+write, store lookup, pipe 0, pipe 1. Two loads on one bank and one row share
+the read. The tag write port serves, in order, the fill's tag write, an L2
+invalidate, the victim clear of a new miss, a TLB sweep and a flush. Sweeps and
+flushes therefore never make a load replay. The replay causes and their
+priority are given in the port interface, section Replay causes.
+
+Two hitting loads a cycle on different banks move 16 bytes a cycle, which is
+14.4 GB/s at 1.111 ns.
+
+Store pipe and store buffer
+===========================
+
+A store passes R and A like a load and uses the CAM's third search port. A TLB
+miss or a write fault replays it. All other stores are committed.
+
+- A store merges into an entry that holds its word and has not begun to drain,
+  or else takes a new entry. The memory model is weak, and a merged store can
+  become visible before an older store to another word.
+- The buffer writes whole words, because the data macros have no byte mask. A
+  new entry therefore borrows one slot of load pipe 1 (ld1 is not ready in
+  that cycle) to read the tag and, on a hit, the old word. The slot wins its
+  bank over ld0 and is retried when a fill beat or a drain write takes the
+  bank. Bytes that were not stored come from the youngest older entry for that
+  word, draining ones included, else from the array. An entry does not drain
+  before its old word is merged.
+- The entry records the way that the lookup hit. When a miss chooses that set
+  and way as its victim, or an L2 invalidate or a TLB sweep names it, the
+  record is cleared and the store goes to the L2 only.
+- The same holds for a lookup in flight, between its tag read and the
+  recording of its way. A victim choice, an L2 invalidate or a sweep that
+  names the set and way (or the TLB index) that the lookup hit makes the
+  lookup record no way. That store then goes to the L2 only, with its own
+  bytes, and never writes the L1. A flush counts as naming every set and way.
+- Forwarding compares a load's TLB index and VA[11:3] with all entries, and
+  each byte takes the youngest matching entry, else the array.
+- Draining goes oldest first. An entry reads its PPN, sends an L2 write with
+  the merged byte mask when a credit is free, and writes the whole word into
+  its way if it still has one. It is freed after both.
+- ``st_req_ready`` is low while fewer than two entries are free.
+
+Fences use ``st_sb_empty``. It is high only when no accepted store is in the
+pipe, in the buffer, or sent to the L2 and not yet acknowledged. Each
+``l2_store_ack`` pulse acknowledges one write, in any order, and a counter of
+unacknowledged writes feeds the flag. The flag comes from a flop that sees the
+store handshake, so it is low in the cycle after an accepted store.
+
+STB_ENTRIES
+-----------
+
+STB_ENTRIES is 16 by default and may be set from 12 to 24. An entry costs
+about 560 synthesized cells. After trial synthesis at 16 entries (S16 cells)
+it is set to
+
+  STB_ENTRIES = 16 + round((48,000 / 1.25 - S16) / 560),
+
+limited to 12 to 24, so that the placed count comes nearest to 48,000 cells.
+The factor 1.25 is replaced by the measured ratio of placed to synthesized
+cells once a placement exists.
+
+Misses, fills and invalidates
+=============================
+
+- A load miss allocates a miss-queue entry unless its line is already
+  pending. One miss is allocated a cycle, and pipe 0 goes first.
+- The victim is the set's pseudo-LRU way among the ways with no fill pending.
+  The queue never holds two entries for one set and way, and a miss that finds
+  all ways pending replays with conflict. The victim's tag is cleared at
+  allocation, so the way can be overwritten safely.
+- The entry reads its PPN and sends the L2 read when a credit is free. Credits
+  start at L2_CREDITS after reset, and reads and writes share them, taking
+  turns when both wait.
+- A miss's L2 read is held while any unsent store-buffer entry matches its
+  line, or a store is entering the buffer for it in that cycle, whatever the
+  entry's age. The fill then carries the store, because the L2 serves one
+  line's requests in order.
+- A store entry created for the line in the cycle the read is sent, or later
+  while the miss is outstanding, marks the miss no-allocate. Its fill ends the
+  miss but is neither installed nor forwarded, because the store may already
+  have drained and the fill's bytes are older than it.
+- Fill beats are registered and written one cycle later into the four banks
+  of the victim way. The tag vector (the one-hot TLB index) is written into
+  both copies with the second beat, unless the miss was marked no-allocate
+  (also by an L2 invalidate of its set and way, or by the eviction of its TLB
+  entry).
+- ``l2_inv`` writes a zero vector into both tag copies at its set and way,
+  clears the matching store-buffer way records and lookups, and marks a miss
+  to that set and way no-allocate.
+- A flush writes zero vectors into all 64 sets of both copies through the
+  tag write port at the lowest priority.
+
+TLB fill and sweep
+==================
+
+The TLB takes an operation into a holding register while ``tlbf_ready`` is
+high. The steps are:
+
+1. Find the entries to remove. A fill always runs both searches: every valid
+   entry with the same VPN and a matching ASID (global entries included), and
+   each valid entry with the same PPN, which reads the 32 PPNs through the
+   macro's read port in 32 cycles. If no entry is then free, the round-robin
+   victim is removed too. The invalidate operations name their entries by VPN
+   and ASID, by ASID, or all.
+2. Clear each named entry's valid bit at once, so no new access matches it.
+3. Wait DRAIN_CYCLES = 4 cycles, until all accesses that matched before the
+   clear has left F. Then wait until no pipe stage, store lookup, store-buffer
+   entry or miss-queue entry holds the index. These drain while the PPN is
+   still in the macro. Misses in flight through the index are marked
+   no-allocate.
+4. If the entry is marked as referenced by a tag, sweep it. 64 masked writes
+   through the tag write port clear its bit in all four ways of both copies,
+   with no read. A vector that becomes zero is an invalid line.
+5. For a fill, write the CAM fields and the PPN macro into the first invalid
+   entry, set valid, clear the referenced mark, and raise tlbf_ready.
+
+An entry written by a fill is protected against removal by another fill's
+same-PPN search until a load has hit through it, or PROTECT_CYCLES = 512
+cycles have passed. A fill that finds a protected entry waits. Without this,
+two VAs of one PA that the walker fills in turn could evict each other before
+either load hits, and the pair would livelock.
+
+Memories
+========
+
+=================  =====  =============  ==========  =======================
+Macro              Count  Size (um)      IR power    Use
+=================  =====  =============  ==========  =======================
+fakeram7_128x64    16     16.72 x 21.60  1.4 mW      data, way w bank b
+fakeregfile_64x64  4      8.36 x 28.00   1.6 mW      tags, 2 copies x 2
+fakeregfile_32x46  1      6.08 x 16.80   0.8 mW      PPN[29:0], attributes
+tsens_14x10        1      14 x 10        0.4 mA      thermal sensor
+=================  =====  =============  ==========  =======================
+
+The power figures are estimates. The memories have only a typical timing view,
+so they carry a 10% derate. The kit ships no usable behavioural model of them,
+so the project's models are written from the LEF pins. A read returns data
+after the clock edge and holds them until the next read. A two-port read and
+write of one address in one cycle returns the old word, and the design never
+relies on it. Pins are on M4 along the west edge of each macro and need about
+50 ps of hold buffering (estimate).
+
+Clocks, resets and crossings
+============================
+
+===========  ==========  ====================================================
+Clock        Period      Source
+===========  ==========  ====================================================
+core_clk     1.111 ns    port, 900 MHz at SS, 0.63 V, 100 C
+fabric_clk   2.222 ns    port, 450 MHz, AHB-Lite
+sensor_clk   20 ns       the sensor's clk_out pin, 50 MHz
+===========  ==========  ====================================================
+
+The three clocks are asynchronous to each other. Setup uncertainty is 30 ps,
+hold uncertainty 8 ps, and derates are 5% early and late. In scan shift all
+scan clocks run at 100 MHz, and sensor_clk clocks nothing.
+
+Both resets are synchronous and active low, because ASAP7 has no scan flop with
+an asynchronous reset. core_rst_n resets all core_clk logic, and chip
+integration resets the L2 and core ends of the core_clk interfaces in the same
+cycle. After it both tag copies are cleared (64 cycles) before any ready
+output rises, and the TLB starts empty. ahb_hresetn resets the fabric_clk
+logic. Each reset is synchronized into the other domain, and both ends of each
+fabric and core handshake are held in reset while either reset is asserted.
+
+The sensor's code and valid change 3 ns after the rising edge of sensor_clk and
+hold for 15 ns. They are captured on the falling edge (flops on the inverted
+clk_out), which leaves 7 ns of setup and 8 ns of hold margin. The next rising
+edge would miss them. In scan mode a clock mux gives these flops fabric_clk.
+
+==========================  =================  ==============================
+Crossing                    Scheme             Bound
+==========================  =================  ==============================
+sensor code, sensor to      toggle through     code held for a sensor period
+fabric                      two flops, code    (20 ns), toggle path bounded
+                            sampled on the     to one fabric_clk period
+                            toggle edge
+sensor alarm to fabric      two-flop           one fabric_clk period
+                            synchronizer
+SENSOR_CTRL to the sensor   static, written    none, changed with the sensor
+                            by software        disabled
+AHB request, fabric to      toggle through     address and data held until
+core                        two flops, bus     the acknowledge, paths bounded
+                            held (qualified)   to one core_clk period
+AHB acknowledge, core to    toggle through     read data held until the next
+fabric                      two flops, bus     request, paths bounded to one
+                            held (qualified)   fabric_clk period
+core_rst_n to fabric        two-flop           one fabric_clk period
+                            synchronizer
+ahb_hresetn to core         two-flop           one core_clk period
+                            synchronizer
+==========================  =================  ==============================
+
+Each crossing has a bounded delay in the constraints (a maximum delay that
+ignores clock latency, with no hold check). Flush start and counter reads go
+through the AHB handshake.
+
+Test
+====
+
+- Full scan. All flops are scan flops, swapped after the floorplan and
+  stitched by location after global placement.
+- Eight chains. Chains 0 to 6 shift on core_clk, and chain 7 on fabric_clk
+  with the sensor-domain flops, which a clock mux moves onto fabric_clk when
+  scan_mode is 1. Shift runs at 100 MHz. We expect about 5,400 flops, so
+  chains 0 to 6 hold about 750 each (estimate).
+- No chain ends on the first stage of a synchronizer.
+- Clock gating throughout. Each register group with a load enable (TLB
+  entries, store-buffer and miss-queue entries, stage registers, counters,
+  AHB registers) sits behind an ICG whose test enable is scan_en.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The block is an L inside a bounding box of width W and height H = W/2. The
+integer execution cluster holds the north-east notch, which is W/3 wide and
+H/2 high, so the L covers 5/6 of the box. The notch's inner corner C lies at
+(2W/3, H/2).
+
+The area is set by 52% utilization of the L by cells and macros:
+
+===================================  ======  ==========
+Item                                 Count   Area (um2)
+===================================  ======  ==========
+fakeram7_128x64, 16.72 x 21.60       16      5,778
+fakeregfile_64x64, 8.36 x 28.00      4       936
+fakeregfile_32x46, 6.08 x 16.80      1       102
+tsens_14x10                          1       140
+standard cells at 0.12 um2 (est.)    48,000  5,760
+total                                        12,717
+===================================  ======  ==========
+
+The average of 0.12 um2 a placed cell is an estimate. It assumes that about one
+cell in nine is a scan flop (1.35 x 0.27 um) and that the rest are simple
+gates and buffers of about 0.085 um2. The first placement replaces it.
+
+- L area = 12,717 / 0.52 = 24,456 um2.
+- Bounding box = 24,456 x 6/5 = 29,347 um2, and with W = 2H this gives
+  H = 121 um and W = 242 um.
+- We use 240 x 120 um. The L is then 24,000 um2 at 53% utilization, and the
+  leg south-east of C is 80 x 60 um. The floorplan script snaps the outline
+  to the 0.27 um rows.
+- The two notch edges are 80 um and 60 um long. The outline is fixed at RTL
+  freeze.
+
+Pins
+----
+
+Pin counts follow from the port list. Pins on the edges that face east or
+west are on M4, and pins on the edges that face north or south are on M5, both
+with 0.048 um tracks.
+
+====================================  ====  =================================
+Edge                                  Pins  Ports
+====================================  ====  =================================
+notch, facing east (x = 160, 60 um)   265   ld0 (122) from 3 um above C, then
+                                            store (127) and context (16)
+notch, facing north (y = 60, 80 um)   225   ld1 (122) from 3 um east of C,
+                                            then TLB fill (103)
+south (240 um)                        394   L2 request, fill, invalidate,
+                                            credit and store ack
+west (120 um)                         137   AHB-Lite, ts_alarm, clocks,
+                                            resets, scan
+====================================  ====  =================================
+
+The load pins lie within about 40 um of C, at about 0.25 um pitch. Each output
+comes from a flop beside its pin, and each input goes into one.
+
+Placement
+---------
+
+Drawn to scale, with one character for 4 um across and 10 um down. C is the
+notch's inner corner.
+
+::
+
+    120 +----------------------------------------+
+        |AHB             way-0     tag0   CAM    |
+        |regs,           cluster   copy0      st | < st, ctx
+        |sensor if       (2 x 2)   match0        |
+        |                                     R0 | < ld0
+        |clk                                  F0 | < ld0
+        |                               mux0     |
+     60 |                                        C-------------------+
+        |                            mux1 F1  [S] R1      tlbf regs  |
+        |           way-1         way-2           tag1    way-3      |
+        |           cluster       cluster         copy1   cluster    |
+        |           (2 x 2)       (2 x 2)         match1  (2 x 2)    |
+        |miss PPN                           store                    |
+        |queue               fill           buffer                   |
+      0 +------------------------------------------------------------+
+        0         40        80        120       160       200      240 um
+          west: AHB, clocks, scan      south: L2      ld1, tlbf: notch edge
+
+- The sensor S is placed with its north-east corner on C. It has a 3 um
+  placement halo on all four sides and routing blockages on M1 to M4 over it.
+  Load pins and their registers start 3 um from C.
+- Both load muxes and F stages wrap round the sensor on its west and south
+  sides, within about 25 um of C, next to their output pins.
+- The data macros form four way clusters of 2 x 2 (banks 0 to 3). Each
+  cluster is two columns with their pins facing a 6 um bank-select channel,
+  which runs towards C. The west column is mirrored. A cluster measures about
+  40 x 44 um with 1 um halos.
+- Way 0 lies north-west of C, ways 1 and 2 south-west of it, and way 3 in
+  the leg, with tag copy 1 and the ld1 and TLB fill registers. From the
+  sketch, the channel ends lie about 50 um (way 2), 70 um (way 3), 90 um (way
+  0) and 110 um (way 1) from C along the wires (estimates). Each cluster sends
+  two 64-bit words towards C, one per pipe, so 512 wires converge there on M5
+  to M7 over the macros.
+- The CAM sits just north-west of C next to the ld0 pins, with tag copy 0
+  beside it and tag copy 1 south-east of C. Each pipe's match registers sit
+  beside its tag copy, so the registered match lines run at most about 40 um.
+- The store buffer lies south-west of C, between the muxes (forwarding) and
+  the south edge (drain). The miss queue, the PPN macro and the fill registers
+  lie along the south edge.
+
+Power
+=====
+
+- The block takes the core's M8 and M9 mesh over its area and has its VDD
+  and VSS pins on M9. M1 to M7 carry signals and the local grid, with M1 and
+  M2 rails and straps on M5 to M7. Over the memories, M5 straps cross the
+  macros' M4 supply stripes.
+- Static IR is judged at the workload's power, with feed points at the chip's
+  bump sites on M9. Until the core gives its bump map we assume a 50 um
+  lattice per rail (about ten feeds a rail over the L), placed so that one VDD
+  and one VSS feed lie within 10 um of C.
+- The limit is 2.5% a rail (17.5 mV at the nominal 0.7 V), and 1% (7 mV) at
+  the sensor's VDD and VSS pins, which get dedicated straps. The drop at C is
+  reported as a separate figure.
+- Estimated power is 29.6 mW in the memories and 30 to 50 mW in the logic, so
+  the grid is sized for 80 mW (114 mA, 3.3 W/mm2 over the L). The tag macros
+  (6.8 W/mm2), the CAM and both muxes surround the sensor.
+
+In a hierarchy the drops of the levels add. This block's 2.5% is its share.
+It is measured from ideal sources at the feed points on M9 down to the cell
+pins. The drop from the bumps through the core's M8 and M9 mesh to those
+points belongs to the level above and must fit in the rest of the chip's
+budget.
+
+Timing
+======
+
+All figures are at SS, 0.63 V and 100 C. They are estimates until the first
+placed timing run.
+
+Stage budgets
+-------------
+
+A core_clk stage has 1,111 - 30 = 1,081 ps, and the 5% derate leaves
+1,081 / 1.05, about 1,030 ps of path.
+
+========  =====  ==============================================================
+Stage     Total  Path (ps)
+========  =====  ==============================================================
+A, CAM    455    clock-to-Q 80, fan-out of a VPN bit to 32 entries 95, XNOR
+                 45, 53-input AND 110, match driver and wire 100, setup 25
+A, array  625    flop to a macro address up to 150 um away, with
+                 arbitration, 350 to 570, macro setup with derate 55
+T         610    macro clock-to-out 218 + 10% = 240, AND-OR of 32 match
+                 lines 150, way-hit fan-out to 64 bits 95, way select 100,
+                 setup 25
+F         400    clock-to-Q, bypass, rotate, sign select, fan-out to 56 bits,
+                 setup
+========  =====  ==============================================================
+
+SLVT is allowed in the CAM. In T the data side (bank select 40, wire to C 60)
+arrives before the way hits. The store-buffer compares start from the
+registered match lines and finish in T, and their data select is in F.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers, so insertion
+delay cancels. Only a port register's distance from the mean counts, and it is
+at most 30 ps on ASAP7. The inside budget is the period less the outside
+budget and 30 ps of uncertainty, divided by 1.05 for the derate, less 30 ps.
+
+==========================  ==========  =======  =======  ===================
+Ports                       Clock       Outside  Inside   Planned path
+==========================  ==========  =======  =======  ===================
+load, store, context in     core_clk    450      571      pin to R flop, 100
+load, store out             core_clk    555      471      flop to pin, 135
+TLB fill in                 core_clk    500      523      pin to holding
+                                                          register, 100
+L2 in and out               core_clk    610      419      pin to flop or flop
+                                                          to pin, 135
+AHB-Lite in and out         fabric_clk  1,000    1,105    flop to pin, 135
+ts_alarm out                fabric_clk  555      1,530    flop to pin, 135
+==========================  ==========  =======  =======  ===================
+
+Vt policy
+---------
+
+Flops and clock buffers are LVT. SLVT is used only where timing needs it, at
+most 32% of cells, counted from the final netlist. RVT is used where slack
+allows.
+
+Verification
+============
+
+The specification and a Python reference model come before the RTL. The model
+predicts the data of each hit from the ordering rules of the port interface,
+and checks each response where the interface fixes it.
+
+The self-checking testbench is written from the specification by an author
+other than the RTL's. Its planned runs, at most twelve and under 40 seconds
+together, are:
+
+=============  ================================================================
+Run            Content
+=============  ================================================================
+workload       sustained two-load traffic on different banks, prints
+               ``FIGURE load_gbps`` and gives the activity for power
+stores         byte stores to one word with and without credits, merging,
+               forwarding, fences with l2_store_ack in any order
+misses         line misses, five misses to one set, store and miss races in
+               both orders, drain between the two beats of a fill
+conflicts      bank conflicts, store lookup against ld0 and against fill beats
+tlb            fills, each invalidate operation, duplicate fills, one page
+               under two ASIDs, replacement racing loads, stores and misses,
+               the 512-cycle protection
+invalidate     L2 invalidates racing fills and store lookups, flush during
+               traffic
+core_reset     core_rst_n alone in mid-traffic with misses outstanding, and
+               an access in the first cycle after it
+fabric_reset   ahb_hresetn alone during AHB and core traffic, and an access in
+               the first cycle after it
+registers      register map, sensor codes and alarm through a model of the
+               sensor, ERROR responses
+random         constrained random mix of all requests with several seeds
+=============  ================================================================
+
+Before the miss queue, store buffer and sweep RTL is written, two Murphi
+models are checked at the smallest size at which requests collide (two TLB
+entries, one set of two ways, two store-buffer entries, two miss entries, two
+credits):
+
+- the L1-to-L2 messages (reads, writes, fills, invalidates, credits and store
+  acknowledgements), where an unexpected message is an error,
+- the load, store, fill and sweep pipeline, cycle by cycle, with all its
+  tables and only the stalls and bypasses stated here.
+
+They check data, order, one line per set and way, and deadlock, and each
+counterexample becomes a testbench case. They run outside continuous
+integration. No model has been run yet, so no finding is recorded here.
+
+Scan is checked by a shift simulation through each chain of the stitched
+netlist. A short four-state simulation shows that no control output is unknown
+after reset, with the memories starting unknown.
+
+RTL status
+==========
+
+The RTL is not frozen. The outline (240 x 120 um with the 80 x 60 um notch)
+and the pin sides join the sign-off limits at RTL freeze.
