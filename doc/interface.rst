@@ -260,9 +260,10 @@ fill wrote waits until a load has hit through that entry or 512 cycles have
 passed since it was written.
 
 While an operation runs, loads and stores may or may not still match a
-removed entry, and they never match the new entry. From the cycle in which
-tlbf_ready is high again, all accepted loads and stores see the complete
-result. A load or store that matched a removed entry before it was cleared
+removed entry. The new entry is written in the cycle before tlbf_ready rises,
+so a load or store accepted up to two cycles before that rise may already
+match it. From the cycle in which tlbf_ready is high again, all accepted loads
+and stores see the complete result. A load or store that matched a removed entry before it was cleared
 completes with the old translation, and a store drains to the old physical
 address.
 
