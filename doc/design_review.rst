@@ -6,11 +6,15 @@ The plan was reviewed from the requirements and the plan alone, in three
 independent reads: ordinary operation (O), limits, errors and mode changes
 (L), and the budgets (B). Each read worked concrete cases through the plan and
 reported faults with their failing case. A second review of the fixed plan
-gave R1 to R5. Every fix below is part of the Toliara-L1D specification.
+gave R1 to R5, and the message model later found I1. Every fix below is part
+of the Toliara-L1D specification.
 
-None of the covering runs exists yet. The column "Covered by" names the
-testbench run (see the Toliara-L1D specification, section Verification) or the
-check that is planned to cover each finding.
+The column "Covered by" names the case of the testbench's review run (review
+O1 is its case O1), other testbench runs, the model run that gives a
+counterexample with the fix turned off, and for the budget findings the check
+that covers them. All are described in the Toliara-L1D specification, section
+Verification. The review run passes, and each model run gives its expected
+result. A check marked planned has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +34,7 @@ check that is planned to cover each finding.
      - The lookup reads the old word through ld1 with forwarding from all
        older entries, draining ones included. An entry is freed only after
        its L1 write.
-     - run stores (planned)
+     - review O1, ``FIX_FORWARD_DRAINING`` (message model)
    * - O2
      - A store to an absent line and a load miss to it, in either order. The
        L2 read overtakes the store's write, and the fill installs the line
@@ -39,7 +43,8 @@ check that is planned to cover each finding.
      - A store landing after the read is sent marks the miss no-allocate, the
        read waits for unsent stores of its line, and the L2 serves one line's
        requests in order.
-     - run misses, message model (planned)
+     - review O2, ``FIX_STORE_HOLD`` and ``FIX_L2_LINE_ORDER`` (message
+       model)
    * - O3
      - A TLB fill takes entry 7 while a store that matched entry 7 is between
        the CAM and the store buffer. The busy check misses it, entry 7 gets a
@@ -48,7 +53,7 @@ check that is planned to cover each finding.
      - After the valid bit is cleared, wait until all accesses that matched
        have left F, then until no queue entry holds the index. Misses in
        flight through it become no-allocate.
-     - run tlb, pipeline model (planned)
+     - review O3, ``FIX_EVICT_DRAIN`` (pipeline model)
    * - O4
      - Two ASIDs map one physical page. The walker cannot fill the second
        mapping without a duplicate PPN, so its loads replay without end, and
@@ -57,7 +62,7 @@ check that is planned to cover each finding.
      - The fill removes the entry with the same VPN and ASID and the one
        with the same PPN (32 PPNs read from the macro). Invalidate
        operations are added to the fill port.
-     - run tlb (planned)
+     - review O4
    * - O5
      - The store lookup borrowed from ld1 loses its bank to ld0 or to a fill
        beat and never reads the old word. Holding off fills by ready came a
@@ -66,7 +71,7 @@ check that is planned to cover each finding.
      - The lookup wins its bank over ld0 and is retried after a fill beat or
        drain write. An entry does not drain before its old word is merged,
        and a load that meets a fill-beat write replays.
-     - run conflicts (planned)
+     - review O5, ``FIX_SLOT_PRIORITY`` (pipeline model)
    * - L1
      - As O1 and O2, and a drain can write an old line's word into a new line
        between the two beats of a fill when the way record is cleared only
@@ -74,13 +79,13 @@ check that is planned to cover each finding.
      - serious
      - The way record is cleared when its set and way are chosen as a victim,
        invalidated or swept.
-     - run misses (planned)
+     - review L1, ``FIX_WAY_STATUS_AT_VICTIM`` (message model)
    * - L2
      - As O3, with the miss allocated in F. A miss allocated after the check
        reads the old PPN and installs a line for the new page.
      - serious
      - As O3.
-     - run tlb, pipeline model (planned)
+     - review L2, ``FIX_EVICT_DRAIN`` (pipeline model)
    * - L3
      - Five misses to one set (a column walk with a 4 KB stride). The fifth
        takes a way with a fill pending, two fills land in one set and way,
@@ -88,7 +93,7 @@ check that is planned to cover each finding.
      - serious
      - A miss that finds every way of its set pending replays with conflict,
        and the queue never holds two entries for one set and way.
-     - run misses (planned)
+     - review L3, ``FIX_VICTIM_PENDING`` (message model)
    * - L4
      - core_rst_n alone with reads outstanding. A transfer completes in the
        first reset cycle, credits restart while the L2 still holds requests,
@@ -97,7 +102,7 @@ check that is planned to cover each finding.
      - The L2 and core ends are reset in the same cycle (integration rule).
        Outputs are low from the first reset edge, fills, credits and
        invalidates are ignored in reset, and credits restart.
-     - run core_reset (planned)
+     - review L4, run resets, ``FIX_RESET_BOTH_ENDS`` (message model)
    * - L5
      - core_rst_n held during an AHB counter read stalls the bus, and
        ahb_hresetn during a control write leaves the core side sampling a
@@ -106,21 +111,22 @@ check that is planned to cover each finding.
      - Each reset is synchronized into the other domain, both ends of each
        handshake are held in reset while either is asserted, and
        core-domain registers answer ERROR while the core is in reset.
-     - run fabric_reset, run core_reset (planned)
+     - review L5, run resets
    * - B1
      - Rotate, sign select and bypass straight to the pins take about 430 ps
        at SS against about 470 ps inside a 555 ps output budget.
      - serious
      - All outputs come from a flop beside the pin, and the load latency is 4
        cycles.
-     - sign-off timing of the routed block at SS (planned)
+     - output flops, with the 4-cycle latency checked by run latency,
+       and placed timing of the output paths at SS (planned)
    * - B2
      - The 80 x 60 um leg cannot hold two 2 x 2 data clusters with tag copy 1
        (about 91 um needed with channels and halos).
      - serious
      - Way 2 moves west of the corner, and the leg holds way 3, tag copy 1
        and the ld1 and TLB fill registers. The floorplan is drawn to scale.
-     - floorplan check in CI, placement (planned)
+     - floorplan check of the placed block (planned)
    * - B3
      - The T-stage budget left out the CAM search, giving 758 to 798 ps with
        pipe 1's match lines 60 to 85 um long.
@@ -135,14 +141,15 @@ check that is planned to cover each finding.
      - moderate
      - The grid is sized for 80 mW, a VDD and a VSS feed lie within 10 um of
        the corner, and the drop at the corner is reported.
-     - sign-off IR, own check of the drop at the sensor's pins (planned)
+     - static IR with the feed points and own check of the drop at the
+       sensor's pins (planned)
    * - B5
      - With its north-east corner on the inner corner, the sensor's north and
        east sides face rows of the block, and the halo covered two sides.
      - moderate
      - Halo on all four sides, and load pins and registers start 3 um from
        the corner.
-     - floorplan check in CI (planned)
+     - floorplan check of the placed block (planned)
    * - R1
      - A miss is allocated, and a store to its line enters the buffer before
        the read is sent. The read is not held (the store is younger) and the
@@ -152,7 +159,7 @@ check that is planned to cover each finding.
      - The read is held while any unsent entry of its line exists, whatever
        its age. An entry created in the cycle the read is sent or later marks
        the miss no-allocate.
-     - run misses, message model (planned)
+     - review R1, ``FIX_STORE_HOLD`` (message model)
    * - R2
      - A fill of VPN A to page P2 while A maps P1 and another VPN maps P2.
        Taking a single victim leaves two valid entries with PPN P2, so one
@@ -160,7 +167,7 @@ check that is planned to cover each finding.
      - serious
      - A fill always runs both searches, and every entry found is cleared,
        drained and swept before the new entry is written.
-     - run tlb (planned)
+     - review R2, ``FIX_BOTH_SEARCHES`` (pipeline model)
    * - R3
      - A fence passes while a store is still in the pipe, or sent to the L2
        but not yet visible to other cores.
@@ -168,7 +175,7 @@ check that is planned to cover each finding.
      - New input l2_store_ack. st_sb_empty counts the pipe, the buffer and
        unacknowledged writes, and is low in the cycle after an accepted
        store.
-     - run stores (planned)
+     - review R3, ``FIX_FENCE_ACK`` (message model)
    * - R4
      - A store lookup hits set S way W, and before it records the way a miss
        picks S/W as its victim. The lookup then records W, and its drain
@@ -177,7 +184,7 @@ check that is planned to cover each finding.
      - A victim choice, invalidate or sweep that names the set and way (or
        index) of a lookup in flight makes it record no way, and the store
        goes to the L2 only.
-     - run invalidate, pipeline model (planned)
+     - review R4, ``FIX_LOOKUP_KILL`` (pipeline model)
    * - R5
      - Two VAs of one PA used in turn. Each fill evicts the other entry
        through the same-PPN search before the waiting load is retried, so
@@ -186,4 +193,13 @@ check that is planned to cover each finding.
      - An entry written by a fill is protected from another fill's same-PPN
        search until a load hits through it or 512 cycles pass, and that fill
        waits.
-     - run tlb (planned)
+     - review R5 (not modelled)
+   * - I1
+     - A miss sends its read for set S way W, and the L2 records the line
+       in S/W and then invalidates S/W. The invalidate arrives between the
+       fill beats, and the second beat installs a line that the L2 no longer
+       records.
+     - serious
+     - An invalidate marks every outstanding miss to its set and way
+       no-allocate, even one whose read is still held.
+     - review I1, ``FIX_INV_NO_ALLOCATE`` (message model)

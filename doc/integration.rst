@@ -56,6 +56,9 @@ Clocks
   nothing from outside.
 - In scan shift, core_clk and fabric_clk run at 100 MHz with scan_mode and
   scan_en high. Chains 0 to 6 shift on core_clk and chain 7 on fabric_clk.
+- scan_mode must be static. It selects the sensor-domain clock through a mux
+  built from kit gates, which can glitch while the select changes, so it
+  should change only while the clocks are stopped.
 
 Resets
 ======
@@ -66,8 +69,12 @@ fabric_clk. Either can be asserted alone.
 The core and the L2 ends of the core_clk interfaces must be reset in the same
 cycles as core_rst_n. The block drops its outstanding requests in reset and
 restarts with L2_CREDITS credits, so an L2 that kept old requests, credits or
-fills across the block's reset would corrupt it. After core_rst_n rises, the
-block clears its tags and raises its ready outputs 65 to 72 cycles later.
+fills across the block's reset would corrupt it. The L2 must therefore drop
+everything in flight at its end of the link (requests, fills, credits,
+acknowledgements and invalidates). Stores whose writes the L2 had not taken
+are lost, committed ones included, and the core must not count on them after a
+core reset. After core_rst_n rises, the block clears its tags and raises its
+ready outputs 65 to 72 cycles later.
 
 L2 rules
 ========
@@ -76,11 +83,13 @@ The block relies on the L2 for the following:
 
 - Requests for one line are served in the order they were sent. A line read
   that follows a store write to the same line returns the written bytes.
+  Requests for different lines may be served in any order.
 - Each store write is acknowledged once by an ``l2_store_ack`` pulse when it is
   visible to all cores. Acknowledgements may come in any order, and fences in
   the core depend on them.
 - A line that changes for another core is invalidated by set and way, using
-  the way sent with the read.
+  the way sent with the read. The L2 may do so while the fill for that set and
+  way is still on the link, and the block then does not install the fill.
 - Every read is answered by one fill of two beats in consecutive cycles, and
   each credit pulse returns one spent credit.
 
@@ -115,4 +124,4 @@ SDC            constraints of the block by mode (functional, scan shift)
 
 The sensor's own abstract and timing view, and a note with the IR drop at the
 sensor's pins and the timing across its interface, are handed over with them.
-None of these views has been built yet.
+None of the block's views in the table has been built yet.

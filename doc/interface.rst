@@ -166,7 +166,8 @@ st_sb_empty      out  1      no store outstanding
 ===============  ===  =====  ================================================
 
 A store accepted in cycle n gets its response in cycle n+4. A store that does
-not replay is committed and will become visible to all cores. A store replays
+not replay is committed and will become visible to all cores, unless a core
+reset comes before the L2 takes its write (see Resets). A store replays
 for the first cause that applies:
 
 ========  ==========  ========================================================
@@ -253,19 +254,19 @@ holds two valid entries with one PPN, or two that can match one access.
 An operation accepted in cycle n keeps ``tlbf_ready`` low from cycle n+1 until
 it is complete. Its duration depends on traffic. Each removed entry waits
 until no store-buffer entry or outstanding miss uses it, which can take as
-long as the L2 takes to return credits, and is then swept from the tags (64
-cycles). A fill reads all 32 PPNs first (32 cycles), so tlbf_ready stays low
-for at least 32 cycles. A fill whose PPN search finds an entry that an earlier
-fill wrote waits until a load has hit through that entry or 512 cycles have
-passed since it was written.
+long as the L2 takes to return credits. An entry that lines in the L1 may
+still name is then swept from the tags (64 cycles). A fill reads all 32 PPNs
+first (32 cycles), so tlbf_ready stays low for at least 32 cycles. A fill whose
+PPN search finds an entry that an earlier fill wrote waits until a load has hit
+through that entry or 512 cycles have passed since it was written.
 
 While an operation runs, loads and stores may or may not still match a
-removed entry. The new entry is written in the cycle before tlbf_ready rises,
-so a load or store accepted up to two cycles before that rise may already
-match it. From the cycle in which tlbf_ready is high again, all accepted loads
-and stores see the complete result. A load or store that matched a removed entry before it was cleared
-completes with the old translation, and a store drains to the old physical
-address.
+removed entry. A fill writes its new entry in the cycle before tlbf_ready
+rises, so a load or store accepted up to two cycles before that rise may
+already match it. From the cycle in which tlbf_ready is high again, all
+accepted loads and stores see the complete result. A load or store that
+matched a removed entry before it was cleared completes with the old
+translation, and a store drains to the old physical address.
 
 L2 link
 =======
@@ -347,7 +348,8 @@ l2_inv_ready    out  1      request can be accepted
 
 An invalidate accepted in cycle n clears the line in that set and way in both
 tag copies. Loads accepted in cycle n+2 or later do not hit it, and earlier
-ones may. A miss outstanding for that set and way is marked no-allocate, and
+ones may. Every miss outstanding for that set and way is marked no-allocate,
+whether its read has been sent or is still held, and
 store-buffer entries and store lookups that hit it no longer write the L1.
 Their stores go to the L2 only. ``l2_inv_ready`` is low during reset and the
 tag clear, and for at most two cycles after each accepted invalidate.
@@ -356,7 +358,8 @@ What the block needs from the L2
 --------------------------------
 
 - Requests for one line are served in the order they were sent, so a read
-  that follows a write to its line returns the written bytes.
+  that follows a write to its line returns the written bytes. Requests for
+  different lines may be served in any order.
 - A line that the L2 changes for another core is invalidated by set and way,
   as recorded from l2_req_way.
 - Credits, fills and acknowledgements are only sent for requests that were
@@ -524,7 +527,10 @@ While core_rst_n is sampled low, from the first such edge on:
   ts_alarm are unaffected.
 
 Requests in flight are dropped without a response. Chip integration must reset
-the L2 and core ends of these interfaces in the same cycles.
+the L2 and core ends of these interfaces in the same cycles, so that
+everything in flight at the L2 end (requests, fills, credits,
+acknowledgements and invalidates) is dropped too. Stores whose writes the L2
+had not taken are lost, committed ones included.
 
 Cycle 1 after reset is the first with core_rst_n sampled high. Clearing both
 tag copies takes 64 cycles, and all ready outputs rise together in one cycle

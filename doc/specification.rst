@@ -3,12 +3,12 @@ Toliara-L1D specification
 =========================
 
 Toliara-L1D is the 16 KB four-way L1 data cache of the server core, built flat
-as one L-shaped block (``toliara_l1d``) on ASAP7 at 900 MHz. It holds about
-48,000 placed cells, 21 memory macros and the thermal sensor as a black box.
-The tags are prevalidated as in "The Spider and the Mountain", section "Intel
-and HP Caches in Their Chip". Each line stores a one-hot vector naming its TLB
-entry instead of a physical tag, so a hit is an AND-OR of that vector with the
-TLB's match lines. What the ports and registers do is specified in the
+as one L-shaped block (``toliara_l1d``) on ASAP7 at 900 MHz. It is planned at
+about 48,000 placed cells, with 21 memory macros and the thermal sensor as a
+black box. The tags are prevalidated as in "The Spider and the Mountain",
+section "Intel and HP Caches in Their Chip". Each line stores a one-hot vector
+naming its TLB entry instead of a physical tag, so a hit is an AND-OR of that
+vector with the TLB's match lines. What the ports and registers do is specified in the
 Toliara-L1D port interface, and this document describes how the block does it.
 
 Organization
@@ -24,49 +24,73 @@ Organization
 - The TLB never holds two valid entries with one PPN, or two with one VPN and
   ASID, so a physical line has at most one copy in the L1. The L2
   back-invalidates by set and way and serves the requests for one line in the
-  order they were sent.
+  order they were sent. Requests of different lines may be served in any
+  order.
 
 Units
 =====
 
-Each unit is one module in one file. The cell counts are estimates of
-synthesized cells before scan and repair, and trial synthesis replaces them.
+Each unit is one module in one file. The plan's estimates of synthesized cells
+stand beside the counts of the trial synthesis of the RTL as of 16:13 on
+20 December 2026, at the slow corner, with the hierarchy kept. Both are before
+scan and repair.
 
-=====================  ======  ============================================
-Unit                   Cells   Contents
-=====================  ======  ============================================
-``l1d_tlb``            11,500  32-entry flop CAM (valid, VPN, ASID, global,
-                               read and write permission), three search
-                               ports (ld0, ld1, store) with registered match
-                               lines, replacement, invalidation, eviction
-                               and sweep sequencer, PPN macro and its read
-                               arbiter
-``l1d_tag``            1,500   2 copies of 2 tag macros (ways 0-1 and 2-3,
-                               32 bits a way), one copy per load pipe,
-                               shared write port, AND-OR hit per pipe
-``l1d_data``           4,500   16 data macros in four way clusters, bank
-                               arbitration, bank select per pipe in each
-                               cluster
-``l1d_load_pipe`` x 2  6,000   request register, stage control, replay
-                               causes, way select, byte rotate, sign
-                               extension, bypass
-``l1d_store_buffer``   9,000   STB_ENTRIES entries of word, byte mask, TLB
-                               index, VA[11:3] and L1 way status, merge,
-                               forwarding, drain
-``l1d_miss_queue``     3,000   8 entries, victim choice, L2 requests, credit
-                               counter, fill sequencing
-``l1d_replacement``    800     tree pseudo-LRU, 64 x 3 flops, two updates a
-                               cycle
-``l1d_ahb_regs``       2,000   AHB-Lite slave, registers, counters,
-                               crossings
-``l1d_sensor_if``      100     sensor capture, toggle handshake, alarm
-                               synchronizer
-=====================  ======  ============================================
+=====================  ======  =========  ===================================
+Unit                   Plan    Synthesis  Contents
+=====================  ======  =========  ===================================
+``l1d_tlb``            11,500  13,545     32-entry flop CAM (valid, VPN,
+                                          ASID, global, read and write
+                                          permission), three search ports
+                                          (ld0, ld1, store) with registered
+                                          match lines, replacement,
+                                          invalidation, eviction and sweep
+                                          sequencer, PPN macro and its read
+                                          arbiter
+``l1d_tag``            1,500   707        2 copies of 2 tag macros (ways 0-1
+                                          and 2-3, 32 bits a way), one copy
+                                          per load pipe, shared write port,
+                                          AND-OR hit per pipe
+``l1d_data``           4,500   3,198      16 data macros in four way
+                                          clusters, bank arbitration, bank
+                                          select per pipe in each cluster
+``l1d_load_pipe`` x 2  6,000   1,679 and  request register, stage control,
+                               1,539      replay causes, way select, byte
+                                          rotate, sign extension, bypass
+``l1d_store_pipe``     none    346        store request register, stages
+                                          up to the store buffer,
+                                          translation check
+``l1d_store_buffer``   9,000   10,129     STB_ENTRIES entries of word, byte
+                                          mask, TLB index, VA[11:3] and L1
+                                          way status, merge, forwarding,
+                                          drain
+``l1d_miss_queue``     3,000   4,067      8 entries, victim choice, L2
+                                          requests, credit counter, fill
+                                          sequencing
+``l1d_replacement``    800     1,622      tree pseudo-LRU, 64 x 3 flops, two
+                                          updates a cycle
+``l1d_ahb_regs``       2,000   737        AHB-Lite slave, registers,
+                                          counters, crossings, ts_alarm
+                                          output flop
+``l1d_sensor_if``      100     (above)    sensor capture, toggle handshake,
+                                          alarm synchronizer
+top level              none    252        glue between the units
+total                  38,400  37,821
+=====================  ======  =========  ===================================
 
-The sum is about 38,400 cells. Scan, the clock tree and hold and repair
-buffers are expected to add 20 to 25%, which gives 46,000 to 48,000 placed
-cells. Memories, clock gates, synchronizers and the sensor's clock mux sit
-behind wrappers.
+The TLB count includes its PPN macro. It exceeds the plan because of the fill's
+extra compare and the protection stamps. The run does not list the AHB
+registers and the sensor interface apart, and 737 is the rest of the total. The
+store pipe is a unit that the plan did not list.
+
+The flat synthesis of the whole block in the same run gives 35,934 instances,
+which are 35,912 cells and 22 macros (the 21 memories and the sensor). Of the
+cells 6,534 are flops (all LVT DFFHQNx1 to x3) and 284 are clock gates. The
+area is 11,698 um2 with the macros. Scan, the clock tree and hold and repair
+buffers were expected to add 20 to 25%, which on the flat count gives 43,100
+to 44,900 placed cells instead of the planned 46,000 to 48,000. Memories,
+clock gates, synchronizers and the sensor's clock mux sit behind wrappers. The
+sensor instance (``u_tsens``) connects its seven signal pins in the RTL and
+has no supply pins there.
 
 Load pipeline
 =============
@@ -80,24 +104,34 @@ Stage  Cycle  Work
 R      0      Request sampled into flops beside the notch-edge pins.
 A      1      CAM search of the registered VA on the pipe's own search port,
               with the match lines registered beside the pipe's tag copy.
-              Bank arbitration, tag and data macro addresses.
+              Bank arbitration, tag and data macro addresses, store-buffer
+              word compare.
 T      2      Tag vectors AND-OR the registered match lines into four way
               hits. Bank select inside each way cluster, way select to one
-              word, store-buffer, miss-queue and fill compares.
-F      3      Byte rotate by VA[2:0], size and sign extension, byte-wise
-              bypass from the store buffer or the fill register, into the
-              response flops beside the pins.
+              word, store-buffer index compare and data select, miss-queue
+              and fill compares.
+F      3      Byte-wise priority of the younger store-buffer entry, the
+              draining head, the fill register and the array, then byte
+              rotate by VA[2:0], size and sign extension, into the response
+              flops beside the pins.
 =====  =====  ===============================================================
 
 The CAM search sits in A, one cycle ahead of the tag read. This splits the
 cycle that would otherwise hold the TLB read, tag read, AND-OR hit and way
 select at the match-line registers.
 
+The store-buffer data are selected in T, where the plan had them in F. With
+the select in F, a store merging at the end of T could tear a load of the same
+cycle and break the rule that a store accepted in the same cycle is not seen.
+To keep T short, the word compare runs in A, with a bypass for the entry that
+is allocated in that cycle.
+
 A data bank has one user a cycle, in this order: fill-beat write, store-buffer
 write, store lookup, pipe 0, pipe 1. Two loads on one bank and one row share
 the read. The tag write port serves, in order, the fill's tag write, an L2
 invalidate, the victim clear of a new miss, a TLB sweep and a flush. Sweeps and
-flushes therefore never make a load replay. The replay causes and their
+flushes therefore never make a load replay. An L2 invalidate waits in its
+holding register while a fill writes its tag. The replay causes and their
 priority are given in the port interface, section Replay causes.
 
 Two hitting loads a cycle on different banks move 16 bytes a cycle, which is
@@ -118,7 +152,8 @@ miss or a write fault replays it. All other stores are committed.
   bank over ld0 and is retried when a fill beat or a drain write takes the
   bank. Bytes that were not stored come from the youngest older entry for that
   word, draining ones included, else from the array. An entry does not drain
-  before its old word is merged.
+  before its old word is merged. Two lookup slots never fall in consecutive
+  cycles.
 - The entry records the way that the lookup hit. When a miss chooses that set
   and way as its victim, or an L2 invalidate or a TLB sweep names it, the
   record is cleared and the store goes to the L2 only.
@@ -127,18 +162,29 @@ miss or a write fault replays it. All other stores are committed.
   names the set and way (or the TLB index) that the lookup hit makes the
   lookup record no way. That store then goes to the L2 only, with its own
   bytes, and never writes the L1. A flush counts as naming every set and way.
+- Way records and lookups in flight see a tag clear one cycle late, which
+  keeps the victim choice off long paths. A drain write in that cycle can only
+  reach a line that is already invalid and not yet refilled. The no-allocate
+  mark of a miss is not delayed.
 - Forwarding compares a load's TLB index and VA[11:3] with all entries, and
   each byte takes the youngest matching entry, else the array.
-- Draining goes oldest first. An entry reads its PPN, sends an L2 write with
-  the merged byte mask when a credit is free, and writes the whole word into
-  its way if it still has one. It is freed after both.
-- ``st_req_ready`` is low while fewer than two entries are free.
+- Draining goes oldest first, one entry at a time, which sustains about one
+  store every 5 cycles. Only the head drains, so a lookup or a load forwards
+  from at most the head and one younger entry for its word.
+- A draining entry reads its PPN, sends an L2 write with the merged byte mask
+  when a credit is free, and writes the whole word into its way if it still
+  has one. The L2 write may go first. The L1 write and the release of the
+  entry happen in the same cycle, so a later lookup forwards from the entry
+  until its word is in the array.
+- ``st_req_ready`` is high when the free entries, less the stores accepted in
+  that cycle or in A or T, number at least 2.
 
 Fences use ``st_sb_empty``. It is high only when no accepted store is in the
 pipe, in the buffer, or sent to the L2 and not yet acknowledged. Each
 ``l2_store_ack`` pulse acknowledges one write, in any order, and a counter of
 unacknowledged writes feeds the flag. The flag comes from a flop that sees the
-store handshake, so it is low in the cycle after an accepted store.
+store handshake, so it is low in the cycle after an accepted store. It is 1
+in reset.
 
 STB_ENTRIES
 -----------
@@ -151,36 +197,54 @@ it is set to
 
 limited to 12 to 24, so that the placed count comes nearest to 48,000 cells.
 The factor 1.25 is replaced by the measured ratio of placed to synthesized
-cells once a placement exists.
+cells once a placement exists. The rule has not been applied yet, so
+STB_ENTRIES is 16 in the RTL and in the testbench.
 
 Misses, fills and invalidates
 =============================
 
 - A load miss allocates a miss-queue entry unless its line is already
-  pending. One miss is allocated a cycle, and pipe 0 goes first.
+  pending. One miss is allocated a cycle, and pipe 0 goes first. The queue is
+  searched for the pending line and ways while the load is in T, and the
+  registered result is corrected for the miss allocated in that cycle. An
+  entry freed in between still counts as pending, which can cost one replay.
 - The victim is the set's pseudo-LRU way among the ways with no fill pending.
   The queue never holds two entries for one set and way, and a miss that finds
   all ways pending replays with conflict. The victim's tag is cleared at
   allocation, so the way can be overwritten safely.
+- Pseudo-LRU updates land one cycle after the access, to keep the miss
+  allocation off the row enables. The victim choice excludes pending ways by
+  itself, so a stale row costs no correctness. Pseudo-LRU does not prefer
+  invalid ways, so after a flush or an invalidate a miss may evict a valid
+  line.
 - The entry reads its PPN and sends the L2 read when a credit is free. Credits
   start at L2_CREDITS after reset, and reads and writes share them, taking
-  turns when both wait.
+  turns when both wait. The PPN requester and the read candidate are chosen a
+  cycle ahead, from the entries that will be waiting.
 - A miss's L2 read is held while any unsent store-buffer entry matches its
   line, or a store is entering the buffer for it in that cycle, whatever the
   entry's age. The fill then carries the store, because the L2 serves one
-  line's requests in order.
-- A store entry created for the line in the cycle the read is sent, or later
-  while the miss is outstanding, marks the miss no-allocate. Its fill ends the
-  miss but is neither installed nor forwarded, because the store may already
-  have drained and the fill's bytes are older than it.
+  line's requests in order. The hold is registered, and a store landing in the
+  candidate's cycle is matched by set alone, which may delay a read by one
+  cycle. A held read blocks the other ready reads until its store drains. This
+  costs performance only and does not deadlock.
+- A store that lands in an entry for the line (new or merged) in the cycle the
+  read is sent or later, up to and including fill beat 0, marks the miss
+  no-allocate. Its fill ends the miss but is neither installed nor forwarded,
+  because the store may already have drained and the fill's bytes are older
+  than it.
 - Fill beats are registered and written one cycle later into the four banks
   of the victim way. The tag vector (the one-hot TLB index) is written into
   both copies with the second beat, unless the miss was marked no-allocate
   (also by an L2 invalidate of its set and way, or by the eviction of its TLB
   entry).
+- A miss entry stays two cycles after its fill's tag write, so loads that
+  read the old tag replay with line miss instead of allocating a duplicate.
 - ``l2_inv`` writes a zero vector into both tag copies at its set and way,
-  clears the matching store-buffer way records and lookups, and marks a miss
-  to that set and way no-allocate.
+  clears the matching store-buffer way records and lookups, and marks every
+  outstanding miss to that set and way no-allocate, even one whose read is
+  still held. The L2 may invalidate a way whose fill is still in flight, and
+  without the mark that fill would install a line the L2 no longer records.
 - A flush writes zero vectors into all 64 sets of both copies through the
   tag write port at the lowest priority.
 
@@ -191,28 +255,40 @@ The TLB takes an operation into a holding register while ``tlbf_ready`` is
 high. The steps are:
 
 1. Find the entries to remove. A fill always runs both searches: every valid
-   entry with the same VPN and a matching ASID (global entries included), and
-   each valid entry with the same PPN, which reads the 32 PPNs through the
-   macro's read port in 32 cycles. If no entry is then free, the round-robin
-   victim is removed too. The invalidate operations name their entries by VPN
-   and ASID, by ASID, or all.
+   entry with the same VPN and a matching ASID (global entries included, and
+   every ASID when the fill is global), and each valid entry with the same PPN,
+   which reads the 32 PPNs through the macro's read port in 32 cycles. The
+   round-robin victim is removed only when neither search named an entry and
+   all 32 entries are valid. The invalidate operations name their entries by
+   VPN and ASID (ignoring tlbf_global), by ASID, or all, and never read PPNs.
 2. Clear each named entry's valid bit at once, so no new access matches it.
-3. Wait DRAIN_CYCLES = 4 cycles, until all accesses that matched before the
-   clear has left F. Then wait until no pipe stage, store lookup, store-buffer
-   entry or miss-queue entry holds the index. These drain while the PPN is
-   still in the macro. Misses in flight through the index are marked
+3. Wait DRAIN_CYCLES = 4 cycles, counted once after the operation's last
+   clear, until all accesses that matched before the clear have left F. Then
+   wait until ``index_busy`` is low for the index. It covers loads and stores
+   in T and F, every store-buffer entry from its creation (its lookup
+   included) and the miss-queue entries. These drain while the PPN is still in
+   the macro. ``evict_pending`` marks the misses in flight through the index
    no-allocate.
 4. If the entry is marked as referenced by a tag, sweep it. 64 masked writes
    through the tag write port clear its bit in all four ways of both copies,
-   with no read. A vector that becomes zero is an invalid line.
+   with no read. A vector that becomes zero is an invalid line. Referenced
+   entries are swept one at a time, lowest index first, and the others retire
+   as soon as their index is free.
 5. For a fill, write the CAM fields and the PPN macro into the first invalid
    entry, set valid, clear the referenced mark, and raise tlbf_ready.
 
 An entry written by a fill is protected against removal by another fill's
 same-PPN search until a load has hit through it, or PROTECT_CYCLES = 512
-cycles have passed. A fill that finds a protected entry waits. Without this,
-two VAs of one PA that the walker fills in turn could evict each other before
-either load hits, and the pair would livelock.
+cycles have passed. A fill that finds a protected entry waits before clearing
+it, and the protected entry stays valid, so its own loads can still hit and end
+the protection. The VPN search, the invalidates and the round-robin victim
+ignore protection. Without it, two VAs of one PA that the walker fills in turn
+could evict each other before either load hits, and the pair would livelock.
+
+We know of one weakness. A ``tag_ref_set`` that arrives after the entry's
+index has left ``index_busy`` would be lost, and the entry would retire
+without a sweep. The design relies on the miss queue marking misses in flight
+no-allocate from ``evict_pending``, so no such fill writes its tag.
 
 Memories
 ========
@@ -252,15 +328,33 @@ scan clocks run at 100 MHz, and sensor_clk clocks nothing.
 Both resets are synchronous and active low, because ASAP7 has no scan flop with
 an asynchronous reset. core_rst_n resets all core_clk logic, and chip
 integration resets the L2 and core ends of the core_clk interfaces in the same
-cycle. After it both tag copies are cleared (64 cycles) before any ready
-output rises, and the TLB starts empty. ahb_hresetn resets the fabric_clk
-logic. Each reset is synchronized into the other domain, and both ends of each
-fabric and core handshake are held in reset while either reset is asserted.
+cycle. Everything in flight at the L2 end (requests, fills, credits,
+acknowledgements and invalidates) is then dropped, and stores that the L2 had
+not taken are lost. The message model shows that an L2 keeping its end across
+the block's reset breaks the credit count. After the reset both tag copies are
+cleared (64 cycles) before any ready output rises, and the TLB starts empty.
+ahb_hresetn resets the fabric_clk logic. Each reset is synchronized into the
+other domain, and both ends of each fabric and core handshake are held in
+reset while either reset is asserted. core_rst_n is stretched by two core_clk
+cycles before its synchronizer into fabric_clk, because a one-cycle core reset
+was otherwise missed.
 
 The sensor's code and valid change 3 ns after the rising edge of sensor_clk and
 hold for 15 ns. They are captured on the falling edge (flops on the inverted
 clk_out), which leaves 7 ns of setup and 8 ns of hold margin. The next rising
-edge would miss them. In scan mode a clock mux gives these flops fabric_clk.
+edge would miss them. The inverter is one kit cell (INVx2_ASAP7_75t_L). In scan
+mode a clock mux gives these flops fabric_clk. ASAP7 has no mux cell, so the
+mux is an INVx1 and an AO22x2 kit cell. It can glitch while its select
+changes, so scan_mode must be static. A ready flag in the sensor domain masks
+code_valid around either reset.
+
+The sensor's timing view is in ps and fF. Code and valid have a rising-edge arc
+of 3000 ps from clk_out and a falling-edge arc of 8000 ps, which marks the end
+of the hold window at 18 ns. Leakage is 0.252, 0.280 and 0.308 mW at the three
+corners (0.4 mA times the supply). Its abstract has the outputs on M4 along the
+west edge, the inputs on M5 along the south edge, M5 supply stripes for M6
+straps, and obstructions on M1 to M3 over the body and on M4 except the west
+pin strip.
 
 ==========================  =================  ==============================
 Crossing                    Scheme             Bound
@@ -273,13 +367,18 @@ sensor alarm to fabric      two-flop           one fabric_clk period
                             synchronizer
 SENSOR_CTRL to the sensor   static, written    none, changed with the sensor
                             by software        disabled
-AHB request, fabric to      toggle through     address and data held until
-core                        two flops, bus     the acknowledge, paths bounded
-                            held (qualified)   to one core_clk period
-AHB acknowledge, core to    toggle through     read data held until the next
-fabric                      two flops, bus     request, paths bounded to one
-                            held (qualified)   fabric_clk period
-core_rst_n to fabric        two-flop           one fabric_clk period
+AHB request, fabric to      four-phase level   address and data held until
+core                        request through    the acknowledge, paths bounded
+                            two flops, bus     to one core_clk period
+                            held (qualified)
+AHB acknowledge, core to    four-phase level   read data held until the next
+fabric                      acknowledge        request, paths bounded to one
+                            through two        fabric_clk period
+                            flops, bus held
+                            (qualified)
+core_rst_n to fabric        stretched by two   one fabric_clk period
+                            core_clk cycles,
+                            two-flop
                             synchronizer
 ahb_hresetn to core         two-flop           one core_clk period
                             synchronizer
@@ -287,7 +386,8 @@ ahb_hresetn to core         two-flop           one core_clk period
 
 Each crossing has a bounded delay in the constraints (a maximum delay that
 ignores clock latency, with no hold check). Flush start and counter reads go
-through the AHB handshake.
+through the AHB handshake. ``ts_alarm`` leaves from its output flop in
+``u_ahb_regs``.
 
 Test
 ====
@@ -296,8 +396,9 @@ Test
   stitched by location after global placement.
 - Eight chains. Chains 0 to 6 shift on core_clk, and chain 7 on fabric_clk
   with the sensor-domain flops, which a clock mux moves onto fabric_clk when
-  scan_mode is 1. Shift runs at 100 MHz. We expect about 5,400 flops, so
-  chains 0 to 6 hold about 750 each (estimate).
+  scan_mode is 1. Shift runs at 100 MHz. The plan expected about 5,400
+  flops. The flat synthesis has 6,534, and the trial placement of 16:43
+  stitched 916 or 917 into each of chains 0 to 6 and 116 into chain 7.
 - No chain ends on the first stage of a synchronizer.
 - Clock gating throughout. Each register group with a load enable (TLB
   entries, store-buffer and miss-queue entries, stage registers, counters,
@@ -316,20 +417,25 @@ H/2 high, so the L covers 5/6 of the box. The notch's inner corner C lies at
 
 The area is set by 52% utilization of the L by cells and macros:
 
-===================================  ======  ==========
-Item                                 Count   Area (um2)
-===================================  ======  ==========
-fakeram7_128x64, 16.72 x 21.60       16      5,778
-fakeregfile_64x64, 8.36 x 28.00      4       936
-fakeregfile_32x46, 6.08 x 16.80      1       102
-tsens_14x10                          1       140
-standard cells at 0.12 um2 (est.)    48,000  5,760
-total                                        12,717
-===================================  ======  ==========
+=====================================  ======  ==========
+Item                                   Count   Area (um2)
+=====================================  ======  ==========
+fakeram7_128x64, 16.72 x 21.60         16      5,778
+fakeregfile_64x64, 8.36 x 28.00        4       936
+fakeregfile_32x46, 6.08 x 16.80        1       102
+tsens_14x10                            1       140
+standard cells at 0.12 um2 (plan)      48,000  5,760
+total (plan)                                   12,717
+standard cells, flat trial synthesis   35,912  5,054
+=====================================  ======  ==========
 
-The average of 0.12 um2 a placed cell is an estimate. It assumes that about one
-cell in nine is a scan flop (1.35 x 0.27 um) and that the rest are simple
-gates and buffers of about 0.085 um2. The first placement replaces it.
+The plan's average of 0.12 um2 a placed cell is an estimate. It assumes that
+about one cell in nine is a scan flop (1.35 x 0.27 um) and that the rest are
+simple gates and buffers of about 0.085 um2. The flat trial synthesis (RTL as
+of 16:13) has 0.141 um2 a cell before scan and repair, which is its 11,698 um2
+less the 6,643 um2 that the macros have in their timing views. With the
+macros' drawn area this fills 50% of the L chosen below, before scan flops and
+buffers. The first placement replaces these figures.
 
 - L area = 12,717 / 0.52 = 24,456 um2.
 - Bounding box = 24,456 x 6/5 = 29,347 um2, and with W = 2H this gives
@@ -389,7 +495,8 @@ notch's inner corner.
         0         40        80        120       160       200      240 um
           west: AHB, clocks, scan      south: L2      ld1, tlbf: notch edge
 
-- The sensor S is placed with its north-east corner on C. It has a 3 um
+- The sensor S is placed R0 with its north-east corner on C, which lies on
+  the 0.048 um grid. It has a 3 um
   placement halo on all four sides and routing blockages on M1 to M4 over it.
   Load pins and their registers start 3 um from C.
 - Both load muxes and F stages wrap round the sensor on its west and south
@@ -462,8 +569,9 @@ F         400    clock-to-Q, bypass, rotate, sign select, fan-out to 56 bits,
 ========  =====  ==============================================================
 
 SLVT is allowed in the CAM. In T the data side (bank select 40, wire to C 60)
-arrives before the way hits. The store-buffer compares start from the
-registered match lines and finish in T, and their data select is in F.
+arrives before the way hits. The store-buffer word compare is in A, and the
+index compare, which starts from the registered match lines, and the data
+select finish in T.
 
 Port budgets
 ------------
@@ -491,60 +599,146 @@ Vt policy
 
 Flops and clock buffers are LVT. SLVT is used only where timing needs it, at
 most 32% of cells, counted from the final netlist. RVT is used where slack
-allows.
+allows. The flat trial synthesis has 21.7% LVT, 76.6% RVT and 1.7% SLVT cells.
 
 Verification
 ============
 
 The specification and a Python reference model come before the RTL. The model
 predicts the data of each hit from the ordering rules of the port interface,
-and checks each response where the interface fixes it.
+and its trace checker reads the ``TRACE`` lines that the testbench prints.
+Two Murphi models check the protocols, and the testbench checks the RTL.
 
-The self-checking testbench is written from the specification by an author
-other than the RTL's. Its planned runs, at most twelve and under 40 seconds
-together, are:
+Model checking
+--------------
 
-=============  ================================================================
-Run            Content
-=============  ================================================================
-workload       sustained two-load traffic on different banks, prints
-               ``FIGURE load_gbps`` and gives the activity for power
-stores         byte stores to one word with and without credits, merging,
-               forwarding, fences with l2_store_ack in any order
-misses         line misses, five misses to one set, store and miss races in
-               both orders, drain between the two beats of a fill
-conflicts      bank conflicts, store lookup against ld0 and against fill beats
-tlb            fills, each invalidate operation, duplicate fills, one page
-               under two ASIDs, replacement racing loads, stores and misses,
-               the 512-cycle protection
-invalidate     L2 invalidates racing fills and store lookups, flush during
-               traffic
-core_reset     core_rst_n alone in mid-traffic with misses outstanding, and
-               an access in the first cycle after it
-fabric_reset   ahb_hresetn alone during AHB and core traffic, and an access in
-               the first cycle after it
-registers      register map, sensor codes and alarm through a model of the
-               sensor, ERROR responses
-random         constrained random mix of all requests with several seeds
-=============  ================================================================
+Both models are checked at the smallest size at which requests collide, and
+both run outside continuous integration.
 
-Before the miss queue, store buffer and sweep RTL is written, two Murphi
-models are checked at the smallest size at which requests collide (two TLB
-entries, one set of two ways, two store-buffer entries, two miss entries, two
-credits):
+- The message model holds one set of the L1 (2 ways, 2 lines, 2 miss entries,
+  2 store-buffer entries, 2 credits), the L2 channels, and an L2 that keeps
+  memory and a record of the line in each L1 way.
+- The pipeline model steps one clock per rule through the TLB sequencer, the
+  tags, load pipe 0, the store pipe and its lookup slot, the store buffer, one
+  miss entry and ``l2_inv``, with 2 TLB entries, 2 pages, one set of 2 ways
+  and 2 store entries.
 
-- the L1-to-L2 messages (reads, writes, fills, invalidates, credits and store
-  acknowledgements), where an unexpected message is an error,
-- the load, store, fill and sweep pipeline, cycle by cycle, with all its
-  tables and only the stalls and bypasses stated here.
+They check one copy of a line, one TLB entry per VPN and per PPN, load data,
+the meaning of ``st_sb_empty``, credit conservation, and progress to idle.
+Each design review fix is a switch in its model. A model must pass with all
+fixes in and give a counterexample with each fix turned off. Each row is one
+run with 4 threads, and every run gave the expected result. For a run with a
+fix turned off the table gives the fault found. Each finding in the table has
+a case in the review run of the testbench.
 
-They check data, order, one line per set and way, and deadlock, and each
-counterexample becomes a testbench case. They run outside continuous
-integration. No model has been run yet, so no finding is recorded here.
+========================  =======  =========  =====  ==========================
+Run                       Finding  States     Time   Result
+========================  =======  =========  =====  ==========================
+messages, all fixes       all      4,432,606  240 s  pass
+FIX_STORE_HOLD            O2, R1   80,057     0.7 s  fill installs a line
+                                                     without a younger store
+FIX_FORWARD_DRAINING      O1       640,909    7.1 s  lookup misses a draining
+                                                     entry's byte
+FIX_VICTIM_PENDING        L3       16         0.0 s  two misses on one set and
+                                                     way
+FIX_WAY_STATUS_AT_VICTIM  L1       397,957    4.4 s  drain writes a victim way
+                                                     between the beats
+FIX_FENCE_ACK             R3       257        0.0 s  st_sb_empty high before
+                                                     the write is visible
+FIX_RESET_BOTH_ENDS       L4       68         0.0 s  credits restart while the
+                                                     L2 holds a read
+FIX_L2_LINE_ORDER         O2       1,622      0.0 s  L2 serves a read before
+                                                     the older write
+FIX_INV_NO_ALLOCATE       I1       1,231      0.0 s  fill installs a line the
+                                                     L2 invalidated
+pipeline, all fixes       all      257,834    41 s   pass
+FIX_EVICT_DRAIN           O3, L2   4,222      0.1 s  TLB entry rewritten while
+                                                     a store holds it
+FIX_SLOT_PRIORITY         O5       52,407     0.8 s  whole-word write without
+                                                     the old word
+FIX_BOTH_SEARCHES         R2       43,627     0.7 s  two entries with one PPN
+FIX_LOOKUP_KILL           R4       62,722     1.0 s  drain writes the other
+                                                     page's line
+========================  =======  =========  =====  ==========================
 
-Scan is checked by a shift simulation through each chain of the stitched
-netlist. A short four-state simulation shows that no control output is unknown
-after reset, with the memories starting unknown.
+I1 is the invalidate case that the message model added to the design review.
+Writing the models forced these decisions, each stated in its section above:
+
+- a store landing in an entry up to fill beat 0 marks the miss no-allocate,
+  and an invalidate marks every outstanding miss to its way (Misses, fills and
+  invalidates),
+- the L2 may serve different lines out of order (Organization),
+- a drain's L2 write may go first, and its L1 write frees the entry (Store pipe
+  and store buffer),
+- the L2 end is dropped at a core reset, losing stores the L2 had not taken
+  (Clocks, resets and crossings),
+- the bank order, the retry of a lookup that loses its bank and the fill's
+  priority on the tag port (Load pipeline), and the extent of ``index_busy``
+  (TLB fill and sweep).
+
+What the models leave out falls to the testbench.
+
+- The message model leaves out stores of a whole word, more than one word per
+  line, writes by other cores, more than one invalidate or unacknowledged
+  write in flight, the PPN read, the TLB, the store ready rule, and more than
+  one core reset in a run.
+- The pipeline model leaves out stage R, pipe 1 as a load pipe, the second tag
+  copy, the bank structure, ASIDs and global entries, the TLB invalidate
+  operations, the 32-cycle PPN search, data values, credits and the L2 side.
+- Neither model covers the livelock guard of R5, because its bounded-response
+  check did not fit within five minutes.
+
+Testbench
+---------
+
+The self-checking testbench drives and checks the block at its ports. It keeps
+its own memory and page table and checks every load's data and cause, every
+response field, the L2 requests and the AHB-Lite responses. It does not run the
+reference model's trace checker. Its twelve runs all passed on the RTL in the
+sign-off's bench check of 17:02, which passed its 16 items with 12.3 s of
+simulation. The sign-off's other checks were not part of that run.
+
+===================  ==========================================================
+Run                  Content
+===================  ==========================================================
+workload             two hitting loads a cycle on different banks for 4,000
+                     cycles after a warm-up. It prints ``FIGURE load_gbps``
+                     (14.40 in that check) and gives the activity for power.
+latency              4-cycle responses of hits and replays on both pipes,
+                     back-to-back hits, both pipes missing one line in one
+                     cycle, a load two cycles after the second fill beat, a
+                     shared row and a bank conflict between the pipes
+resets               core_rst_n in traffic with L2 reads and unsent stores
+                     outstanding, an access from the first cycle after it,
+                     credits restarting at L2_CREDITS, ahb_hresetn during
+                     traffic, AHB-Lite accesses cut by either reset, counters
+                     checked exactly at the end
+sensor               codes and alarm through a model of the sensor around the
+                     threshold, the code rate, a threshold changed while
+                     disabled, and ahb_hresetn clearing control, status and
+                     count
+review               one named case for each of O1 to O5, L1 to L5 and R1 to
+                     R5, and I1 (an L2 invalidate before, between or after a
+                     fill's two beats). The run prints each case's name and
+                     result.
+random, seeds 1-7    constrained random loads, stores, TLB fills and
+                     invalidates, ASID changes, L2 invalidates, held credits,
+                     writes by another core, flushes and AHB-Lite traffic, in
+                     three profiles chosen by the seed, with the counters
+                     checked exactly at the end
+===================  ==========================================================
+
+The bench has these limits:
+
+- writes by another core happen only while the store buffer is empty,
+- store data sent to the L2 are checked through memory at fences, not write
+  by write,
+- scan_mode and scan_en stay 0,
+- the counters never wrap.
+
+Scan will be checked by a shift simulation through each chain of the stitched
+netlist, and a short four-state simulation will show that no control output is
+unknown after reset, with the memories starting unknown. Neither has been run.
 
 RTL status
 ==========
