@@ -8,6 +8,7 @@ module l1d_ahb_regs (
 
   // AHB-LITE
   input  logic        ahb_hsel,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
   input  logic        ahb_hwrite,
@@ -17,6 +18,7 @@ module l1d_ahb_regs (
   input  logic        ahb_hmastlock,
   input  logic        ahb_hready,
   input  logic [31:0] ahb_hwdata,
+  // verilator lint_on UNUSEDSIGNAL
   output logic        ahb_hreadyout,
   output logic        ahb_hresp,
   output logic [31:0] ahb_hrdata,

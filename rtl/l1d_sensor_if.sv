@@ -33,12 +33,12 @@ module l1d_sensor_if (
   );
 
   // CAPTURE RESET
-  // The toggle is cleared one capture_clk cycle after capture_ready falls,
-  // and capture_ready rises at least one cycle after the toggle is clear, so
-  // the fabric side masks the change that a reset makes, however short.
+  // The toggle is cleared only while capture_ready is already low, and
+  // capture_ready rises only once the toggle is clear, so from any start state
+  // the fabric side masks the change that a clear makes.
   logic capture_reset_n;
-  logic capture_reset_late_n;
   logic capture_ready;
+  logic code_toggle;
 
   l1d_sync u_capture_reset_sync (
     .clk (capture_clk),
@@ -47,16 +47,14 @@ module l1d_sensor_if (
   );
 
   always_ff @(posedge capture_clk) begin
-    capture_reset_late_n <= capture_reset_n;
-    capture_ready        <= capture_reset_n && capture_reset_late_n;
+    capture_ready <= capture_reset_n && (capture_ready || !code_toggle);
   end
 
   // CODE CAPTURE
-  logic code_toggle;
   logic code_clk;
 
   always_ff @(posedge capture_clk) begin
-    if (!capture_reset_late_n) begin
+    if (!capture_ready) begin
       code_toggle <= 1'b0;
     end else begin
       code_toggle <= code_toggle ^ valid;
