@@ -65,3 +65,16 @@ equiv:
 	  "log_file: 'eqcheck.log'" \
 	  > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+
+# OWN CHECKS
+# A four-state run of one of the project's own benches, from X: $(1) is the folder with files.f, $(2) the
+# bench's top. The cells' specify blocks are left out, so their timing checks and zero path delays play no
+# part. The exit status goes to simulate.status for the check to judge.
+SIMULATE_SECONDS ?= 600
+simulate = cd $(1) && { timeout $(SIMULATE_SECONDS) poppy sim -f files.f --top $(2) --seed 1 -nospecify \
+  --threads 4 --build-threads 4 > simulate.log 2>&1; echo $$? > simulate.status; }
+
+# CLOCK TREE
+# The router's tree builder trades skew for slack unless -max_skew bounds it; 30 ps keeps every port
+# register within the sign-off window round the mean arrival.
+export CTS_TOOL_ARGS = -max_skew 30
