@@ -1,0 +1,24 @@
+# CONTINUOUS INTEGRATION
+# The test command of every landing: sources and testbench with mutants, the layout through placement with
+# its own checks, equivalence of the placed netlist, and the early constraint check on the placed layout.
+CI_DIR = $(PROJECT)/build/ci
+CI_CORES ?= 8
+SIGNOFF_CONFIG = signoff/toliara_l1d.toml
+
+.PHONY: ci ci-model ci-function ci-layout ci-early place_checks
+
+ci: ci-model ci-function ci-layout ci-early
+
+ci-model:
+	cd $(PROJECT) && python3 -m pytest -q model
+
+ci-function:
+	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(CI_CORES)
+
+ci-layout: place place_checks check_floorplan equiv scan-shift slvt-share reset-x
+
+place_checks: $(RESULTS)/3_place.odb
+	LAYOUT_ODB=$< $(or $(PLACE_ROUTE_EXE),openroad) -no_init -exit $(PROJECT)/flow/place_checks.tcl
+
+ci-early: $(RESULTS)/3_place.def
+	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --early $< --out $(CI_DIR)/early -j $(CI_CORES)

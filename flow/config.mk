@@ -1,0 +1,78 @@
+FLOW_SETTINGS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT := $(abspath $(FLOW_SETTINGS)/..)
+
+# DESIGN
+export DESIGN_NAME = toliara_l1d
+export DESIGN_NICKNAME = toliara_l1d
+export PLATFORM = asap7
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT)/build/synth/toliara_l1d.v
+export SDC_FILE ?= $(PROJECT)/constraints/toliara_l1d_func.sdc
+
+# LIBRARIES
+# The first Vt gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MEMORY_VIEWS = fakeram7_128x64 fakeregfile_64x64 fakeregfile_32x46
+SENSOR_LEF ?= $(PROJECT)/macros/tsens_14x10.lef
+SENSOR_SLOW_LIB ?= $(PROJECT)/macros/tsens_14x10_ss.lib
+SENSOR_FAST_LIB ?= $(PROJECT)/macros/tsens_14x10_ff.lib
+
+export ADDITIONAL_LEFS = $(foreach view,$(MEMORY_VIEWS),$(PLATFORM_DIR)/lef/$(view).lef) $(SENSOR_LEF)
+export ADDITIONAL_LIBS = $(foreach view,$(MEMORY_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(view).lib) $(SENSOR_SLOW_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach view,$(MEMORY_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(view).lib) $(SENSOR_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach view,$(MEMORY_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(view).lib) $(SENSOR_FAST_LIB)
+
+export LAYER_PARASITICS_FILE = $(FLOW_SETTINGS)/layer_rc.tcl
+
+# Neither the memories nor the sensor have a layout of their own.
+export GDS_ALLOW_EMPTY = fake.*|tsens_14x10
+
+# FLOORPLAN
+# Bounding box of the L, W = 2H; the notch north-east of (2W/3, H/2) belongs to the neighbour.
+export DIE_AREA = 0 0 239.76 119.88
+export CORE_AREA = 1.08 1.08 238.68 118.80
+
+export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_SETTINGS)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SETTINGS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SETTINGS)/feed_points.tcl
+
+# PLACE
+# Everything between the west part and the leg passes the 60 um below the inner corner; a low target density
+# spreads the logic there and keeps global routing within its tracks.
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
+
+# ROUTE
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# The scripts below build the trunk and the memories' clock buffers ahead of the tree, and repair timing
+# after it, once the functional SDC has been read again with propagated clocks.
+export PRE_CTS_TCL = $(FLOW_SETTINGS)/cts.tcl
+export POST_CTS_TCL = $(FLOW_SETTINGS)/post_cts.tcl
+export FUNCTIONAL_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+# Hold is repaired to 10 ps, because extracted hold at the fast corner can come out a few ps worse than the
+# estimates from placement and global routes.
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/global_route.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/corner_timing.tcl

@@ -1,0 +1,64 @@
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set corner_x [expr {[$die xMin] + 2 * [$die dx] / 3}]
+set corner_y [expr {[$die yMin] + [$die dy] / 2}]
+
+# FEED POINTS
+# The chip's bumps stand on a 50 um lattice per rail, VDD 7.5 um and VSS 5 um west of the inner corner and
+# both 5 um south of it. Each point inside the block must land on an M9 strap of its own net; the list is
+# written in the form that sign-off takes as the block's power sources.
+set pitch [expr {50 * $micron}]
+set lines {}
+foreach {name offset_x} {VDD -7.5 VSS -5.0} {
+  set net [$block findNet $name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] == "M9"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  set first_x [expr {$corner_x + round($offset_x * $micron)}]
+  set first_y [expr {$corner_y - 5 * $micron}]
+  while {$first_x - $pitch > [$die xMin]} {
+    incr first_x -$pitch
+  }
+  while {$first_y - $pitch > [$die yMin]} {
+    incr first_y -$pitch
+  }
+
+  set points {}
+  for {set x $first_x} {$x < [$die xMax]} {incr x $pitch} {
+    for {set y $first_y} {$y < [$die yMax]} {incr y $pitch} {
+      if {$x > $corner_x && $y > $corner_y} {
+        continue
+      }
+      set on_strap 0
+      foreach strap $straps {
+        lassign $strap x_min y_min x_max y_max
+        if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+          set on_strap 1
+        }
+      }
+      if {!$on_strap} {
+        utl::error FLW 40 [format "The %s bump at (%.3f, %.3f) um misses the M9 straps of %s." $name \
+          [expr {double($x) / $micron}] [expr {double($y) / $micron}] $name]
+      }
+      lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    }
+  }
+  lappend lines "sources.$name = \[[join $points {, }]\]"
+  utl::info FLW 41 "[llength $points] $name bumps on the block's M9 straps."
+}
+
+set handle [open $::env(RESULTS_DIR)/power_sources.toml w]
+puts $handle [join $lines "\n"]
+close $handle
+
+# GRID CONNECTIVITY
+# Every macro, tap and rail must reach the straps of its net.
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -1,0 +1,88 @@
+PROJECT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_DIR = $(PROJECT)/build/checks
+CHECKS_RESULTS ?= $(or $(RESULTS),$(PROJECT)/build/flow/results/asap7/toliara_l1d/base)
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# The final netlist once the layout is routed, the placed one until then
+CHECK_NETLIST ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.v) $(CHECKS_RESULTS)/3_place.v)
+
+.PHONY: own-checks own-checks-bad-inputs scan-shift reset-x slvt-share sensor-ir
+
+# Every check runs even when one before it fails, and the target fails if any did.
+own-checks:
+	@failed=""; \
+	for check in scan-shift reset-x slvt-share sensor-ir; do \
+	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# SCAN SHIFT
+SCAN_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.tsv
+SCAN_DIR ?= $(CHECKS_DIR)/scan_shift
+MACRO_MODELS = tb/tsens_env_pkg.sv macros/fakeram7_128x64.sv macros/fakeregfile_64x64.sv \
+  macros/fakeregfile_32x46.sv macros/tsens_14x10.sv
+
+scan-shift:
+	rm -rf $(SCAN_DIR)
+	cd $(PROJECT) && python3 scripts/check_scan_shift.py prepare --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+	  --kit-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(addprefix --model ,$(MACRO_MODELS)) \
+	  --bench tests/cases/scan_shift_tb.sv --out $(SCAN_DIR)
+	$(call simulate,$(SCAN_DIR),scan_shift_tb)
+	python3 $(PROJECT)/scripts/check_scan_shift.py judge --expected $(SCAN_DIR)/expected.json \
+	  --log $(SCAN_DIR)/simulate.log --status $(SCAN_DIR)/simulate.status
+
+# RESET X
+RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
+RESET_X_REPLACE ?=
+CELL_MODELS = $(patsubst $(PROJECT)/%,%,$(sort $(wildcard $(PROJECT)/tb/cells/*.sv)))
+
+reset-x:
+	rm -rf $(RESET_X_DIR)
+	python3 $(PROJECT)/scripts/check_reset_x.py prepare --project $(PROJECT) \
+	  $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS)) --bench tests/cases/reset_x_tb.sv \
+	  $(addprefix --replace ,$(RESET_X_REPLACE)) --out $(RESET_X_DIR)
+	$(call simulate,$(RESET_X_DIR),reset_x_tb)
+	python3 $(PROJECT)/scripts/check_reset_x.py judge --log $(RESET_X_DIR)/simulate.log \
+	  --status $(RESET_X_DIR)/simulate.status
+
+# SLVT SHARE
+SLVT_LIMIT_PCT = 32
+
+slvt-share:
+	python3 $(PROJECT)/scripts/check_slvt_share.py $(CHECK_NETLIST) --design $(PROJECT)/design.json \
+	  --limit-pct $(SLVT_LIMIT_PCT)
+
+# SENSOR IR
+# Sign-off computes the drop at the typical corner unless its configuration names another, and takes the
+# supply from that corner's Liberty.
+IR_RUN ?= $(PROJECT)/build/signoff_full
+IR_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+SENSOR_IR_LIMIT_PCT = 1
+
+sensor-ir:
+	python3 $(PROJECT)/scripts/check_sensor_ir.py --ir-dir $(IR_RUN)/ir --def $(IR_RUN)/layout/final.def \
+	  --liberty $(IR_LIBERTY) --limit-pct $(SENSOR_IR_LIMIT_PCT)
+
+# BAD INPUTS
+# Each check must fail on an input known to be wrong: a netlist with one chain link tied low, the RTL with
+# the reset taken off two AHB output flops, a netlist of half SLVT cells and a drop of 1.3% at the sensor.
+BAD_DIR = $(CHECKS_DIR)/bad_inputs
+
+own-checks-bad-inputs:
+	rm -rf $(BAD_DIR)
+	mkdir -p $(BAD_DIR)
+	python3 $(PROJECT)/scripts/check_scan_shift.py cut --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+	  --chain 3 --position 400 --out $(BAD_DIR)/cut_link.v
+	patch -s -o $(BAD_DIR)/l1d_ahb_regs.sv $(PROJECT)/rtl/l1d_ahb_regs.sv \
+	  $(PROJECT)/tests/cases/reset_x_no_output_reset.patch
+	@passed=""; \
+	$(CHECKS_MAKE) scan-shift CHECK_NETLIST=$(BAD_DIR)/cut_link.v SCAN_DIR=$(BAD_DIR)/scan_shift \
+	  && passed="$$passed scan-shift"; \
+	$(CHECKS_MAKE) reset-x RESET_X_REPLACE=rtl/l1d_ahb_regs.sv=$(BAD_DIR)/l1d_ahb_regs.sv \
+	  RESET_X_DIR=$(BAD_DIR)/reset_x && passed="$$passed reset-x"; \
+	$(CHECKS_MAKE) slvt-share CHECK_NETLIST=$(PROJECT)/tests/cases/slvt_over_limit.v && passed="$$passed slvt-share"; \
+	$(CHECKS_MAKE) sensor-ir IR_RUN=$(PROJECT)/tests/cases/sensor_ir_over_limit && passed="$$passed sensor-ir"; \
+	if [ -n "$$passed" ]; then echo "passed on a bad input:$$passed"; exit 1; fi; \
+	echo "every own check failed on its bad input"
