@@ -1,7 +1,12 @@
 # CLOCKS
-# The tester shifts every chain at 100 MHz. sensor_clk clocks nothing in this mode and is not defined.
+# The tester shifts every chain at 100 MHz.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
+
+# The sensor runs on in this mode and clocks no flop, since the clock mux gives its capture flops fabric_clk.
+# Its clock is still defined, at the shift period, so that its code and valid arcs are timed as a crossing.
+set sensor [get_cells -filter "ref_name == tsens_14x10" *]
+create_clock -name sensor_clk -period 10000 [get_pins -of_objects $sensor -filter "name =~ *clk_out"]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -69,14 +74,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
-# SENSOR OUTPUTS
-set sensor [get_cells -filter "ref_name == tsens_14x10" *]
+# SENSOR_CLK AND FABRIC_CLK
+# Asynchronous clocks: code and valid reach the capture flops, which shift on fabric_clk in this mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks sensor_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks sensor_clk] -to [get_clocks fabric_clk]
 
-# The sensor clock is not defined in this mode, so its arcs to code and valid are cut and those pins start
-# asynchronous paths instead.
-set_disable_timing -from clk_out $sensor
-
-# The sensor runs on in this mode, so its alarm, code and valid are asynchronous to the scan clock.
-set sensor_out [get_pins -of_objects $sensor -filter "direction == output && name !~ *clk_out"]
-set_max_delay 10000 -ignore_clock_latency -from $sensor_out
-set_false_path -hold -from $sensor_out
+# SENSOR ALARM
+# The alarm is an asynchronous level into its two-flop synchronizer.
+set alarm [get_pins -of_objects $sensor -filter "direction == output && name =~ *alarm"]
+set_max_delay 10000 -ignore_clock_latency -from $alarm
+set_false_path -hold -from $alarm
