@@ -7,7 +7,7 @@ SIGNOFF_CONFIG = signoff/toliara_l1d.toml
 
 .PHONY: ci ci-model ci-function ci-layout ci-early place_checks
 
-ci: ci-model ci-function ci-layout ci-early
+ci: ci-model ci-function check-trace ci-layout ci-early
 
 ci-model:
 	cd $(PROJECT) && python3 -m pytest -q model

@@ -7,8 +7,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from l1d_model import (  # noqa: E402
-    CAUSE_CONFLICT, CAUSE_FAULT, CAUSE_LINE_MISS, CAUSE_TLB_MISS, SIZE_BYTES, L1dModel, ModelError,
-    extend,
+    CAUSE_CONFLICT, CAUSE_FAULT, CAUSE_LINE_MISS, CAUSE_TLB_MISS, PAGE_BITS, SIZE_BYTES, L1dModel,
+    ModelError, Translation, extend,
 )
 
 NUMBER = r"(0x[0-9a-fA-F]+|[0-9]+)"
@@ -24,8 +24,10 @@ PATTERNS = {
         rf"LD([01]) va={NUMBER} size=([0-3]) signed=([01]) -> (hit data={NUMBER}|replay cause={NUMBER})$"),
 }
 
-# Order of events that share a cycle: a load does not see a store accepted in its own cycle.
-RANK = {"RESET": 0, "ASID": 1, "MEM": 2, "LD": 3, "ST": 4, "TLBF": 5, "TLBDONE": 6}
+# Order of events that share a cycle. A load does not see a store accepted in its own cycle but
+# sees the whole result of a TLB operation that completes in it, and that operation ends before
+# the next one, accepted back to back in the same cycle, begins.
+RANK = {"RESET": 0, "TLBDONE": 1, "ASID": 2, "MEM": 3, "LD": 4, "ST": 5, "TLBF": 6}
 
 
 def number(text):
@@ -56,6 +58,7 @@ class Checker:
     def __init__(self):
         self.model = L1dModel()
         self.previous_tlb = None      # TLB before an operation that has not finished
+        self.removed = []             # entries of previous_tlb that the operation removes
         self.errors = []
         self.loads = 0
         self.hits = 0
@@ -68,7 +71,25 @@ class Checker:
         current = self.model.translate(va)
         if self.previous_tlb is None:
             return [current]
-        return [current, self.previous_tlb.lookup(va >> 12, self.model.asid)]
+        previous = self.previous_tlb.lookup(va >> PAGE_BITS, self.model.asid)
+        options = [current, previous]
+
+        # A removed entry is cleared well before the new one is written, so an access in
+        # between misses even when the operation leaves a matching entry (a duplicate fill).
+        if any(entry is previous.entry for entry in self.removed):
+            options.append(Translation())
+        return options
+
+    def end_operation(self):
+        self.previous_tlb = None
+        self.removed = []
+
+    def begin_operation(self, op, vpn, asid, is_global, ppn, attr):
+        self.previous_tlb = self.model.tlb.copy()
+        self.model.tlb_operation(op, vpn, asid, is_global, ppn, attr)
+        kept = self.model.tlb.entries
+        self.removed = [entry for index, entry in enumerate(self.previous_tlb.entries)
+                        if entry is not None and kept[index] is not entry]
 
     def capacity_unsure(self):
         tlbs = [self.model.tlb] + ([self.previous_tlb] if self.previous_tlb else [])
@@ -154,14 +175,13 @@ class Checker:
                     self.model.preload(number(groups[0]), number(groups[1]))
                 elif kind == "RESET":
                     self.model.reset()
-                    self.previous_tlb = None
+                    self.end_operation()
                 elif kind == "TLBF":
                     op, vpn, asid, is_global, ppn, attr = groups
-                    self.previous_tlb = self.model.tlb.copy()
-                    self.model.tlb_operation(number(op), number(vpn), number(asid),
-                                             is_global == "1", number(ppn), number(attr))
+                    self.begin_operation(number(op), number(vpn), number(asid),
+                                         is_global == "1", number(ppn), number(attr))
                 elif kind == "TLBDONE":
-                    self.previous_tlb = None
+                    self.end_operation()
             except ModelError as error:
                 self.fail(str(error), line)
         return not self.errors

@@ -161,3 +161,36 @@ def test_command_line_passes_good_trace(tmp_path, capsys):
     log.write_text(GOOD)
     assert main([str(log)]) == 0
     assert "PASS 7 loads (4 hits), 2 stores, 0 errors" in capsys.readouterr().out
+
+
+def test_back_to_back_operations_end_before_the_next_begins():
+    # the second fill is accepted in the cycle in which the first completes
+    text = ("TRACE 1 TLBF op=0 vpn=0x10 asid=0x0 global=0 ppn=0x2 attr=0x3\n"
+            "TRACE 3 MEM pa=0x2000 data=0x5\n"
+            "TRACE 3 MEM pa=0x3000 data=0x6\n"
+            "TRACE 40 TLBF op=0 vpn=0x10 asid=0x0 global=0 ppn=0x3 attr=0x3\n"
+            "TRACE 40 TLBDONE\n"
+            "TRACE 41 LD0 va=0x10000 size=0 signed=0 -> hit data=0x5\n"
+            "TRACE 80 TLBDONE\n"
+            "TRACE 80 LD0 va=0x10000 size=0 signed=0 -> hit data=0x5\n")
+    passed, checker = run(text)
+    assert not passed
+    assert len(checker.errors) == 1 and "TRACE 80" in checker.errors[0]
+
+
+def test_tlb_miss_while_an_operation_removes_the_entry():
+    # a duplicate fill removes the entry and writes the same one back
+    text = ("TRACE 1 TLBF op=0 vpn=0x10 asid=0x0 global=0 ppn=0x2 attr=0x3\n"
+            "TRACE 40 TLBDONE\n"
+            "TRACE 50 TLBF op=0 vpn=0x10 asid=0x0 global=0 ppn=0x2 attr=0x3\n"
+            "TRACE 60 LD0 va=0x10000 size=0 signed=0 -> replay cause=0\n"
+            "TRACE 61 ST va=0x10000 be=0x01 data=0x1 -> replay cause=0\n"
+            "TRACE 90 TLBDONE\n"
+            "TRACE 100 TLBF op=0 vpn=0x11 asid=0x0 global=0 ppn=0x3 attr=0x3\n"
+            "TRACE 110 LD0 va=0x10000 size=0 signed=0 -> replay cause=0\n"
+            "TRACE 111 ST va=0x10000 be=0x01 data=0x1 -> replay cause=0\n"
+            "TRACE 140 TLBDONE\n")
+    passed, checker = run(text)
+    assert not passed
+    assert len(checker.errors) == 2
+    assert "TRACE 110" in checker.errors[0] and "TRACE 111" in checker.errors[1]

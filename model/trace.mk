@@ -2,6 +2,7 @@ TRACE_MODEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TRACE_ROOT := $(abspath $(TRACE_MODEL_DIR)/..)
 TRACE_BUILD ?= $(TRACE_ROOT)/build/trace
 TRACE_JOBS ?= 4
+TRACE_CHECKER ?= $(TRACE_MODEL_DIR)/check_trace.py
 
 # Sources, runs and clock period come from the design description, so the check follows its bench.
 trace_design = $(shell python3 -c 'import json; design = json.load(open("$(TRACE_ROOT)/design.json")); print($(1))')
@@ -28,7 +29,7 @@ check-trace:
 	  if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
 	    echo "check-trace: FAIL $$name: the run did not end with BENCH PASS"; status=1; \
 	  fi; \
-	  result=$$(python3 $(TRACE_MODEL_DIR)/check_trace.py $$log) || status=1; \
+	  result=$$(python3 $(TRACE_CHECKER) $$log) || status=1; \
 	  echo "$$name: $$(echo "$$result" | tail -1)"; \
 	  echo "$$result" | head -n -1 | head -5; \
 	done < $(TRACE_BUILD)/runs.txt; \
