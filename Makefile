@@ -73,7 +73,7 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 # CLOCK TREE, ROUTING AND GDS
-# The flow tracks none of its hook scripts, so each stage below is rerun, with all after it, when its
+# The flow tracks only a few of its hook scripts, so each stage below is rerun, with all after it, when its
 # input database or one of its own scripts is newer than its result.
 .PHONY: cts grt route final gds routed_picture
 CTS_SCRIPTS = $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/post_cts.tcl

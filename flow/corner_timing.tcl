@@ -10,8 +10,8 @@ foreach corner {slow fast} {
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded >> $report
 foreach corner {slow fast} {
-  puts "$corner corner"
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+    puts "$corner corner, $delay paths: worst slack [get_property $path slack] ps"
+  }
 }
-report_tns

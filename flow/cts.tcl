@@ -6,9 +6,9 @@ set micron [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 
 # MEMORY CLOCK PINS
-# The tree builder gives the memories a tree of their own, clocked well before the registers, and hold repair
-# then buffers every memory input. Each memory gets its own clock buffer at its clock pins instead, which
-# the tree takes as an ordinary sink and balances with the registers.
+# Left to itself, the tree builder can put the memories on a tree of their own, clocked ahead of the
+# registers, and hold repair then pays at every memory input. Each memory gets a clock buffer of its own at
+# its clock pins instead, which the tree balances with the registers like any other sink.
 set clock_net [[$block findBTerm core_clk] getNet]
 set memory_pins {}
 foreach iterm [$clock_net getITerms] {

@@ -4,5 +4,5 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # The supply straps would hide the signal routing, so the supply nets are left out.
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} $::env(PICTURE_PNG)

@@ -37,6 +37,16 @@ lef = "macros/tsens_14x10.lef"
 lib = { slow = "macros/tsens_14x10_ss.lib", typical = "macros/tsens_14x10_tt.lib", fast = "macros/tsens_14x10_ff.lib" }
 model = ["tb/tsens_env_pkg.sv", "macros/tsens_14x10.sv"]
 
+# POWER
+# The sources are the bumps that flow/feed_points.tcl finds on the M9 straps and writes to
+# power_sources.toml beside the layout; they are copied here from that file.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+sources.VDD = [["M9", 2.340, 4.940], ["M9", 2.340, 54.940], ["M9", 2.340, 104.940], ["M9", 52.340, 4.940], ["M9", 52.340, 54.940], ["M9", 52.340, 104.940], ["M9", 102.340, 4.940], ["M9", 102.340, 54.940], ["M9", 102.340, 104.940], ["M9", 152.340, 4.940], ["M9", 152.340, 54.940], ["M9", 152.340, 104.940], ["M9", 202.340, 4.940], ["M9", 202.340, 54.940]]
+sources.VSS = [["M9", 4.840, 4.940], ["M9", 4.840, 54.940], ["M9", 4.840, 104.940], ["M9", 54.840, 4.940], ["M9", 54.840, 54.940], ["M9", 54.840, 104.940], ["M9", 104.840, 4.940], ["M9", 104.840, 54.940], ["M9", 104.840, 104.940], ["M9", 154.840, 4.940], ["M9", 154.840, 54.940], ["M9", 154.840, 104.940], ["M9", 204.840, 4.940], ["M9", 204.840, 54.940]]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

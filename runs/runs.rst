@@ -1,0 +1,34 @@
+Layout runs
+===========
+
+Every run below started from the same synthesized netlist (build/synth, 16:42) and the functional SDC, on
+the work tree of its time; the flow scripts were first committed at 17:50 (8df5df1), and every run used
+edits that were not yet committed.
+Timing is the flow's own at the stage reached, slow corner for setup and both corners for hold, except
+where a row names sign-off. Overflow is the global router's final figure, and DRC the detailed router's
+marker count. Area is the flow's design area, which counts the macros (6,957 um2); cells are standard
+cells without taps and fill.
+
+=====  ================  ===========  ============  =====  =====  =====  =====  ===  ======  ======
+Run    Date              Tree         Reached       WNS    TNS    Hold   Ovfl   DRC  Area    Cells
+=====  ================  ===========  ============  =====  =====  =====  =====  ===  ======  ======
+trial  2026-12-20 16:46  uncommitted  fill cells    -12.7  -281   -0.8   939    498  14,165  52,694
+A      2026-12-20 17:34  uncommitted  global route  0      0      +10.1  2,826  --   13,442  --
+B      2026-12-20 17:38  uncommitted  global route  0      0      +10.5  56     --   13,446  44,887
+D      2026-12-20 17:47  uncommitted  global route  0      0      +10.5  73     --   13,500  --
+E      2026-12-20 17:53  uncommitted  GDS           0      0      +10.1  56     0    13,446  44,887
+F      2026-12-20 18:12  uncommitted  GDS           0      0      +10.1  54     0    13,422  --
+F2     2026-12-20 18:27  uncommitted  GDS           0      0      +9.9   45     0    13,435  44,947
+F3     2026-12-20 18:54  uncommitted  GDS           0      0      +9.9   45     0    13,435  44,947
+=====  ================  ===========  ============  =====  =====  =====  =====  ===  ======  ======
+
+Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
+runs D and F not at all. Worst setup slack, where WNS is 0: A +87.5 ps, B +18.7 ps, D +39.3 ps, E +28.9 ps,
+F +79.9 ps, F2 and F3 +74.9 ps. From E on, the final report reads each corner's own parasitics; the hold column
+is then the fast corner's.
+
+Records: trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
+(run E through the whole sign-off, and runs F to F3, which mend its port and shift-mode failures). Run E
+is run B rebuilt from the floorplan once the tag shift of run D was taken back; its global routing matched
+run B's exactly. Runs F to F3 restart from run E's placement at the clock tree; F3 differs from F2 only in
+the names of the new port buffers.
