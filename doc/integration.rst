@@ -11,9 +11,9 @@ section Floorplan.
 Outline
 =======
 
-The block is an L in a 240 x 120 um bounding box. The north-east notch of
-80 x 60 um belongs to the integer execution cluster, and the notch's inner
-corner C lies at (160, 60) from the block's south-west corner. The abstract
+The block is an L in a 243.00 x 121.50 um bounding box. The north-east notch
+of 81.00 x 60.75 um belongs to the integer execution cluster, and the notch's
+inner corner C lies at (162.00, 60.75) um from the block's south-west corner. The abstract
 describes the L shape with an overlap outline, so the notch is free for the
 neighbour's cells. The outline is fixed at RTL freeze, which has not been
 reached, so these figures can still change.

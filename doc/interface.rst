@@ -37,7 +37,7 @@ The testbench never overrides the defaults.
 =============  =======  =====  ==============================================
 Parameter      Default  Range  Meaning
 =============  =======  =====  ==============================================
-STB_ENTRIES    16       12-24  store-buffer entries
+STB_ENTRIES    21       12-24  store-buffer entries
 L2_CREDITS     4        1-7    L2 request credits held after reset (the
                                CACHE_STATUS field has 3 bits)
 =============  =======  =====  ==============================================

@@ -189,16 +189,25 @@ in reset.
 STB_ENTRIES
 -----------
 
-STB_ENTRIES is 16 by default and may be set from 12 to 24. An entry costs
-about 560 synthesized cells. After trial synthesis at 16 entries (S16 cells)
-it is set to
+STB_ENTRIES may be set from 12 to 24, and is chosen so that the routed block
+comes nearest to 48,000 placed cells (taps and fill aside, as sign-off counts
+them). We set it from measured figures:
 
-  STB_ENTRIES = 16 + round((48,000 / 1.25 - S16) / 560),
+=========================================================  ==========
+Figure                                                     Value
+=========================================================  ==========
+synthesized cells at 16 entries                            36,241
+synthesized cells at 20 entries                            38,097
+synthesized cells per entry, (38,097 - 36,241) / 4         464
+routed cells at 16 entries (first whole sign-off)          44,887
+routed cells per synthesized cell, 44,887 / 36,241         1.24
+routed cells per entry, 464 x 1.24                         575
+entries to add, (48,000 - 44,887) / 575                    5.4
+=========================================================  ==========
 
-limited to 12 to 24, so that the placed count comes nearest to 48,000 cells.
-The factor 1.25 is replaced by the measured ratio of placed to synthesized
-cells once a placement exists. The rule has not been applied yet, so
-STB_ENTRIES is 16 in the RTL and in the testbench.
+Sixteen plus five gives STB_ENTRIES = 21 (about 47,760 cells expected), which is
+nearer than 22 (about 48,340). A trial layout at 21 entries routed 47,585
+cells. STB_ENTRIES is 21 in the RTL, and the testbench runs with it.
 
 Misses, fills and invalidates
 =============================
@@ -440,11 +449,19 @@ buffers. The first placement replaces these figures.
 - L area = 12,717 / 0.52 = 24,456 um2.
 - Bounding box = 24,456 x 6/5 = 29,347 um2, and with W = 2H this gives
   H = 121 um and W = 242 um.
-- We use 240 x 120 um. The L is then 24,000 um2 at 53% utilization, and the
-  leg south-east of C is 80 x 60 um. The floorplan script snaps the outline
-  to the 0.27 um rows.
-- The two notch edges are 80 um and 60 um long. The outline is fixed at RTL
-  freeze.
+
+The first placement (16 store-buffer entries) measured 5,566 um2 of cells at the
+floorplan, which gave 239.76 x 119.88 um at 52.3%. With 21 entries the cells
+take 5,955 um2, and cells and macros 12,912 um2:
+
+- L area needed = 12,912 / 0.52 = 24,830 um2, so H = (3/5 x 24,830)^0.5 =
+  122.1 um.
+- H moves in steps of 1.62 um, which keep H/2 on whole 0.27 um rows and W on
+  whole 0.054 um sites. The nearest steps are 121.50 um (52.5%) and 123.12 um
+  (51.1%), so we use W x H = 243.00 x 121.50 um, with C at (162.00, 60.75) um.
+- The L is then 24,604 um2 at 52.5% utilization at the floorplan. The two
+  notch edges are 81.00 um and 60.75 um long, and the leg south-east of C is
+  81.00 x 60.75 um. The outline is fixed at RTL freeze.
 
 Pins
 ----
@@ -743,5 +760,5 @@ unknown after reset, with the memories starting unknown. Neither has been run.
 RTL status
 ==========
 
-The RTL is not frozen. The outline (240 x 120 um with the 80 x 60 um notch)
+The RTL is not frozen. The outline (243.00 x 121.50 um with the 81.00 x 60.75 um notch)
 and the pin sides join the sign-off limits at RTL freeze.

@@ -32,8 +32,8 @@ export GDS_ALLOW_EMPTY = fake.*|tsens_14x10
 
 # FLOORPLAN
 # Bounding box of the L, W = 2H; the notch north-east of (2W/3, H/2) belongs to the neighbour.
-export DIE_AREA = 0 0 239.76 119.88
-export CORE_AREA = 1.08 1.08 238.68 118.80
+export DIE_AREA = 0 0 243.00 121.50
+export CORE_AREA = 1.08 1.08 241.92 120.42
 
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SETTINGS)/pins.tcl

@@ -105,14 +105,16 @@ place_pair [find_macro {u_tag[./]copy1_ways01[./]u_macro}] [find_macro {u_tag[./
 
 # NORTH-WEST OF THE CORNER
 # Tag copy 0 leaves an 18 um column beside the ld0 pins for the CAM's search port and the response flops;
-# way 0 abuts it back to back. The tags stand one M4 track below the core's top edge, because placement
-# snaps their pins onto the tracks.
+# way 0 abuts it back to back. Both stand one M4 track below the core's top edge, because placement
+# snaps their pins onto the tracks and may move them up by up to a pitch.
+set top_margin [expr {[[$tech findLayer M4] getPitch] / double($micron)}]
 set tag0_x [expr {$corner_x - 18.0 - $pair_width}]
-set tag0_y [expr {$core_top - $tag_height - [[$tech findLayer M4] getPitch] / double($micron)}]
+set tag0_y [expr {$core_top - $tag_height - $top_margin}]
 place_pair [find_macro {u_tag[./]copy0_ways01[./]u_macro}] [find_macro {u_tag[./]copy0_ways23[./]u_macro}] \
   $tag0_x $tag0_y $tag_channel
 
-place_cluster 0 [expr {$tag0_x - $cluster_width}] [expr {$core_top - $cluster_height}] $data_channel $stack_gap
+place_cluster 0 [expr {$tag0_x - $cluster_width}] [expr {$core_top - $cluster_height - $top_margin}] $data_channel \
+  $stack_gap
 
 # SOUTH-WEST OF THE CORNER
 # Way 2 leaves 27 um west of the corner for both load muxes and the store buffer. Everything between the

@@ -1,6 +1,6 @@
 // Toliara-L1D: 16 KB four-way prevalidated-tag L1 data cache.
 module toliara_l1d #(
-  parameter int STB_ENTRIES = 16,
+  parameter int STB_ENTRIES = 21,
   parameter int L2_CREDITS  = 4
 ) (
   // CLOCKS, RESETS AND SCAN

@@ -44,8 +44,26 @@ model = ["tb/tsens_env_pkg.sv", "macros/tsens_14x10.sv"]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["M9", 2.340, 4.940], ["M9", 2.340, 54.940], ["M9", 2.340, 104.940], ["M9", 52.340, 4.940], ["M9", 52.340, 54.940], ["M9", 52.340, 104.940], ["M9", 102.340, 4.940], ["M9", 102.340, 54.940], ["M9", 102.340, 104.940], ["M9", 152.340, 4.940], ["M9", 152.340, 54.940], ["M9", 152.340, 104.940], ["M9", 202.340, 4.940], ["M9", 202.340, 54.940]]
-sources.VSS = [["M9", 4.840, 4.940], ["M9", 4.840, 54.940], ["M9", 4.840, 104.940], ["M9", 54.840, 4.940], ["M9", 54.840, 54.940], ["M9", 54.840, 104.940], ["M9", 104.840, 4.940], ["M9", 104.840, 54.940], ["M9", 104.840, 104.940], ["M9", 154.840, 4.940], ["M9", 154.840, 54.940], ["M9", 154.840, 104.940], ["M9", 204.840, 4.940], ["M9", 204.840, 54.940]]
+sources.VDD = [["M9", 4.500, 5.750], ["M9", 4.500, 55.750], ["M9", 4.500, 105.750], ["M9", 54.500, 5.750], ["M9", 54.500, 55.750], ["M9", 54.500, 105.750], ["M9", 104.500, 5.750], ["M9", 104.500, 55.750], ["M9", 104.500, 105.750], ["M9", 154.500, 5.750], ["M9", 154.500, 55.750], ["M9", 154.500, 105.750], ["M9", 204.500, 5.750], ["M9", 204.500, 55.750]]
+sources.VSS = [["M9", 7.000, 5.750], ["M9", 7.000, 55.750], ["M9", 7.000, 105.750], ["M9", 57.000, 5.750], ["M9", 57.000, 55.750], ["M9", 57.000, 105.750], ["M9", 107.000, 5.750], ["M9", 107.000, 55.750], ["M9", 107.000, 105.750], ["M9", 157.000, 5.750], ["M9", 157.000, 55.750], ["M9", 157.000, 105.750], ["M9", 207.000, 5.750], ["M9", 207.000, 55.750]]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_hmastlock", "ahb_hburst", "ahb_hprot", "ahb_hsize", "ahb_htrans[0]", "ahb_haddr[0]",
+  "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]",
+  "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]",
+  "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]",
+  "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]",
+  "ahb_haddr[31]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]",
+  "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+  "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite inputs that this slave does not need: word registers in a 256-byte window decoded from haddr[7:2], every access taken as a single word, no protection or locking, htrans[1] alone tells an active transfer, and the register fields hold hwdata[21:16], [15:8] and [0] only"
+
+[[allow]]
+what = "unread_input"
+names = ["st_req_va[0]", "st_req_va[1]", "st_req_va[2]"]
+reason = "a store names its 8-byte word by st_req_va[47:3] and its bytes by st_req_be, so the low address bits carry nothing"
 
 # SCAN
 [[inserted]]
