@@ -79,6 +79,9 @@ clean:
 CTS_SCRIPTS = $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/post_cts.tcl
 FINAL_SCRIPTS = $(PROJECT)/flow/corner_timing.tcl $(PROJECT)/flow/layer_rc.tcl
 
+$(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) place
+
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)

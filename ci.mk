@@ -22,3 +22,15 @@ place_checks: $(RESULTS)/3_place.odb
 
 ci-early: $(RESULTS)/3_place.def
 	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --early $< --out $(CI_DIR)/early -j $(CI_CORES)
+
+# SIGN-OFF
+# The whole block from synthesis to GDS, the sign-off command on it, then the project's own checks, which
+# read the sign-off run's IR results. Outside CI: it takes about 40 minutes.
+SIGNOFF_OUT = $(PROJECT)/build/signoff/toliara_l1d
+SIGNOFF_CORES ?= 10
+
+.PHONY: signoff
+signoff: gds
+	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || true
+	$(MAKE) --no-print-directory own-checks IR_RUN=$(SIGNOFF_OUT)
+	cd $(PROJECT) && python3 -c 'import json, sys; verdict = json.load(open("$(SIGNOFF_OUT)/report.json"))["verdict"]; print("verdict", verdict); sys.exit(verdict not in ("PASS", "OPEN"))'

@@ -57,7 +57,7 @@ slvt-share:
 # SENSOR IR
 # Sign-off computes the drop at the typical corner unless its configuration names another, and takes the
 # supply from that corner's Liberty.
-IR_RUN ?= $(PROJECT)/build/signoff_full
+IR_RUN ?= $(PROJECT)/build/signoff/toliara_l1d
 IR_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 SENSOR_IR_LIMIT_PCT = 1
 
