@@ -20,6 +20,7 @@ E      2026-12-20 17:53  uncommitted  GDS           0      0      +10.1  56     
 F      2026-12-20 18:12  uncommitted  GDS           0      0      +10.1  54     0    13,422  --
 F2     2026-12-20 18:27  uncommitted  GDS           0      0      +9.9   45     0    13,435  44,947
 F3     2026-12-20 18:54  uncommitted  GDS           0      0      +9.9   45     0    13,435  44,947
+G      2026-12-20 19:13  43bfae1      sign-off      0      0      -13.0  171    0    13,864  47,585
 =====  ================  ===========  ============  =====  =====  =====  =====  ===  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
@@ -27,7 +28,12 @@ runs D and F not at all. Worst setup slack, where WNS is 0: A +87.5 ps, B +18.7 
 F +79.9 ps, F2 and F3 +74.9 ps. From E on, the final report reads each corner's own parasitics; the hold column
 is then the fast corner's.
 
-Records: trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
+Run G has 21 store-buffer entries and the 243.00 x 121.50 um outline, and was built from synthesis by
+the committed flow; its timing and hold columns are the whole sign-off's (setup +61.0 ps at SS, hold -2.9 ps
+at FF in the functional mode and -13.0 ps in shift), its overflow the global router's last incremental
+figure, and its cells sign-off's placed_cells.
+
+Records: stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
 (run E through the whole sign-off, and runs F to F3, which mend its port and shift-mode failures). Run E
 is run B rebuilt from the floorplan once the tag shift of run D was taken back; its global routing matched
 run B's exactly. Runs F to F3 restart from run E's placement at the clock tree; F3 differs from F2 only in
