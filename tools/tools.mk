@@ -57,6 +57,8 @@ equiv:
 	  "clock: ['core_clk', 'fabric_clk']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
+	  "reset: {core_rst_n: 0, ahb_hresetn: 0}" \
+	  "reset_cycles: 8" \
 	  "ignored_cells: ['TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_SL']" \
 	  "hints: ['inputs/stages']" \
 	  "threads: 4" \
