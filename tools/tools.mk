@@ -25,6 +25,7 @@ $(SYNTH_DIR)/toliara_l1d.v: $(PROJECT)/tools/synthesize.tcl $(PROJECT)/design.js
 # exist only in the layout; scan_en is held at 0.
 EQUIV_NETLIST ?= $(PROJECT)/build/flow/results/asap7/toliara_l1d/base/3_place.v
 EQUIV_DIR = $(realpath $(PROJECT)/build)/equiv
+EQUIV_SECONDS ?= 3600
 EQUIV_LIBS = $(KIT_VIEWS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(KIT_VIEWS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(KIT_VIEWS)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
   $(foreach vt,L R SL,$(KIT_VIEWS)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
@@ -62,7 +63,7 @@ equiv:
 	  "ignored_cells: ['TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_SL']" \
 	  "hints: ['inputs/stages']" \
 	  "threads: 4" \
-	  "budget_wall_s: 3600" \
+	  "budget_wall_s: $(EQUIV_SECONDS)" \
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" \
 	  > $(EQUIV_DIR)/job.yaml
