@@ -39,8 +39,10 @@ records this one.
 | Mutants | 26 of 30, 14 of 20 in control | pass | sign-off, run G's testbench |
 
 Closed: RTL, testbench and reference model, the Murphi models, constraints in both modes, the flow to GDS,
-equivalence, crossings, coverage and mutants. Open: the power grid's IR drop, hold and slew on scan_en in
-shift mode, one functional hold endpoint, the hand-off views (abstract LEF, Liberty per corner) and RTL freeze.
+sign-off's equivalence and RTL checks, crossings, coverage and mutants. Open: the power grid's IR drop, hold
+and slew on scan_en in shift mode, one functional hold endpoint, the CI proof of the placed netlist against
+the RTL (the checker reaches no answer at 21 store-buffer entries), the hand-off views (abstract LEF, Liberty
+per corner) and RTL freeze.
 
 ## Using the repository
 
