@@ -107,147 +107,163 @@ module l1d_data (
 
   // DATA ARRAYS
   l1d_sram_data way0_bank0 (
-    .clk        (clk),
-    .enable     (macro_enable[0][0]),
-    .write      (macro_write[0][0]),
-    .address    (macro_address[0][0]),
-    .write_data (macro_write_data[0][0]),
-    .read_data  (macro_read_data[0][0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[0][0]),
+    .write       (macro_write[0][0]),
+    .address     (macro_address[0][0]),
+    .write_data  (macro_write_data[0][0]),
+    .read_data   (macro_read_data[0][0])
   );
 
   l1d_sram_data way0_bank1 (
-    .clk        (clk),
-    .enable     (macro_enable[0][1]),
-    .write      (macro_write[0][1]),
-    .address    (macro_address[0][1]),
-    .write_data (macro_write_data[0][1]),
-    .read_data  (macro_read_data[0][1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[0][1]),
+    .write       (macro_write[0][1]),
+    .address     (macro_address[0][1]),
+    .write_data  (macro_write_data[0][1]),
+    .read_data   (macro_read_data[0][1])
   );
 
   l1d_sram_data way0_bank2 (
-    .clk        (clk),
-    .enable     (macro_enable[0][2]),
-    .write      (macro_write[0][2]),
-    .address    (macro_address[0][2]),
-    .write_data (macro_write_data[0][2]),
-    .read_data  (macro_read_data[0][2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[0][2]),
+    .write       (macro_write[0][2]),
+    .address     (macro_address[0][2]),
+    .write_data  (macro_write_data[0][2]),
+    .read_data   (macro_read_data[0][2])
   );
 
   l1d_sram_data way0_bank3 (
-    .clk        (clk),
-    .enable     (macro_enable[0][3]),
-    .write      (macro_write[0][3]),
-    .address    (macro_address[0][3]),
-    .write_data (macro_write_data[0][3]),
-    .read_data  (macro_read_data[0][3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[0][3]),
+    .write       (macro_write[0][3]),
+    .address     (macro_address[0][3]),
+    .write_data  (macro_write_data[0][3]),
+    .read_data   (macro_read_data[0][3])
   );
 
   l1d_sram_data way1_bank0 (
-    .clk        (clk),
-    .enable     (macro_enable[1][0]),
-    .write      (macro_write[1][0]),
-    .address    (macro_address[1][0]),
-    .write_data (macro_write_data[1][0]),
-    .read_data  (macro_read_data[1][0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[1][0]),
+    .write       (macro_write[1][0]),
+    .address     (macro_address[1][0]),
+    .write_data  (macro_write_data[1][0]),
+    .read_data   (macro_read_data[1][0])
   );
 
   l1d_sram_data way1_bank1 (
-    .clk        (clk),
-    .enable     (macro_enable[1][1]),
-    .write      (macro_write[1][1]),
-    .address    (macro_address[1][1]),
-    .write_data (macro_write_data[1][1]),
-    .read_data  (macro_read_data[1][1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[1][1]),
+    .write       (macro_write[1][1]),
+    .address     (macro_address[1][1]),
+    .write_data  (macro_write_data[1][1]),
+    .read_data   (macro_read_data[1][1])
   );
 
   l1d_sram_data way1_bank2 (
-    .clk        (clk),
-    .enable     (macro_enable[1][2]),
-    .write      (macro_write[1][2]),
-    .address    (macro_address[1][2]),
-    .write_data (macro_write_data[1][2]),
-    .read_data  (macro_read_data[1][2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[1][2]),
+    .write       (macro_write[1][2]),
+    .address     (macro_address[1][2]),
+    .write_data  (macro_write_data[1][2]),
+    .read_data   (macro_read_data[1][2])
   );
 
   l1d_sram_data way1_bank3 (
-    .clk        (clk),
-    .enable     (macro_enable[1][3]),
-    .write      (macro_write[1][3]),
-    .address    (macro_address[1][3]),
-    .write_data (macro_write_data[1][3]),
-    .read_data  (macro_read_data[1][3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[1][3]),
+    .write       (macro_write[1][3]),
+    .address     (macro_address[1][3]),
+    .write_data  (macro_write_data[1][3]),
+    .read_data   (macro_read_data[1][3])
   );
 
   l1d_sram_data way2_bank0 (
-    .clk        (clk),
-    .enable     (macro_enable[2][0]),
-    .write      (macro_write[2][0]),
-    .address    (macro_address[2][0]),
-    .write_data (macro_write_data[2][0]),
-    .read_data  (macro_read_data[2][0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[2][0]),
+    .write       (macro_write[2][0]),
+    .address     (macro_address[2][0]),
+    .write_data  (macro_write_data[2][0]),
+    .read_data   (macro_read_data[2][0])
   );
 
   l1d_sram_data way2_bank1 (
-    .clk        (clk),
-    .enable     (macro_enable[2][1]),
-    .write      (macro_write[2][1]),
-    .address    (macro_address[2][1]),
-    .write_data (macro_write_data[2][1]),
-    .read_data  (macro_read_data[2][1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[2][1]),
+    .write       (macro_write[2][1]),
+    .address     (macro_address[2][1]),
+    .write_data  (macro_write_data[2][1]),
+    .read_data   (macro_read_data[2][1])
   );
 
   l1d_sram_data way2_bank2 (
-    .clk        (clk),
-    .enable     (macro_enable[2][2]),
-    .write      (macro_write[2][2]),
-    .address    (macro_address[2][2]),
-    .write_data (macro_write_data[2][2]),
-    .read_data  (macro_read_data[2][2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[2][2]),
+    .write       (macro_write[2][2]),
+    .address     (macro_address[2][2]),
+    .write_data  (macro_write_data[2][2]),
+    .read_data   (macro_read_data[2][2])
   );
 
   l1d_sram_data way2_bank3 (
-    .clk        (clk),
-    .enable     (macro_enable[2][3]),
-    .write      (macro_write[2][3]),
-    .address    (macro_address[2][3]),
-    .write_data (macro_write_data[2][3]),
-    .read_data  (macro_read_data[2][3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[2][3]),
+    .write       (macro_write[2][3]),
+    .address     (macro_address[2][3]),
+    .write_data  (macro_write_data[2][3]),
+    .read_data   (macro_read_data[2][3])
   );
 
   l1d_sram_data way3_bank0 (
-    .clk        (clk),
-    .enable     (macro_enable[3][0]),
-    .write      (macro_write[3][0]),
-    .address    (macro_address[3][0]),
-    .write_data (macro_write_data[3][0]),
-    .read_data  (macro_read_data[3][0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[3][0]),
+    .write       (macro_write[3][0]),
+    .address     (macro_address[3][0]),
+    .write_data  (macro_write_data[3][0]),
+    .read_data   (macro_read_data[3][0])
   );
 
   l1d_sram_data way3_bank1 (
-    .clk        (clk),
-    .enable     (macro_enable[3][1]),
-    .write      (macro_write[3][1]),
-    .address    (macro_address[3][1]),
-    .write_data (macro_write_data[3][1]),
-    .read_data  (macro_read_data[3][1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[3][1]),
+    .write       (macro_write[3][1]),
+    .address     (macro_address[3][1]),
+    .write_data  (macro_write_data[3][1]),
+    .read_data   (macro_read_data[3][1])
   );
 
   l1d_sram_data way3_bank2 (
-    .clk        (clk),
-    .enable     (macro_enable[3][2]),
-    .write      (macro_write[3][2]),
-    .address    (macro_address[3][2]),
-    .write_data (macro_write_data[3][2]),
-    .read_data  (macro_read_data[3][2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[3][2]),
+    .write       (macro_write[3][2]),
+    .address     (macro_address[3][2]),
+    .write_data  (macro_write_data[3][2]),
+    .read_data   (macro_read_data[3][2])
   );
 
   l1d_sram_data way3_bank3 (
-    .clk        (clk),
-    .enable     (macro_enable[3][3]),
-    .write      (macro_write[3][3]),
-    .address    (macro_address[3][3]),
-    .write_data (macro_write_data[3][3]),
-    .read_data  (macro_read_data[3][3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[3][3]),
+    .write       (macro_write[3][3]),
+    .address     (macro_address[3][3]),
+    .write_data  (macro_write_data[3][3]),
+    .read_data   (macro_read_data[3][3])
   );
 
   // STAGE T REGISTERS

@@ -1,6 +1,7 @@
 // Physical page numbers and attributes: one 32x46 two-port register file.
 module l1d_sram_ppn (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [4:0]  read_address,
   output logic [45:0] read_data,
@@ -9,12 +10,30 @@ module l1d_sram_ppn (
   input  logic [45:0] write_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // Each clock pin of the macro draws its energy on every edge, enabled or not, so both are gated.
+  l1d_clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  l1d_clock_gate u_write_clock_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_32x46 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

@@ -217,6 +217,7 @@ module l1d_tag (
 
   l1d_sram_tag copy0_ways01 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (read_valid[0]),
     .read_address  (read_set[0]),
     .read_data     (low_ways[0]),
@@ -228,6 +229,7 @@ module l1d_tag (
 
   l1d_sram_tag copy0_ways23 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (read_valid[0]),
     .read_address  (read_set[0]),
     .read_data     (high_ways[0]),
@@ -239,6 +241,7 @@ module l1d_tag (
 
   l1d_sram_tag copy1_ways01 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (read_valid[1]),
     .read_address  (read_set[1]),
     .read_data     (low_ways[1]),
@@ -250,6 +253,7 @@ module l1d_tag (
 
   l1d_sram_tag copy1_ways23 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (read_valid[1]),
     .read_address  (read_set[1]),
     .read_data     (high_ways[1]),

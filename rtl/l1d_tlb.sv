@@ -257,6 +257,7 @@ module l1d_tlb (
 
   l1d_sram_ppn u_ppn (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (ppn_read_enable),
     .read_address  (ppn_read_address),
     .read_data     (ppn_word),
