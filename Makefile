@@ -4,8 +4,8 @@ PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 FLOW_HOME ?= /opt/orfs/flow
 NETLIST ?= $(PROJECT)/build/synth/toliara_l1d.v
-SDC ?= $(PROJECT)/constraints/toliara_l1d_func.sdc
 FLOW_DIR ?= $(PROJECT)/build/flow
+SDC ?= $(FLOW_DIR)/toliara_l1d_layout.sdc
 RESULTS = $(FLOW_DIR)/results/asap7/toliara_l1d/base
 
 # The platform sets its own list of cells to avoid after the design's settings, so ours goes on the command
@@ -28,22 +28,54 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth: $(NETLIST)
 
-# A new netlist or SDC restarts the layout from the floorplan: make -o stops the flow's own dependencies there.
+# STAGE INPUTS
+# A stage is redone, with every stage after it, when the content of its own scripts and settings changes. Each
+# stage's stamp holds their checksums and is rewritten only when one differs, so a new date alone redoes
+# nothing. The flow's own dependencies stop at the netlist and SDC copies (make -o).
+STAMPS = $(FLOW_DIR)/stamps
+FLOORPLAN_INPUTS = $(addprefix $(PROJECT)/flow/,config.mk floorplan.tcl cut_rows.tcl scan_insert.tcl pins.tcl \
+  macros.tcl pdn.tcl feed_points.tcl) $(addprefix $(PROJECT)/macros/,tsens_14x10.lef tsens_14x10_ss.lib tsens_14x10_ff.lib)
+PLACE_INPUTS = $(PROJECT)/flow/scan_stitch.tcl
+CTS_INPUTS = $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/post_cts.tcl $(PROJECT)/tools/tools.mk
+GRT_INPUTS = $(PROJECT)/flow/global_route.tcl
+FINAL_INPUTS = $(PROJECT)/flow/corner_timing.tcl $(PROJECT)/flow/layer_rc.tcl
+
+$(STAMPS)/floorplan.sum: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
+$(STAMPS)/place.sum: STAGE_INPUTS = $(PLACE_INPUTS)
+$(STAMPS)/cts.sum: STAGE_INPUTS = $(CTS_INPUTS)
+$(STAMPS)/grt.sum: STAGE_INPUTS = $(GRT_INPUTS)
+$(STAMPS)/final.sum: STAGE_INPUTS = $(FINAL_INPUTS)
+
+.PHONY: stage_inputs
+$(STAMPS)/%.sum: stage_inputs
+	@mkdir -p $(STAMPS)
+	@sha1sum $(STAGE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+# A netlist or SDC of new content restarts the layout from the floorplan.
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
-	cp $< $@
+	if ! cmp -s $< $@; then \
+	  rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*; \
+	  cp $< $@; \
+	fi
+
+# The layout's constraints: the functional ones, with scan_en left free.
+$(FLOW_DIR)/toliara_l1d_layout.sdc: $(PROJECT)/constraints/toliara_l1d_func.sdc $(PROJECT)/constraints/toliara_l1d_layout.sdc
+	mkdir -p $(FLOW_DIR)
+	cat $^ > $@
 
 $(RESULTS)/1_2_yosys.sdc: $(SDC)
 	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
-	cp $< $@
+	if ! cmp -s $< $@; then \
+	  rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*; \
+	  cp $< $@; \
+	fi
 
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
 
-place: floorplan
-	$(ORFS) place
+place: $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.v
 
 $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
@@ -73,24 +105,21 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 # CLOCK TREE, ROUTING AND GDS
-# The flow tracks only a few of its hook scripts, so each stage below is rerun, with all after it, when its
-# input database or one of its own scripts is newer than its result.
 .PHONY: cts grt route final gds routed_picture
-CTS_SCRIPTS = $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/post_cts.tcl
-FINAL_SCRIPTS = $(PROJECT)/flow/corner_timing.tcl $(PROJECT)/flow/layer_rc.tcl
 
-$(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+$(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAMPS)/floorplan.sum $(STAMPS)/place.sum
+	rm -f $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) place
 
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) cts
 
 grt: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(PROJECT)/flow/global_route.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) grt
 
@@ -102,7 +131,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 final gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	rm -f $(RESULTS)/6_*
 	$(ORFS) finish
 
@@ -111,6 +140,9 @@ routed_picture: $(FLOW_DIR)/toliara_l1d_routed.png
 $(FLOW_DIR)/toliara_l1d_routed.png: $(RESULTS)/6_final.def
 	PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(PROJECT)/flow/picture_routed.tcl
+
+# HAND-OFF VIEWS
+include $(PROJECT)/flow/views.mk
 
 # MODELS, OWN CHECKS AND CONTINUOUS INTEGRATION
 include $(PROJECT)/model/model.mk

@@ -7,7 +7,7 @@ export DESIGN_NICKNAME = toliara_l1d
 export PLATFORM = asap7
 
 export SYNTH_NETLIST_FILES ?= $(PROJECT)/build/synth/toliara_l1d.v
-export SDC_FILE ?= $(PROJECT)/constraints/toliara_l1d_func.sdc
+export SDC_FILE ?= $(PROJECT)/build/flow/toliara_l1d_layout.sdc
 
 # LIBRARIES
 # The first Vt gives the flops and the clock buffers.
@@ -57,18 +57,18 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # CLOCK TREE
-# The scripts below build the trunk and the memories' clock buffers ahead of the tree, and repair timing
-# after it, once the functional SDC has been read again with propagated clocks.
+# The scripts below build the trunk ahead of the tree, and repair timing after it, once the layout's SDC has
+# been read again with propagated clocks.
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/cts.tcl
 export POST_CTS_TCL = $(FLOW_SETTINGS)/post_cts.tcl
-export FUNCTIONAL_SDC = $(SDC_FILE)
+export LAYOUT_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
-# Hold is repaired to 10 ps, because extracted hold at the fast corner can come out a few ps worse than the
-# estimates from placement and global routes.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 20 ps. With 10 ps, one path at the fast corner still read -2.9 ps in sign-off, whose
+# extraction and single-corner sessions differ from the flow's estimates by up to 13 ps.
+export HOLD_SLACK_MARGIN = 20
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/global_route.tcl

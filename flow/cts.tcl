@@ -5,36 +5,12 @@ set micron [$block getDbUnitsPerMicron]
 # The tree is routed mostly on M5, far below the platform's default clock resistance.
 set_wire_rc -clock -layer M5
 
-# MEMORY CLOCK PINS
-# Left to itself, the tree builder can put the memories on a tree of their own, clocked ahead of the
-# registers, and hold repair then pays at every memory input. Each memory gets a clock buffer of its own at
-# its clock pins instead, which the tree balances with the registers like any other sink.
-set clock_net [[$block findBTerm core_clk] getNet]
-set memory_pins {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$inst isBlock]} {
-    dict lappend memory_pins [$inst getName] $iterm
-  }
-}
-dict for {name iterms} $memory_pins {
-  set box [[$block findInst $name] getBBox]
-  lassign [[lindex $iterms 0] getAvgXY] -> pin_x pin_y
-  set outside [expr {2 * $micron}]
-  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {([$box xMin] - $outside) / double($micron)}]
-  } else {
-    set x [expr {([$box xMax] + $outside) / double($micron)}]
-  }
-  set load_pins [lmap iterm $iterms {format "%s/%s" $name [[$iterm getMTerm] getName]}]
-  insert_buffer -load_pins [get_pins $load_pins] -buffer_cell BUFx4f_ASAP7_75t_L \
-    -location [list $x [expr {double($pin_y) / $micron}]] -buffer_name memory_clock -net_name memory_clock
-}
-utl::info FLW 50 "Gave [dict size $memory_pins] memories a clock buffer of their own."
-
 # CORE_CLK TRUNK
 # core_clk enters on the west edge, while its registers gather round the inner corner. A trunk of strong
 # buffers carries it from the pin to the middle of its sinks, where the tree starts.
+# Each memory's clock pins hang on a clock gate of their own in the RTL, which counts as a sink here like
+# any other clock gate, so the memories get no tree of their own.
+set clock_net [[$block findBTerm core_clk] getNet]
 set sink_x 0
 set sink_y 0
 set sinks 0

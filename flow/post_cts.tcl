@@ -130,10 +130,10 @@ foreach flop [lsort -unique $capture_flops] {
 utl::info FLW 56 "Delayed $delayed capture flop inputs that come straight from ports."
 
 # TIMING REPAIR
-# Port budgets count from the clock arrival at the registers, which the functional SDC reads once the tree
+# Port budgets count from the clock arrival at the registers, which the layout's SDC reads once the tree
 # is built.
 set ::clock_tree_built 1
-source $::env(FUNCTIONAL_SDC)
+source $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
