@@ -1,0 +1,110 @@
+PROJECT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+VIEWS_RESULTS ?= $(or $(RESULTS),$(PROJECT)/build/flow/results/asap7/toliara_l1d/base)
+VIEWS_DIR ?= $(PROJECT)/build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_SDC = $(VIEWS_DIR)/toliara_l1d.sdc
+VIEWS_THREADS ?= 2
+VIEWS_CORNERS = ss tt ff
+VIEWS_EXE = $(or $(PLACE_ROUTE_EXE),openroad) -no_init -threads $(VIEWS_THREADS) -exit
+views_upper = $(shell echo $(1) | tr a-z A-Z)
+
+.PHONY: views check_views check_views_bad_inputs
+
+views: $(addprefix $(VIEWS_DIR)/toliara_l1d,.gds .lef .v .sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
+
+# LAYOUT
+# The flow writes 6_final.gds last, and make knows how to rebuild it, so it stands for all its results.
+VIEWS_LAYOUT = $(VIEWS_RESULTS)/6_final.gds $(VIEWS_RESULTS)/6_final.odb
+
+# PARASITICS
+# Sign-off extracts every corner afresh. Its parasitics replace the flow's only where they are newer than the
+# routed database, so that an older sign-off run never meets a newer layout. The recipes choose again when
+# they run, since the flow may have rebuilt the layout meanwhile.
+VIEWS_PARASITICS ?= $(PROJECT)/build/signoff/toliara_l1d/parasitics
+views_signoff_spef = $(shell test $(VIEWS_PARASITICS)/$(1).spef -nt $(VIEWS_RESULTS)/6_final.odb \
+  && echo $(VIEWS_PARASITICS)/$(1).spef)
+views_spef = $(or $(call views_signoff_spef,$(call views_upper,$(1))),$(VIEWS_RESULTS)/6_final.spef)
+
+# LIBERTY
+# Cells of the three Vts at the corner, the memories' only view, and the sensor's view of the corner.
+KIT_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+views_cells = $(foreach vt,LVT RVT SLVT,$(KIT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(foreach group,SIMPLE AO OA,$(KIT_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz))
+views_liberty = $(call views_cells,$(call views_upper,$(1))) \
+  $(foreach memory,fakeram7_128x64 fakeregfile_64x64 fakeregfile_32x46,$(KIT_LIBERTY)/$(memory).lib) \
+  $(PROJECT)/macros/tsens_14x10_$(1).lib
+
+# CORNERS
+# Each corner's timing model is written in a session of its own, with that corner's Liberty alone.
+define views_corner
+$(VIEWS_DIR)/toliara_l1d_$(1).spef: $(VIEWS_LAYOUT) $(call views_spef,$(1))
+	mkdir -p $$(@D)
+	cp $$(call views_spef,$(1)) $$@
+
+$(VIEWS_DIR)/toliara_l1d_$(1).lib: $(VIEWS_LAYOUT) $(call views_spef,$(1)) $(VIEWS_SDC) \
+    $(PROJECT)/flow/write_views.tcl $(call views_liberty,$(1))
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_LIBERTY_FILES='$(call views_liberty,$(1))' VIEWS_RESULTS=$(VIEWS_RESULTS) \
+	  VIEWS_SPEF=$$(call views_spef,$(1)) VIEWS_SDC=$(VIEWS_SDC) VIEWS_CORNER=$(1) VIEWS_TIMING_MODEL=$$@.partial \
+	  $(VIEWS_EXE) $(PROJECT)/flow/write_views.tcl > $(VIEWS_WORK)/liberty_$(1).log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/liberty_$(1).log; exit 1)
+	mv $$@.partial $$@
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
+
+# ABSTRACT
+$(VIEWS_DIR)/toliara_l1d.lef: $(VIEWS_LAYOUT) $(PROJECT)/flow/views_abstract.tcl $(PROJECT)/flow/views_outline.py
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_ABSTRACT=$(VIEWS_WORK)/abstract.lef VIEWS_GEOMETRY=$(VIEWS_WORK)/geometry.txt \
+	  $(VIEWS_EXE) $(PROJECT)/flow/views_abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/abstract.log; exit 1)
+	python3 $(PROJECT)/flow/views_outline.py --abstract $(VIEWS_WORK)/abstract.lef \
+	  --geometry $(VIEWS_WORK)/geometry.txt --out $@
+
+# GDS, NETLIST AND CONSTRAINTS
+$(VIEWS_DIR)/toliara_l1d.gds: $(VIEWS_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/toliara_l1d.v: $(VIEWS_RESULTS)/6_final.gds $(VIEWS_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $(VIEWS_RESULTS)/6_final.v $@
+
+# The views are written from the functional constraints without the input driving cell, which the timing
+# models would otherwise count into every arc.
+$(VIEWS_DIR)/toliara_l1d.sdc: $(PROJECT)/constraints/toliara_l1d_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# CHECK
+VIEWS_CHECK = python3 $(PROJECT)/scripts/check_views.py --config $(PROJECT)/flow/config.mk \
+  --functional-sdc $(PROJECT)/constraints/toliara_l1d_func.sdc
+VIEWS_INPUTS = --lef $(VIEWS_DIR)/toliara_l1d.lef --netlist $(VIEWS_DIR)/toliara_l1d.v --views-sdc $(VIEWS_SDC)
+VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/toliara_l1d_$(corner).lib)
+
+check_views: views
+	$(VIEWS_CHECK) $(VIEWS_INPUTS) $(VIEWS_MODELS)
+
+# BAD INPUTS
+# Each must fail on its own item: a LEF with the leg's M5 obstruction moved into the notch, the slow model
+# handed in as the fast one, and the functional SDC, with its driving cells, handed in as the views' SDC.
+VIEWS_BAD_DIR = $(VIEWS_WORK)/bad_inputs
+views_expect_failure = $(VIEWS_CHECK) $(2) > $(VIEWS_BAD_DIR)/$(1).log; \
+  if [ $$? -eq 0 ] || ! grep -q '^FAIL  $(3)' $(VIEWS_BAD_DIR)/$(1).log; then passed="$$passed $(1)"; fi;
+
+check_views_bad_inputs: views
+	rm -rf $(VIEWS_BAD_DIR)
+	mkdir -p $(VIEWS_BAD_DIR)
+	patch -s -o $(VIEWS_BAD_DIR)/notch_obstruction.lef $(VIEWS_DIR)/toliara_l1d.lef \
+	  $(PROJECT)/tests/cases/views_notch_obstruction.patch
+	@passed=""; \
+	$(call views_expect_failure,notch_obstruction,--lef $(VIEWS_BAD_DIR)/notch_obstruction.lef \
+	  --netlist $(VIEWS_DIR)/toliara_l1d.v --views-sdc $(VIEWS_SDC) $(VIEWS_MODELS),notch_obstructions) \
+	$(call views_expect_failure,mixed_corners,$(VIEWS_INPUTS) --liberty ss=$(VIEWS_DIR)/toliara_l1d_ss.lib \
+	  --liberty tt=$(VIEWS_DIR)/toliara_l1d_tt.lib --liberty ff=$(VIEWS_DIR)/toliara_l1d_ss.lib,clock_to_output/ff_below_ss) \
+	$(call views_expect_failure,driving_cell,--lef $(VIEWS_DIR)/toliara_l1d.lef --netlist $(VIEWS_DIR)/toliara_l1d.v \
+	  --views-sdc $(PROJECT)/constraints/toliara_l1d_func.sdc $(VIEWS_MODELS),views_sdc) \
+	if [ -n "$$passed" ]; then echo "check_views did not fail as expected on:$$passed"; exit 1; fi; \
+	echo "check_views failed on every bad input, each on its own item"
