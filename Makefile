@@ -135,6 +135,9 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	rm -f $(RESULTS)/6_*
 	$(ORFS) finish
 
+# The last violations are mended on the routed database by this stage (make eco), which writes 6_eco.*.
+include $(PROJECT)/flow/eco.mk
+
 routed_picture: $(FLOW_DIR)/toliara_l1d_routed.png
 
 $(FLOW_DIR)/toliara_l1d_routed.png: $(RESULTS)/6_final.def
