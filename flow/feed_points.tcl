@@ -1,16 +1,21 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set corner_x [expr {[$die xMin] + 2 * [$die dx] / 3}]
 set corner_y [expr {[$die yMin] + [$die dy] / 2}]
 
 # FEED POINTS
-# The chip's bumps stand on a 50 um lattice per rail, VDD 7.5 um and VSS 5 um west of the inner corner and
-# both 5 um south of it. Each point inside the block must land on an M9 strap of its own net; the list is
-# written in the form that sign-off takes as the block's power sources.
+# The chip's bumps stand on a 50 um lattice per rail. The VDD lattice has a bump 5 um east and 8.5 um south
+# of the inner corner, the VSS lattice one 7.5 um west and 5 um north of it, so both lie within 10 um of the
+# corner and a VDD bump and its nearest VSS bump stand 18 um apart. A bump's 8 um pad joins the M9 strap of
+# its rail under it, so each bump feeds the strap at five points over 6 um, those beyond the core's edge
+# left out. Every point inside the block must land on an M9 strap of its own net; the list is written in the form that sign-off takes as the
+# block's power sources.
 set pitch [expr {50 * $micron}]
+set pad_points {-3.0 -1.5 0.0 1.5 3.0}
 set lines {}
-foreach {name offset_x} {VDD -7.5 VSS -5.0} {
+foreach {name offset_x offset_y} {VDD 5.0 -8.5 VSS -7.5 5.0} {
   set net [$block findNet $name]
   set straps {}
   foreach swire [$net getSWires] {
@@ -22,7 +27,7 @@ foreach {name offset_x} {VDD -7.5 VSS -5.0} {
   }
 
   set first_x [expr {$corner_x + round($offset_x * $micron)}]
-  set first_y [expr {$corner_y - 5 * $micron}]
+  set first_y [expr {$corner_y + round($offset_y * $micron)}]
   while {$first_x - $pitch > [$die xMin]} {
     incr first_x -$pitch
   }
@@ -31,27 +36,36 @@ foreach {name offset_x} {VDD -7.5 VSS -5.0} {
   }
 
   set points {}
+  set bumps 0
   for {set x $first_x} {$x < [$die xMax]} {incr x $pitch} {
     for {set y $first_y} {$y < [$die yMax]} {incr y $pitch} {
       if {$x > $corner_x && $y > $corner_y} {
         continue
       }
-      set on_strap 0
-      foreach strap $straps {
-        lassign $strap x_min y_min x_max y_max
-        if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
-          set on_strap 1
+      incr bumps
+      foreach step $pad_points {
+        set point_y [expr {$y + round($step * $micron)}]
+        if {$point_y <= [$core yMin] || $point_y >= [$core yMax]} {
+          continue
         }
+        set on_strap 0
+        foreach strap $straps {
+          lassign $strap x_min y_min x_max y_max
+          if {$x > $x_min && $x < $x_max && $point_y > $y_min && $point_y < $y_max} {
+            set on_strap 1
+          }
+        }
+        if {!$on_strap} {
+          utl::error FLW 40 [format "The %s bump at (%.3f, %.3f) um misses the M9 straps of %s." $name \
+            [expr {double($x) / $micron}] [expr {double($point_y) / $micron}] $name]
+        }
+        lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $micron}] \
+          [expr {double($point_y) / $micron}]]
       }
-      if {!$on_strap} {
-        utl::error FLW 40 [format "The %s bump at (%.3f, %.3f) um misses the M9 straps of %s." $name \
-          [expr {double($x) / $micron}] [expr {double($y) / $micron}] $name]
-      }
-      lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
     }
   }
   lappend lines "sources.$name = \[[join $points {, }]\]"
-  utl::info FLW 41 "[llength $points] $name bumps on the block's M9 straps."
+  utl::info FLW 41 "$bumps $name bumps, [llength $points] feed points on the block's M9 straps."
 }
 
 set handle [open $::env(RESULTS_DIR)/power_sources.toml w]

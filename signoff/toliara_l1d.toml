@@ -44,8 +44,8 @@ model = ["tb/tsens_env_pkg.sv", "macros/tsens_14x10.sv"]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["M9", 4.500, 5.750], ["M9", 4.500, 55.750], ["M9", 4.500, 105.750], ["M9", 54.500, 5.750], ["M9", 54.500, 55.750], ["M9", 54.500, 105.750], ["M9", 104.500, 5.750], ["M9", 104.500, 55.750], ["M9", 104.500, 105.750], ["M9", 154.500, 5.750], ["M9", 154.500, 55.750], ["M9", 154.500, 105.750], ["M9", 204.500, 5.750], ["M9", 204.500, 55.750]]
-sources.VSS = [["M9", 7.000, 5.750], ["M9", 7.000, 55.750], ["M9", 7.000, 105.750], ["M9", 57.000, 5.750], ["M9", 57.000, 55.750], ["M9", 57.000, 105.750], ["M9", 107.000, 5.750], ["M9", 107.000, 55.750], ["M9", 107.000, 105.750], ["M9", 157.000, 5.750], ["M9", 157.000, 55.750], ["M9", 157.000, 105.750], ["M9", 207.000, 5.750], ["M9", 207.000, 55.750]]
+sources.VDD = [["M9", 17.000, 2.250], ["M9", 17.000, 3.750], ["M9", 17.000, 5.250], ["M9", 17.000, 49.250], ["M9", 17.000, 50.750], ["M9", 17.000, 52.250], ["M9", 17.000, 53.750], ["M9", 17.000, 55.250], ["M9", 17.000, 99.250], ["M9", 17.000, 100.750], ["M9", 17.000, 102.250], ["M9", 17.000, 103.750], ["M9", 17.000, 105.250], ["M9", 67.000, 2.250], ["M9", 67.000, 3.750], ["M9", 67.000, 5.250], ["M9", 67.000, 49.250], ["M9", 67.000, 50.750], ["M9", 67.000, 52.250], ["M9", 67.000, 53.750], ["M9", 67.000, 55.250], ["M9", 67.000, 99.250], ["M9", 67.000, 100.750], ["M9", 67.000, 102.250], ["M9", 67.000, 103.750], ["M9", 67.000, 105.250], ["M9", 117.000, 2.250], ["M9", 117.000, 3.750], ["M9", 117.000, 5.250], ["M9", 117.000, 49.250], ["M9", 117.000, 50.750], ["M9", 117.000, 52.250], ["M9", 117.000, 53.750], ["M9", 117.000, 55.250], ["M9", 117.000, 99.250], ["M9", 117.000, 100.750], ["M9", 117.000, 102.250], ["M9", 117.000, 103.750], ["M9", 117.000, 105.250], ["M9", 167.000, 2.250], ["M9", 167.000, 3.750], ["M9", 167.000, 5.250], ["M9", 167.000, 49.250], ["M9", 167.000, 50.750], ["M9", 167.000, 52.250], ["M9", 167.000, 53.750], ["M9", 167.000, 55.250], ["M9", 217.000, 2.250], ["M9", 217.000, 3.750], ["M9", 217.000, 5.250], ["M9", 217.000, 49.250], ["M9", 217.000, 50.750], ["M9", 217.000, 52.250], ["M9", 217.000, 53.750], ["M9", 217.000, 55.250]]
+sources.VSS = [["M9", 4.500, 12.750], ["M9", 4.500, 14.250], ["M9", 4.500, 15.750], ["M9", 4.500, 17.250], ["M9", 4.500, 18.750], ["M9", 4.500, 62.750], ["M9", 4.500, 64.250], ["M9", 4.500, 65.750], ["M9", 4.500, 67.250], ["M9", 4.500, 68.750], ["M9", 4.500, 112.750], ["M9", 4.500, 114.250], ["M9", 4.500, 115.750], ["M9", 4.500, 117.250], ["M9", 4.500, 118.750], ["M9", 54.500, 12.750], ["M9", 54.500, 14.250], ["M9", 54.500, 15.750], ["M9", 54.500, 17.250], ["M9", 54.500, 18.750], ["M9", 54.500, 62.750], ["M9", 54.500, 64.250], ["M9", 54.500, 65.750], ["M9", 54.500, 67.250], ["M9", 54.500, 68.750], ["M9", 54.500, 112.750], ["M9", 54.500, 114.250], ["M9", 54.500, 115.750], ["M9", 54.500, 117.250], ["M9", 54.500, 118.750], ["M9", 104.500, 12.750], ["M9", 104.500, 14.250], ["M9", 104.500, 15.750], ["M9", 104.500, 17.250], ["M9", 104.500, 18.750], ["M9", 104.500, 62.750], ["M9", 104.500, 64.250], ["M9", 104.500, 65.750], ["M9", 104.500, 67.250], ["M9", 104.500, 68.750], ["M9", 104.500, 112.750], ["M9", 104.500, 114.250], ["M9", 104.500, 115.750], ["M9", 104.500, 117.250], ["M9", 104.500, 118.750], ["M9", 154.500, 12.750], ["M9", 154.500, 14.250], ["M9", 154.500, 15.750], ["M9", 154.500, 17.250], ["M9", 154.500, 18.750], ["M9", 154.500, 62.750], ["M9", 154.500, 64.250], ["M9", 154.500, 65.750], ["M9", 154.500, 67.250], ["M9", 154.500, 68.750], ["M9", 154.500, 112.750], ["M9", 154.500, 114.250], ["M9", 154.500, 115.750], ["M9", 154.500, 117.250], ["M9", 154.500, 118.750], ["M9", 204.500, 12.750], ["M9", 204.500, 14.250], ["M9", 204.500, 15.750], ["M9", 204.500, 17.250], ["M9", 204.500, 18.750]]
 
 # UNREAD INPUTS
 [[allow]]
