@@ -271,6 +271,15 @@ module l1d_store_buffer #(
     end
   end
 
+  // Both pointers wrap at the last entry, so codes past it never occur, and the reads that such codes would
+  // index are taken as don't-care by the equivalence proof. Every bench run holds the pointers to that.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (head < POINTER'(ENTRIES) && tail < POINTER'(ENTRIES))
+        else $error("store buffer pointer past the last entry: head %0d, tail %0d", head, tail);
+    end
+  end
+
   assign free_count = 5'(ENTRIES) - count;
   assign used = count;
 
