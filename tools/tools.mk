@@ -35,7 +35,7 @@ $(SYNTH_DIR)/toliara_l1d.v: $(SYNTH_DIR)/inputs.sum
 # exist only in the layout; scan_en is held at 0.
 EQUIV_NETLIST ?= $(PROJECT)/build/flow/results/asap7/toliara_l1d/base/3_place.v
 EQUIV_DIR = $(realpath $(PROJECT)/build)/equiv
-EQUIV_SECONDS ?= 3600
+EQUIV_SECONDS ?= 600
 EQUIV_LIBS = $(KIT_VIEWS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(KIT_VIEWS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(KIT_VIEWS)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
   $(foreach vt,L R SL,$(KIT_VIEWS)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
@@ -46,6 +46,11 @@ EQUIV_LIBS = $(KIT_VIEWS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 comma = ,
 quoted_list = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
 
+# The store buffer's pointers have codes past its last entry, and the reads that they index are x in
+# the reference. Such an x is taken as any value (golden_x: dont_care), because under free the checker
+# has to find by itself that the pointers never pass the last entry, and it ends with no answer. The x
+# sources of the reference must match equiv_x_sources.txt, so that a new one stops the check until it
+# has been looked at.
 .PHONY: equiv
 equiv:
 	test -d $(SYNTH_DIR)/stages
@@ -54,6 +59,7 @@ equiv:
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	cd $(PROJECT) && gatesyn ref --top toliara_l1d $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(SYNTH_SOURCES)
+	grep '^x ' $(EQUIV_DIR)/inputs/findings.txt | LC_ALL=C sort | diff $(PROJECT)/tools/equiv_x_sources.txt -
 	python3 $(PROJECT)/tools/remove_output.py scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/netlist.v
 	printf '%s\n' \
 	  "input_paths:" \
@@ -63,7 +69,7 @@ equiv:
 	  "verilog_design2_top: 'toliara_l1d'" \
 	  "liberty_files: $(call quoted_list,$(EQUIV_LIBS))" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: ['core_clk', 'fabric_clk']" \
 	  "control_rule: off" \
@@ -77,7 +83,30 @@ equiv:
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" \
 	  > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+	cd $(EQUIV_DIR) && { eqcheck --config job.yaml; echo $$? > status; }
+	exit $$(cat $(EQUIV_DIR)/status)
+
+# FAULTS
+# Copies of the netlist with one inverter removed must not pass. The one behind st_sb_empty shows at the
+# port after reset, so the checker has to end with a difference (exit 1). Without the one behind the
+# store buffer's head pointer the checker finds no relation between the registers and ends with no
+# answer (exit 2) when its budget runs out, which takes about ten minutes.
+EQUIV_FAULT_DIR = $(realpath $(PROJECT)/build)/equiv_fault
+
+# $(1) a folder for the case, $(2) an output port or the start of a register's name
+equiv_with_fault = rm -rf $(EQUIV_FAULT_DIR)/$(1) && mkdir -p $(EQUIV_FAULT_DIR)/$(1) && \
+  python3 $(PROJECT)/tests/cases/equiv_inverter_removed.py $(EQUIV_NETLIST) $(EQUIV_FAULT_DIR)/$(1)/netlist.v '$(2)' && \
+  { $(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk equiv PROJECT=$(PROJECT) \
+    EQUIV_NETLIST=$(EQUIV_FAULT_DIR)/$(1)/netlist.v EQUIV_DIR=$(EQUIV_FAULT_DIR)/$(1)/run || true; }
+
+.PHONY: equiv-fault equiv-fault-pointer
+equiv-fault:
+	$(call equiv_with_fault,port,st_sb_empty)
+	test "$$(cat $(EQUIV_FAULT_DIR)/port/run/status)" = 1
+
+equiv-fault-pointer:
+	$(call equiv_with_fault,pointer,u_store_buffer.head[)
+	status=$$(cat $(EQUIV_FAULT_DIR)/pointer/run/status) && test -n "$$status" && test "$$status" != 0
 
 # OWN CHECKS
 # A four-state run of one of the project's own benches, from X: $(1) is the folder with files.f, $(2) the
