@@ -17,16 +17,10 @@ ci-function:
 
 ci-layout: place place_checks check_floorplan ci-equiv scan-shift slvt-share reset-x
 
-# A failed or undecided equivalence proof fails CI unless signoff/pending lists it under equiv_placed with
-# its figure; it is then printed as open, as the sign-off command treats its own open items.
+# The placed netlist must prove equal to the RTL, and a copy with one inverter removed must not.
 ci-equiv:
-	@if $(MAKE) --no-print-directory equiv EQUIV_SECONDS=1200; then \
-	  echo "equiv_placed: PASS"; \
-	elif grep -q '^equiv_placed ' $(PROJECT)/signoff/pending; then \
-	  echo "equiv_placed: FAIL, open in signoff/pending"; \
-	else \
-	  echo "equiv_placed: FAIL"; exit 1; \
-	fi
+	$(MAKE) --no-print-directory equiv EQUIV_SECONDS=600
+	$(MAKE) --no-print-directory equiv-fault EQUIV_SECONDS=600
 
 place_checks: $(RESULTS)/3_place.odb
 	LAYOUT_ODB=$< $(or $(PLACE_ROUTE_EXE),openroad) -no_init -exit $(PROJECT)/flow/place_checks.tcl
