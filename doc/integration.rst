@@ -14,9 +14,9 @@ Outline
 The block is an L in a 243.00 x 121.50 um bounding box. The north-east notch
 of 81.00 x 60.75 um belongs to the integer execution cluster, and the notch's
 inner corner C lies at (162.00, 60.75) um from the block's south-west corner. The abstract
-describes the L shape with an overlap outline, so the notch is free for the
-neighbour's cells. The outline is fixed at RTL freeze, which has not been
-reached, so these figures can still change.
+describes the L shape by its obstructions, which cover the L on every layer and
+leave the notch open for the neighbour's cells. The outline was fixed at RTL
+freeze (commit 41285d8).
 
 The thermal sensor sits inside the block with its north-east corner on C,
 where it sees the load muxes and the neighbour's ALUs. Its halo and routing
@@ -98,9 +98,12 @@ Power
 
 The block has VDD and VSS pins on M9 and takes the core's M8 and M9 mesh over
 its area. The grid is sized for 80 mW (estimate). Until the core's bump map is
-known, the analysis assumes feed points on a 50 um lattice for each rail, with
-one VDD and one VSS feed within 10 um of C. The core should keep feeds near C,
-because the sensor's supply pins sit there.
+known, the analysis assumes bumps on a 50 um lattice for each rail, with a VDD
+bump at (C + 5, C - 8.5) um and a VSS bump at (C - 7.5, C + 5) um, each of
+whose 8 um pad feeds the M9 strap of its rail under it. The block's M9 straps
+follow that lattice (VDD straps at x = 2 um and VSS straps at x = 4.5 um,
+modulo 5 um), so a different bump map needs the strap offsets moved with it.
+The core should keep feeds near C, because the sensor's supply pins sit there.
 
 The block's static IR share is 2.5% a rail and 1% at the sensor's supply pins,
 measured from ideal sources at the M9 feed points down to the cell pins. The
@@ -114,14 +117,29 @@ Hand-off views
 View           Content
 =============  ==============================================================
 GDS            the routed block with its memories and the sensor placed
-LEF            abstract with the L outline, pins, blockages and M9 supply pins
+LEF            abstract with pins, M9 supply pins and obstructions that cover
+               exactly the L on every layer, the notch left open, and the
+               sensor's keep-outs
 Liberty        timing model of the block, one file per corner (slow, typical,
-               fast)
+               fast), each written in a session with that corner alone
 netlist        gate-level Verilog of the routed block
 SPEF           parasitics of the routed block, one file per corner
-SDC            constraints of the block by mode (functional, scan shift)
+SDC            the functional constraints without the input driving cell,
+               from which the models were written
 =============  ==============================================================
 
-The sensor's own abstract and timing view, and a note with the IR drop at the
-sensor's pins and the timing across its interface, are handed over with them.
-None of the block's views in the table has been built yet.
+make views writes them into build/views from the routed database, and make
+check_views holds them to the outline, the ports and the order of the corners.
+The sensor's own abstract and timing view (macros/), and a note with the IR
+drop at the sensor's pins and the timing across its interface, are handed over
+with them. Note the following when using the views:
+
+- The kit's technology LEF has no OVERLAP layer, so the abstract's SIZE is the
+  bounding box. A placer that blocks a macro's whole box needs the notch
+  opened by the top's own means.
+- The timing models leave out exceptions with -to or -through. ahb_hresetn
+  therefore shows a plain setup arc to core_clk, although inside the block it
+  crosses through a synchronizer under a 3,222 ps bound; the top needs its own
+  exception for it.
+- scan_en and scan_mode have no arcs in the models, which are functional only.
+  The shift-mode constraints are constraints/toliara_l1d_shift.sdc.

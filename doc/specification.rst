@@ -319,6 +319,12 @@ write of one address in one cycle returns the old word, and the design never
 relies on it. Pins are on M4 along the west edge of each macro and need about
 50 ps of hold buffering (estimate).
 
+Each memory's clock pins sit behind a clock gate in its wrapper, enabled by
+the access (read and write pins apart on the register files). The Liberty
+views charge 1.35 pJ on every clock edge whether the macro is enabled or not,
+which made 66 of the 105 mW of the first routed block (run G). Gated, the data
+macros run half the workload's cycles and the PPN macro almost none.
+
 Clocks, resets and crossings
 ============================
 
@@ -411,7 +417,8 @@ Test
 - No chain ends on the first stage of a synchronizer.
 - Clock gating throughout. Each register group with a load enable (TLB
   entries, store-buffer and miss-queue entries, stage registers, counters,
-  AHB registers) sits behind an ICG whose test enable is scan_en.
+  AHB registers) and each memory clock pin sits behind an ICG whose test
+  enable is scan_en.
 
 Floorplan
 =========
@@ -540,12 +547,20 @@ Power
 
 - The block takes the core's M8 and M9 mesh over its area and has its VDD
   and VSS pins on M9. M1 to M7 carry signals and the local grid, with M1 and
-  M2 rails and straps on M5 to M7. Over the memories, M5 straps cross the
-  macros' M4 supply stripes.
+  M2 rails and straps on M5 to M7.
+- M8 and M9 carry a strap of each rail every 5 um, 1.5 um wide, the widest
+  that the 1 um spacing of wide straps allows at that pitch.
+- Every memory has its own straps up to the mesh: M5 every 2.16 um across its
+  M4 supply stripes, M6 every 4.32 um and M7 every 5.4 um. The core's M7
+  straps, 10.8 um apart, can miss a narrow register file altogether.
+- The sensor has its own M6 and M7 straps up to the M8 mesh.
 - Static IR is judged at the workload's power, with feed points at the chip's
   bump sites on M9. Until the core gives its bump map we assume a 50 um
-  lattice per rail (about ten feeds a rail over the L), placed so that one VDD
-  and one VSS feed lie within 10 um of C.
+  lattice per rail, 13 bumps a rail over the L. The VDD lattice has a bump
+  5 um east and 8.5 um south of C, the VSS lattice one 7.5 um west and 5 um
+  north of it, so both lie within 10 um of C and a VDD bump stands 18 um from
+  the nearest VSS bump. A bump's 8 um pad feeds the M9 strap of its rail
+  under it at five points over 6 um.
 - The limit is 2.5% a rail (17.5 mV at the nominal 0.7 V), and 1% (7 mV) at
   the sensor's VDD and VSS pins, which get dedicated straps. The drop at C is
   reported as a separate figure.
@@ -753,12 +768,26 @@ The bench has these limits:
 - scan_mode and scan_en stay 0,
 - the counters never wrap.
 
-Scan will be checked by a shift simulation through each chain of the stitched
-netlist, and a short four-state simulation will show that no control output is
-unknown after reset, with the memories starting unknown. Neither has been run.
+Scan is checked by a shift simulation through each chain of the routed
+netlist, and a short four-state simulation shows that no control output is
+unknown after reset, with the memories starting unknown. Both are among the
+project's own checks (make own-checks).
 
 RTL status
 ==========
 
-The RTL is not frozen. The outline (243.00 x 121.50 um with the 81.00 x 60.75 um notch)
-and the pin sides join the sign-off limits at RTL freeze.
+The RTL is frozen at commit 41285d8, with STB_ENTRIES = 21 and L2_CREDITS = 4.
+Later changes to it are ECOs. The outline is fixed with it:
+
+=====================  ==========================================================
+Item                   Frozen value
+=====================  ==========================================================
+bounding box           243.00 x 121.50 um, origin at the south-west corner
+notch                  81.00 x 60.75 um north-east of C = (162.00, 60.75) um
+core area              (1.08, 1.08) to (241.92, 120.42) um
+pin sides              load pipes, store, context and TLB fill on the two notch
+                       edges; L2 south; AHB-Lite, clocks, resets and scan west
+supply pins            VDD and VSS on M9
+=====================  ==========================================================
+
+The outline and the pin sides join the sign-off limits with the freeze.
