@@ -119,22 +119,22 @@ result. A check marked planned has not been run.
      - All outputs come from a flop beside the pin, and the load latency is 4
        cycles.
      - output flops, with the 4-cycle latency checked by run latency;
-       output paths meet their budgets at SS in run G's sign-off
+       output paths meet their budgets at SS in run H4's sign-off
    * - B2
      - The 80 x 60 um leg cannot hold two 2 x 2 data clusters with tag copy 1
        (about 91 um needed with channels and halos).
      - serious
      - Way 2 moves west of the corner, and the leg holds way 3, tag copy 1
        and the ld1 and TLB fill registers. The floorplan is drawn to scale.
-     - floorplan check of the placed block (CI, run G)
+     - floorplan check of the placed block (CI, run H4)
    * - B3
      - The T-stage budget left out the CAM search, giving 758 to 798 ps with
        pipe 1's match lines 60 to 85 um long.
      - moderate
      - The CAM search moves to A, with match lines registered beside each
        tag copy. T is about 610 ps.
-     - routed timing through the match registers, met at SS in run G's
-       sign-off (setup slack +61.0 ps over the block)
+     - routed timing through the match registers, met at SS in run H4's
+       sign-off (setup slack +56.5 ps over the block)
    * - B4
      - Power density reaches 3.3 W/mm2, the tag macros 6.8 W/mm2 round the
        sensor, and no feed lies near the corner, against 1% at the sensor's
@@ -143,15 +143,17 @@ result. A check marked planned has not been run.
      - The grid is sized for 80 mW, a VDD and a VSS feed lie within 10 um of
        the corner, and the drop at the corner is reported.
      - static IR with the feed points and own check of the drop at the
-       sensor's pins: run G reads 5.38% on VDD and 1.17% on VSS at the
-       sensor's pins, so the finding stays open
+       sensor's pins: run H4 reads 1.40% on VDD and 1.55% on VSS, 0.49% and
+       0.45% at the sensor's pins, and 0.68% and 1.07% at the corner, after
+       the memory clocks were gated and the grid reworked (run G had read
+       5.38% and 1.17% at the sensor's VSS pin)
    * - B5
      - With its north-east corner on the inner corner, the sensor's north and
        east sides face rows of the block, and the halo covered two sides.
      - moderate
      - Halo on all four sides, and load pins and registers start 3 um from
        the corner.
-     - floorplan check of the placed block (CI, run G)
+     - floorplan check of the placed block (CI, run H4)
    * - R1
      - A miss is allocated, and a store to its line enters the buffer before
        the read is sent. The read is not held (the store is younger) and the

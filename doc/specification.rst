@@ -768,6 +768,18 @@ The bench has these limits:
 - scan_mode and scan_en stay 0,
 - the counters never wrap.
 
+Two of sign-off's drawn mutants survive every run, within its bars:
+
+- A store-buffer entry whose word has gone to the L2 but whose L1 write is
+  still pending counted as unsent for a miss to its line. No run reaches that
+  state with such a miss waiting: the line is then still in the L1, so a load
+  to it hits, and every way that removes the line frees the entry a cycle
+  later, before a miss to it can be sent.
+- The TLB's protection timer without its reset. Windows are measured from a
+  stamp of the timer taken at each fill, so any start value gives the same
+  512 cycles. Only a start from X shows it, and a four-state run of the review
+  case reports an unknown output at the first same-PPN fill.
+
 Scan is checked by a shift simulation through each chain of the routed
 netlist, and a short four-state simulation shows that no control output is
 unknown after reset, with the memories starting unknown. Both are among the

@@ -1,4 +1,4 @@
-Runs H1 to H4: memory clock gates, scan_en in the layout, and the power grid
+Runs H1 to H5: memory clock gates, scan_en in the layout, and the power grid
 ==============================================================================
 
 Run G's whole sign-off left three kinds of miss: static IR at twice the limit, hold from scan_en in shift
@@ -107,6 +107,23 @@ SLVT share                             4.2%            4.8%
 
 The 1,959 more cells are the 26 memory clock gates, scan_en's buffer tree and the hold buffers of the 20 ps
 margin.
+
+Whole sign-off of run H5
+------------------------
+
+``make signoff`` on commit d95bd5a (41 minutes) found the layout up to date, since neither the RTL's new
+assertion nor the bench changes the netlist, and signed off run H4's layout again with the updated record
+and the tightened review case R5:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1550 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS toliara_l1d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   own checks passed
+
+Its figures equal run H4's. Mutants 22 (store buffer) and 107 (TLB protection timer reset) survive both
+runs, within the bars; doc/specification.rst gives the reasons under Verification.
 
 Not covered
 -----------

@@ -25,6 +25,7 @@ H1     2026-12-20 21:19  uncommitted  GDS           -773   --     +14.8  --     
 H2     2026-12-20 21:27  uncommitted  GDS           0      0      +11.5  --     140  14,006  --
 H3     2026-12-20 21:35  uncommitted  sign-off      0      0      +5.1   --     0    14,003  --
 H4     2026-12-20 21:56  856f7e2      sign-off      0      0      +8.0   85     0    14,039  49,544
+H5     2026-12-20 23:13  d95bd5a      sign-off      0      0      +8.0   85     0    14,039  49,544
 =====  ================  ===========  ============  =====  =====  =====  =====  ===  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
@@ -41,8 +42,9 @@ Runs H1 to H4 were built from synthesis with the memory clock gates of f3d3525 a
 91f29bc. H1's WNS is the flow's, from scan_en to a sensor-domain clock gate, and TNS was not read; H2's DRC
 column is the router's 140 supply spacing markers on M8 and M9; H3's timing and hold are a sign-off run of
 some checks, H4's the whole sign-off's (setup +80.2 ps and +56.5 ps at SS). Overflow was kept for H4 only.
+Run H5 is H4's layout, which make found up to date, signed off again on d95bd5a: SIGNOFF PASS.
 
-Records: power_grid (runs H1 to H4 and H4's whole sign-off), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
+Records: power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
 (run E through the whole sign-off, and runs F to F3, which mend its port and shift-mode failures). Run E
 is run B rebuilt from the floorplan once the tag shift of run D was taken back; its global routing matched
 run B's exactly. Runs F to F3 restart from run E's placement at the clock tree; F3 differs from F2 only in

@@ -9,40 +9,43 @@ neighbour's 81.00 x 60.75 um notch) with 21 SRAM macros and the sensor.
 
 ![Placed block](runs/toliara_l1d_place.png)
 
-The placed block of run G: the notch at the north-east, the four data-way clusters, tag copy 0 north-west
+The placed block of run H4: the notch at the north-east, the four data-way clusters, tag copy 0 north-west
 and tag copy 1 south-east of the inner corner, and the sensor on the corner.
 
 ## Status
 
-The block is **not signed off**. It reaches GDS with no router, DRC or LVS violation and meets setup at the
-slow corner, but static IR drop is twice the limit, and hold and slew miss on a few endpoints (listed in
-signoff/pending with their figures). The RTL is not frozen yet. All figures below come from commit 43bfae1
-(run G), with the testbench of commit 4d7a229; runs/runs.rst lists every run and runs/stb_entries.rst
-records this one.
+The block is **signed off**: the whole sign-off of run H5 on commit d95bd5a ended in SIGNOFF PASS, with
+every check passed, and the project's own checks passed on the same run. Run H5 is run H4's layout (commit
+856f7e2) signed off again after the bench, the RTL assertion and the records changed, none of which
+changes the netlist; the commits after d95bd5a change only documents and records. All figures below come
+from run H5 unless a row says otherwise; runs/runs.rst lists
+every run and runs/power_grid.rst records runs H1 to H5.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C | slack >= 0 at 1.111 ns | +61.0 ps | whole sign-off, run G |
-| Hold, every mode and corner | slack >= 0 | -2.9 ps (func, FF, 1 endpoint); -13.0 ps (shift, 6 endpoints) | whole sign-off, run G (open) |
-| Port budgets (load 450/555 ps, TLB fill 500, L2 610, AHB-Lite 1,000) | met from the mean clock arrival | met; port skew 22.9 ps | whole sign-off, run G |
+| core_clk setup, SS 0.63 V 100 C | slack >= 0 at 1.111 ns | +56.5 ps | whole sign-off, run H5 |
+| Hold, every mode and corner | slack >= 0 | +8.0 ps (shift, FF); +16.2 ps (func, FF) | whole sign-off, run H5 |
+| Port budgets (load 450/555 ps, TLB fill 500, L2 610, AHB-Lite 1,000) | met from the mean clock arrival | met; port skew 19.7 ps (func, SS) | whole sign-off, run H5 |
 | Throughput, two hitting loads a cycle | 14.4 GB/s | 14.40 GB/s | testbench run `workload` |
 | Load latency, port to port | 4 cycles | 4 cycles on both pipes | testbench run `latency` |
-| Cells as placed | about 48,000 | 47,585 (STB_ENTRIES = 21) | whole sign-off, run G |
-| Utilization of the L at the floorplan | 52% | 52.5% | floorplan check, run G |
-| SLVT share of cells | at most 32% | 4.2% | own check `slvt-share`, run G |
-| Static IR per rail | 2.5% | VDD 5.38%, VSS 4.76% at 105.3 mW | whole sign-off, run G (open) |
-| Static IR at the sensor's supply pins | 1% | VDD 0.39%, VSS 1.17% | own check `sensor-ir`, run G (open) |
-| Slew and capacitance | Liberty and SDC limits | 69 pins over slew on scan_en's tree, worst 0.353 ns against 0.32 | whole sign-off, run G (open) |
-| Signal routing M1 to M7 | no signal above M7 | none above M7 | whole sign-off, run G |
-| Router, DRC, LVS | clean | 0 router violations, DRC and LVS pass | whole sign-off, run G |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off, run G's testbench |
-| Mutants | 26 of 30, 14 of 20 in control | pass | sign-off, run G's testbench |
+| Cells as placed | about 48,000 | 49,544 (STB_ENTRIES = 21) | whole sign-off, run H5 |
+| Utilization of the L at the floorplan | 52% | 52.5% | floorplan check, run H4 |
+| SLVT share of cells | at most 32% | 4.8% | own check `slvt-share`, run H5 |
+| Static IR per rail | 2.5% | VDD 1.40%, VSS 1.55% at 71.2 mW | whole sign-off, run H5 |
+| Static IR at the sensor's supply pins | 1% | VDD 0.49%, VSS 0.45% | own check `sensor-ir`, run H5 |
+| Slew and capacitance | Liberty and SDC limits | no pin over | whole sign-off, run H5 |
+| Signal routing M1 to M7 | no signal above M7 | none above M7 | whole sign-off, run H5 |
+| Router, DRC, LVS | clean | 0 router violations, DRC and LVS pass | whole sign-off, run H5 |
+| Coverage | 90% lines and branches | 100% and 100% | whole sign-off, run H5 |
+| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 95.0% caught | whole sign-off, run H5 |
+| Placed netlist equal to the RTL | proved | EQUIVALENT in 18 s | `make equiv`, run H4's placed netlist |
 
-Closed: RTL, testbench and reference model, the Murphi models, constraints in both modes, the flow to GDS,
-sign-off's equivalence and RTL checks, crossings, coverage and mutants. Open: the power grid's IR drop, hold
-and slew on scan_en in shift mode, one functional hold endpoint, the CI proof of the placed netlist against
-the RTL (the checker reaches no answer at 21 store-buffer entries), the hand-off views (abstract LEF, Liberty
-per corner) and RTL freeze.
+Closed: RTL (frozen at 41285d8), testbench and reference model, the Murphi models, constraints in both
+modes, the flow to GDS with the ECO stage, the power grid, the hand-off views, the equivalence proof of the
+placed netlist, and every sign-off check. Not done: the clock gates sit at the tree builder's last buffer
+level, each driving its register group, and were not moved higher in the tree. Two drawn mutants survive
+within the bars (doc/specification.rst, Verification). The memories' power and the bump lattice are
+estimates until the memories' characterised views and the core's bump map exist.
 
 ## Using the repository
 
@@ -52,6 +55,8 @@ per corner) and RTL freeze.
 | `make gds` | synthesis, floorplan, placement, clock tree and routing into build/flow |
 | `make signoff` | `make gds`, the whole sign-off, then the own checks (about 40 minutes) |
 | `make own-checks` | scan shift through every chain, X after reset, SLVT share and IR at the sensor's pins |
+| `make views` | the hand-off views of the routed block into build/views (GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC); `make check_views` checks them |
+| `make eco` | the ECO stage: hold and slew repaired on the routed database, written as 6_eco with its GDS |
 | `make model` | the Murphi models of the L2 messages and of the pipeline (needs Debian's rumur; outside CI) |
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in tools/,
