@@ -110,6 +110,40 @@ measured from ideal sources at the M9 feed points down to the cell pins. The
 drop in the core's mesh and above adds to it and must fit in the rest of the
 chip's budget.
 
+Thermal sensor
+==============
+
+The sensor's views (macros/tsens_14x10.lef and the Liberty of each corner) are
+written from its data sheet figures by the scripts beside them. Inside the
+block its outputs meet the following, from the whole sign-off of run H5.
+
+=================================  ========  ========  ========
+Slack, functional mode             SS        TT        FF
+=================================  ========  ========  ========
+setup of valid and code            +6.49 ns  +6.55 ns  +6.58 ns
+hold of code                       +7.20 ns  +7.19 ns  +7.18 ns
+alarm against its 2,222 ps bound   +2.00 ns  +2.07 ns  +2.11 ns
+=================================  ========  ========  ========
+
+The capture flops take code and valid on the falling edge of sensor_clk, 7 ns
+after the outputs change and 8 ns before they may change again, so the margins
+above are those of the data sheet's 3 ns and 15 ns less the wires and the
+clock inverter.
+
+Static IR at the sensor's pins, from the same run at the workload's 71.2 mW:
+
+=============  ==========  ===========  ==========
+Pin            Drop (mV)   Drop         Limit
+=============  ==========  ===========  ==========
+u_tsens/VDD    3.39        0.49%        1%
+u_tsens/VSS    3.12        0.45%        1%
+C, VDD         4.75        0.68%        --
+C, VSS         7.48        1.07%        --
+=============  ==========  ===========  ==========
+
+The drop at C is the worst of the four supply nodes nearest the corner. Both
+figures add to the drop in the core's mesh above the block.
+
 Hand-off views
 ==============
 
@@ -130,7 +164,7 @@ SDC            the functional constraints without the input driving cell,
 
 make views writes them into build/views from the routed database, and make
 check_views holds them to the outline, the ports and the order of the corners.
-The sensor's own abstract and timing view (macros/), and a note with the IR
+The sensor's own abstract and timing view (macros/), and the note above on the IR
 drop at the sensor's pins and the timing across its interface, are handed over
 with them. Note the following when using the views:
 
