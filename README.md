@@ -51,7 +51,7 @@ estimates until the memories' characterised views and the core's bump map exist.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sources and testbench with mutants, the trace check, the flow through placement with its checks, equivalence of the placed netlist, the early constraint check |
+| `make ci` | the test command: model tests, sources and testbench with mutants, the trace check, the flow through placement with its checks, equivalence of the placed netlist and a faulty copy that must fail it, the early constraint check |
 | `make gds` | synthesis, floorplan, placement, clock tree and routing into build/flow |
 | `make signoff` | `make gds`, the whole sign-off, then the own checks (about 40 minutes) |
 | `make own-checks` | scan shift through every chain, X after reset, SLVT share and IR at the sensor's pins |
