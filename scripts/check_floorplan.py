@@ -370,11 +370,12 @@ def driver(net):
 
 
 def repeater(inst):
-    """Buffers and inverters that repair puts on a net; an inverter flips the polarity."""
+    """Buffers and inverters, clock inverters among them, that repair puts on a net; an inverter flips
+    the polarity."""
     name = inst.getMaster().getName()
     if re.match(r"(BUF|HB)", name):
         return 0
-    if re.match(r"INV", name):
+    if re.match(r"(CK)?INV", name):
         return 1
     return None
 
