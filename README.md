@@ -17,8 +17,8 @@ and tag copy 1 south-east of the inner corner, and the sensor on the corner.
 The block is **signed off**: the whole sign-off of run H5 on commit d95bd5a ended in SIGNOFF PASS, with
 every check passed, and the project's own checks passed on the same run. Run H5 is run H4's layout (commit
 856f7e2) signed off again after the bench, the RTL assertion and the records changed, none of which
-changes the netlist; the commits after d95bd5a change only documents and records. All figures below come
-from run H5 unless a row says otherwise; runs/runs.rst lists
+changes the netlist. The commits after d95bd5a change only documents, records and the floorplan check's
+list of repeaters. All figures below come from run H5 unless a row says otherwise; runs/runs.rst lists
 every run and runs/power_grid.rst records runs H1 to H5.
 
 | Target (requirements) | Limit | Measured | Source |
