@@ -144,6 +144,19 @@ $(FLOW_DIR)/toliara_l1d_routed.png: $(RESULTS)/6_final.def
 	PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(PROJECT)/flow/picture_routed.tcl
 
+# SENSOR VIEWS
+# The committed abstract and Liberty views of the sensor are written again here, and sign-off compares the two.
+SENSOR_VIEWS_DIR = $(PROJECT)/build/macros
+SENSOR_VIEWS = $(addprefix $(SENSOR_VIEWS_DIR)/tsens_14x10,.lef _ss.lib _tt.lib _ff.lib)
+
+.PHONY: sensor_views
+sensor_views: $(SENSOR_VIEWS)
+
+$(SENSOR_VIEWS): $(addprefix $(PROJECT)/macros/,make_tsens_lef.py make_tsens_libs.sh tsens_14x10.lib.in)
+	mkdir -p $(SENSOR_VIEWS_DIR)
+	python3 $(PROJECT)/macros/make_tsens_lef.py > $(SENSOR_VIEWS_DIR)/tsens_14x10.lef
+	bash $(PROJECT)/macros/make_tsens_libs.sh $(SENSOR_VIEWS_DIR)
+
 # HAND-OFF VIEWS
 include $(PROJECT)/flow/views.mk
 

@@ -35,7 +35,7 @@ SIGNOFF_OUT = $(PROJECT)/build/signoff/toliara_l1d
 SIGNOFF_CORES ?= 10
 
 .PHONY: signoff
-signoff: gds
+signoff: gds sensor_views
 	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || true
 	$(MAKE) --no-print-directory own-checks IR_RUN=$(SIGNOFF_OUT)
 	cd $(PROJECT) && python3 -c 'import json, sys; verdict = json.load(open("$(SIGNOFF_OUT)/report.json"))["verdict"]; print("verdict", verdict); sys.exit(verdict not in ("PASS", "OPEN"))'

@@ -37,6 +37,16 @@ lef = "macros/tsens_14x10.lef"
 lib = { slow = "macros/tsens_14x10_ss.lib", typical = "macros/tsens_14x10_tt.lib", fast = "macros/tsens_14x10_ff.lib" }
 model = ["tb/tsens_env_pkg.sv", "macros/tsens_14x10.sv"]
 
+# GENERATED VIEWS
+# The sensor's views are committed beside their generators, and make sensor_views writes them again.
+[[rebuilt]]
+committed = "macros/tsens_14x10.lef"
+built = "build/macros/tsens_14x10.lef"
+
+[[rebuilt]]
+committed = "macros/tsens_14x10_*.lib"
+built = "build/macros/tsens_14x10_*.lib"
+
 # POWER
 # The sources are the bumps that flow/feed_points.tcl finds on the M9 straps and writes to
 # power_sources.toml beside the layout; they are copied here from that file.
