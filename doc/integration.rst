@@ -158,12 +158,14 @@ Liberty        timing model of the block, one file per corner (slow, typical,
                fast), each written in a session with that corner alone
 netlist        gate-level Verilog of the routed block
 SPEF           parasitics of the routed block, one file per corner
-SDC            the functional constraints without the input driving cell,
-               from which the models were written
+SDC            the functional constraints without the input driving cell and
+               with every port delay resolved to a number, from which the
+               models were written
 =============  ==============================================================
 
 make views writes them into build/views from the routed database, and make
-check_views holds them to the outline, the ports and the order of the corners.
+check_views holds them to the outline, the ports, the order of the corners and
+the functional constraints.
 The sensor's own abstract and timing view (macros/), and the note above on the IR
 drop at the sensor's pins and the timing across its interface, are handed over
 with them. Note the following when using the views:
@@ -176,4 +178,14 @@ with them. Note the following when using the views:
   crosses through a synchronizer under a 3,222 ps bound; the top needs its own
   exception for it.
 - scan_en and scan_mode have no arcs in the models, which are functional only.
-  The shift-mode constraints are constraints/toliara_l1d_shift.sdc.
+  Shift-mode timing is not among the views. The block's shift constraints
+  (constraints/toliara_l1d_shift.sdc) count their budgets with a helper of
+  the sign-off installation and serve the block's own sign-off.
+- The port budgets count from the mean clock arrival at the registers. The
+  views' SDC sources nothing, so each budget is resolved against the clock
+  edge at the port, with the mean arrival measured on the routed block, each
+  corner in a session of its own. Every -max delay uses the slow corner's
+  arrival and every -min delay the fast corner's, so a session of one corner
+  reads one side of the port timing at the other corner's arrival. The
+  arrivals are measured without the input driving cell, as the views' SDC
+  has none.

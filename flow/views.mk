@@ -72,11 +72,36 @@ $(VIEWS_DIR)/toliara_l1d.v: $(VIEWS_RESULTS)/6_final.gds $(VIEWS_RESULTS)/6_fina
 	mkdir -p $(@D)
 	cp $(VIEWS_RESULTS)/6_final.v $@
 
-# The views are written from the functional constraints without the input driving cell, which the timing
-# models would otherwise count into every arc.
-$(VIEWS_DIR)/toliara_l1d.sdc: $(PROJECT)/constraints/toliara_l1d_func.sdc
+# MEAN CLOCK ARRIVAL
+# The port budgets count from the mean clock arrival at the registers. It is measured on the routed block
+# at the slow and at the fast corner, each in a session of its own, without the input driving cell, as the
+# views' constraints have none.
+VIEWS_FUNCTIONAL_SDC = $(PROJECT)/constraints/toliara_l1d_func.sdc
+VIEWS_BUDGET_CLOCKS = $(shell sed -n 's/.*\[at_mean_arrival \([^]]*\)\].*/\1/p' $(VIEWS_FUNCTIONAL_SDC))
+
+define views_arrival
+$(VIEWS_WORK)/arrival_$(1).txt: $(VIEWS_LAYOUT) $(call views_spef,$(1)) $(VIEWS_FUNCTIONAL_SDC) \
+    $(PROJECT)/flow/views_arrival.tcl $(call views_liberty,$(1))
+	mkdir -p $(VIEWS_WORK)
+	grep -v '^set_driving_cell' $(VIEWS_FUNCTIONAL_SDC) > $(VIEWS_WORK)/functional_undriven_$(1).sdc
+	VIEWS_LIBERTY_FILES='$(call views_liberty,$(1))' VIEWS_RESULTS=$(VIEWS_RESULTS) \
+	  VIEWS_SPEF=$$(call views_spef,$(1)) VIEWS_SDC=$(VIEWS_WORK)/functional_undriven_$(1).sdc VIEWS_CORNER=$(1) \
+	  VIEWS_CLOCKS='$(VIEWS_BUDGET_CLOCKS)' VIEWS_ARRIVAL=$$@.partial \
+	  $(VIEWS_EXE) $(PROJECT)/flow/views_arrival.tcl > $(VIEWS_WORK)/arrival_$(1).log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/arrival_$(1).log; exit 1)
+	mv $$@.partial $$@
+endef
+$(foreach corner,ss ff,$(eval $(call views_arrival,$(corner))))
+
+# The views' constraints are the functional ones with every port delay counted from the ideal clock edge at
+# the port, so they source nothing. The input driving cell is left out, since the timing models would
+# otherwise count it into every arc.
+$(VIEWS_SDC): $(VIEWS_FUNCTIONAL_SDC) $(VIEWS_WORK)/arrival_ss.txt $(VIEWS_WORK)/arrival_ff.txt \
+    $(PROJECT)/flow/views_sdc.py
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	python3 $(PROJECT)/flow/views_sdc.py --functional-sdc $(VIEWS_FUNCTIONAL_SDC) \
+	  --slow $(VIEWS_WORK)/arrival_ss.txt --fast $(VIEWS_WORK)/arrival_ff.txt --out $@.partial
+	mv $@.partial $@
 
 # CHECK
 VIEWS_CHECK = python3 $(PROJECT)/scripts/check_views.py --config $(PROJECT)/flow/config.mk \
@@ -89,16 +114,18 @@ check_views: views
 
 # BAD INPUTS
 # Each must fail on its own item: a LEF with the leg's M5 obstruction moved into the notch, the slow model
-# handed in as the fast one, and the functional SDC, with its driving cells, handed in as the views' SDC.
+# handed in as the fast one, the functional SDC, with its driving cells, handed in as the views' SDC, and the
+# views' SDC sourcing a file of port budgets.
 VIEWS_BAD_DIR = $(VIEWS_WORK)/bad_inputs
 views_expect_failure = $(VIEWS_CHECK) $(2) > $(VIEWS_BAD_DIR)/$(1).log; \
-  if [ $$? -eq 0 ] || ! grep -q '^FAIL  $(3)' $(VIEWS_BAD_DIR)/$(1).log; then passed="$$passed $(1)"; fi;
+  if [ $$? -eq 0 ] || ! grep -q '^FAIL  $(3): ' $(VIEWS_BAD_DIR)/$(1).log; then passed="$$passed $(1)"; fi;
 
 check_views_bad_inputs: views
 	rm -rf $(VIEWS_BAD_DIR)
 	mkdir -p $(VIEWS_BAD_DIR)
 	patch -s -o $(VIEWS_BAD_DIR)/notch_obstruction.lef $(VIEWS_DIR)/toliara_l1d.lef \
 	  $(PROJECT)/tests/cases/views_notch_obstruction.patch
+	{ echo 'source ../constraints/port_budgets.tcl'; cat $(VIEWS_SDC); } > $(VIEWS_BAD_DIR)/sourcing.sdc
 	@passed=""; \
 	$(call views_expect_failure,notch_obstruction,--lef $(VIEWS_BAD_DIR)/notch_obstruction.lef \
 	  --netlist $(VIEWS_DIR)/toliara_l1d.v --views-sdc $(VIEWS_SDC) $(VIEWS_MODELS),notch_obstructions) \
@@ -106,5 +133,7 @@ check_views_bad_inputs: views
 	  --liberty tt=$(VIEWS_DIR)/toliara_l1d_tt.lib --liberty ff=$(VIEWS_DIR)/toliara_l1d_ss.lib,clock_to_output/ff_below_ss) \
 	$(call views_expect_failure,driving_cell,--lef $(VIEWS_DIR)/toliara_l1d.lef --netlist $(VIEWS_DIR)/toliara_l1d.v \
 	  --views-sdc $(PROJECT)/constraints/toliara_l1d_func.sdc $(VIEWS_MODELS),views_sdc) \
+	$(call views_expect_failure,sourcing,--lef $(VIEWS_DIR)/toliara_l1d.lef --netlist $(VIEWS_DIR)/toliara_l1d.v \
+	  --views-sdc $(VIEWS_BAD_DIR)/sourcing.sdc $(VIEWS_MODELS),views_sdc_standalone) \
 	if [ -n "$$passed" ]; then echo "check_views did not fail as expected on:$$passed"; exit 1; fi; \
 	echo "check_views failed on every bad input, each on its own item"

@@ -261,9 +261,93 @@ def netlist_ports(path, cell):
 
 
 # CONSTRAINTS
+PORT_DELAYS = ("set_input_delay", "set_output_delay")
+DELAY_OPTIONS = ("-clock", "-reference_pin")  # the options that take a value
+READING_COMMANDS = {"source", "open", "exec", "load", "package", "file", "glob", "cd", "socket"}
+ARRIVAL_TOLERANCE_PS = 0.011  # two decimals on each resolved delay
+
+
 def statements(path):
     with open(path) as handle:
         return [line.strip() for line in handle if line.strip() and not line.strip().startswith("#")]
+
+
+def is_number(token):
+    return re.match(r"^-?\d+(?:\.\d*)?$", token) is not None
+
+
+def tcl_words(line):
+    found, current, depth = [], "", 0
+    for character in line:
+        if character.isspace() and depth == 0:
+            if current:
+                found.append(current)
+            current = ""
+            continue
+        depth += (character in "{[") - (character in "}]")
+        current += character
+    if current:
+        found.append(current)
+    return found
+
+
+def delay_value(words):
+    """The value of a port delay: its first word that is neither an option, an option's value nor a flag."""
+    position = 1
+    while position < len(words):
+        word = words[position]
+        if word in DELAY_OPTIONS:
+            position += 2
+        elif word.startswith("-") and not is_number(word):
+            position += 1
+        else:
+            return position
+    return None
+
+
+def expected_views_sdc(functional):
+    """The functional statements as the views' SDC must hold them: a string where a statement stays, and
+    (command, clock, words) where a port delay counted from the mean arrival must be resolved."""
+    expected, arrival_clocks, inside_tree = [], {}, False
+    for line in functional:
+        if inside_tree:
+            if line == "}":
+                inside_tree = False
+            else:
+                expected.append(line)
+            continue
+        if re.match(r"^if \{.*::clock_tree_built.*\} \{$", line):
+            inside_tree = True
+            continue
+        if line.startswith("set_driving_cell") or line.startswith("source "):
+            continue
+        found = re.match(r"^set (\w+) \[at_mean_arrival (\w+)\]$", line)
+        if found:
+            arrival_clocks[found.group(1)] = found.group(2)
+            continue
+        found = re.match(r"^(%s) \{\*\}\$(\w+) (.*)$" % "|".join(PORT_DELAYS), line)
+        if found and found.group(2) in arrival_clocks:
+            expected.append((found.group(1), arrival_clocks[found.group(2)], found.group(3).split()))
+            continue
+        expected.append(line)
+    return expected
+
+
+def resolved_arrival(entry, line):
+    """(clock, -max or -min, mean arrival) implied by a resolved port delay, or None if it does not match."""
+    command, clock, rest = entry
+    words = line.split()
+    if words[:3] != [command, "-clock", clock] or len(words) != len(rest) + 3:
+        return None
+    budget = next((index for index, word in enumerate(rest) if is_number(word)), None)
+    sides = [word for word in rest if word in ("-max", "-min")]
+    if budget is None or len(sides) != 1 or not is_number(words[budget + 3]):
+        return None
+    if any(word != rest[index] for index, word in enumerate(words[3:]) if index != budget):
+        return None
+    resolved = float(words[budget + 3])
+    arrival = resolved - float(rest[budget]) if command == "set_input_delay" else float(rest[budget]) - resolved
+    return clock, sides[0], arrival
 
 
 def main():
@@ -363,13 +447,61 @@ def main():
                      "".join("\n      " + line for line in wrong[:10])))
 
     # CONSTRAINTS
-    functional = [line for line in statements(args.functional_sdc) if not line.startswith("set_driving_cell")]
+    # Every statement of the functional SDC stays, except its drivers, the sourced helper and the condition on
+    # the built tree. A port delay counted from the mean arrival must name its clock and a number, and every
+    # such delay of a clock and side must imply the same positive arrival.
+    expected = expected_views_sdc(statements(args.functional_sdc))
     views = statements(args.views_sdc)
     drivers = [line for line in views if line.startswith("set_driving_cell")]
-    differ = [pair for pair in zip(functional, views) if pair[0] != pair[1]]
-    check("views_sdc", not drivers and functional == views,
-          "%d statements; set_driving_cell %d times, %d more or fewer than the functional SDC less its drivers, "
-          "first difference %s" % (len(views), len(drivers), len(views) - len(functional), differ[:1]))
+    differ = []
+    arrivals = {}
+    for entry, line in zip(expected, views):
+        if isinstance(entry, str):
+            if entry != line:
+                differ.append((entry, line))
+            continue
+        found = resolved_arrival(entry, line)
+        if found is None:
+            differ.append(("%s -clock %s %s" % (entry[0], entry[1], " ".join(entry[2])), line))
+        else:
+            arrivals.setdefault(found[:2], []).append(found[2])
+    spread = {key: max(values) - min(values) for key, values in arrivals.items()}
+    uneven = sorted("%s %s %.2f to %.2f ps" % (key + (min(values), max(values))) for key, values in arrivals.items()
+                    if spread[key] > ARRIVAL_TOLERANCE_PS or min(values) <= 0)
+    resolved = sum(len(values) for values in arrivals.values())
+    check("views_sdc", not drivers and not differ and not uneven and len(views) == len(expected) and resolved,
+          "%d statements; set_driving_cell %d times, %d port delays resolved, %d more or fewer than the functional "
+          "SDC as resolved, first difference %s; mean arrivals %s%s"
+          % (len(views), len(drivers), resolved, len(views) - len(expected), differ[:1],
+             ", ".join("%s %s %.2f ps" % (key + (sum(values) / len(values),))
+                       for key, values in sorted(arrivals.items())) or "none",
+             "; uneven or not positive: " + "; ".join(uneven) if uneven else ""))
+
+    # The views' SDC must read in a session of its own: no file read or named, no helper called, and every
+    # port delay a plain number.
+    with open(args.views_sdc) as handle:
+        lines = [line.strip() for line in handle if line.strip()]
+    reading = []
+    paths = []
+    helpers = []
+    unresolved = []
+    for line in lines:
+        tokens = [token for token in re.split(r"[\s\[\]{}\"();]+", line) if token]
+        paths += [line for token in tokens if re.match(r"^(/.|\./|\.\./|~|\$(::)?env\b)", token)][:1]
+        if line.startswith("#"):
+            continue
+        commands = [name.lstrip(":") for name in re.findall(r"(?:^|[\[;{])\s*([\w:]+)", line)]
+        reading += [line for name in commands if name in READING_COMMANDS or name.startswith("read_")][:1]
+        helpers += [line] if re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b", line) else []
+        words = tcl_words(line)
+        if words and words[0] in PORT_DELAYS:
+            value = delay_value(words)
+            if value is None or not is_number(words[value]):
+                unresolved.append(line)
+    check("views_sdc_standalone", not (reading or paths or helpers or unresolved),
+          "%d lines; %d read a file, %d paths named, %d call the mean arrival helper, %d port delays not a number%s"
+          % (len(lines), len(reading), len(paths), len(helpers), len(unresolved),
+             "".join("\n      " + line for line in (reading + paths + helpers + unresolved)[:10])))
 
     # FIGURES
     print("abstract %s: %d bytes, %d pins" % (args.lef, os.path.getsize(args.lef), len(macro["pins"])))
