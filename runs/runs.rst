@@ -1,36 +1,40 @@
 Layout runs
 ===========
 
-Every run below started from the same synthesized netlist (build/synth, 16:42) and the functional SDC, on
-the work tree of its time; the flow scripts were first committed at 17:50 (8df5df1), and every run used
-edits that were not yet committed.
+The Commit column gives the commit whose checkout builds the run's layout. A run made on edits that were not
+yet committed shows the last commit before it, marked "+ edits". Runs trial to F3 share one synthesized
+netlist (build/synth of 16:42) and the functional SDC, and ran flow scripts that were still being written:
+those of A to E landed in 8df5df1, those of F to F3 in a83e866. From run G on, every run was built from
+synthesis by the flow of its commit. Runs H1 to H3 ran the edits that landed in f3d3525, 91f29bc and
+856f7e2; run H4 is the layout of 856f7e2, and H5 signs off that same layout on d95bd5a.
+
 Timing is the flow's own at the stage reached, slow corner for setup and both corners for hold, except
 where a row names sign-off. Overflow is the global router's final figure, and DRC the detailed router's
 marker count. Area is the flow's design area, which counts the macros (6,957 um2); cells are standard
 cells without taps and fill.
 
-=====  ================  ===========  ============  =====  =====  =====  =====  ===  ======  ======
-Run    Date              Tree         Reached       WNS    TNS    Hold   Ovfl   DRC  Area    Cells
-=====  ================  ===========  ============  =====  =====  =====  =====  ===  ======  ======
-trial  2026-12-20 16:46  uncommitted  fill cells    -12.7  -281   -0.8   939    498  14,165  52,694
-A      2026-12-20 17:34  uncommitted  global route  0      0      +10.1  2,826  --   13,442  --
-B      2026-12-20 17:38  uncommitted  global route  0      0      +10.5  56     --   13,446  44,887
-D      2026-12-20 17:47  uncommitted  global route  0      0      +10.5  73     --   13,500  --
-E      2026-12-20 17:53  uncommitted  GDS           0      0      +10.1  56     0    13,446  44,887
-F      2026-12-20 18:12  uncommitted  GDS           0      0      +10.1  54     0    13,422  --
-F2     2026-12-20 18:27  uncommitted  GDS           0      0      +9.9   45     0    13,435  44,947
-F3     2026-12-20 18:54  uncommitted  GDS           0      0      +9.9   45     0    13,435  44,947
-G      2026-12-20 19:13  43bfae1      sign-off      0      0      -13.0  171    0    13,864  47,585
-H1     2026-12-20 21:19  uncommitted  GDS           -773   --     +14.8  --     --   14,126  --
-H2     2026-12-20 21:27  uncommitted  GDS           0      0      +11.5  --     140  14,006  --
-H3     2026-12-20 21:35  uncommitted  sign-off      0      0      +5.1   --     0    14,003  --
-H4     2026-12-20 21:56  856f7e2      sign-off      0      0      +8.0   85     0    14,039  49,544
-H5     2026-12-20 23:13  d95bd5a      sign-off      0      0      +8.0   85     0    14,039  49,544
-=====  ================  ===========  ============  =====  =====  =====  =====  ===  ======  ======
+=====  ================  ===============  ============  =====  =====  =====  =====  ===  ======  ======
+Run    Date              Commit           Reached       WNS    TNS    Hold   Ovfl   DRC  Area    Cells
+=====  ================  ===============  ============  =====  =====  =====  =====  ===  ======  ======
+trial  2026-12-20 16:46  9d8e3b7 + edits  fill cells    -12.7  -281   -0.8   939    498  14,165  52,694
+A      2026-12-20 17:34  049c090 + edits  global route  0      0      +10.1  2,826  --   13,442  --
+B      2026-12-20 17:38  049c090 + edits  global route  0      0      +10.5  56     --   13,446  44,887
+D      2026-12-20 17:47  049c090 + edits  global route  0      0      +10.5  73     --   13,500  --
+E      2026-12-20 17:53  8df5df1 + edits  GDS           0      0      +10.1  56     0    13,446  44,887
+F      2026-12-20 18:12  3c9f3ab + edits  GDS           0      0      +10.1  54     0    13,422  --
+F2     2026-12-20 18:27  92dc3de + edits  GDS           0      0      +9.9   45     0    13,435  44,947
+F3     2026-12-20 18:54  92dc3de + edits  GDS           0      0      +9.9   45     0    13,435  44,947
+G      2026-12-20 19:13  43bfae1          sign-off      0      0      -13.0  171    0    13,864  47,585
+H1     2026-12-20 21:19  f5ce247 + edits  GDS           -773   --     +14.8  --     --   14,126  --
+H2     2026-12-20 21:27  f5ce247 + edits  GDS           0      0      +11.5  --     140  14,006  --
+H3     2026-12-20 21:35  f5ce247 + edits  sign-off      0      0      +5.1   --     0    14,003  --
+H4     2026-12-20 21:56  856f7e2          sign-off      0      0      +8.0   85     0    14,039  49,544
+H5     2026-12-20 23:13  d95bd5a          sign-off      0      0      +8.0   85     0    14,039  49,544
+=====  ================  ===============  ============  =====  =====  =====  =====  ===  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
 runs D and F not at all. Worst setup slack, where WNS is 0: A +87.5 ps, B +18.7 ps, D +39.3 ps, E +28.9 ps,
-F +79.9 ps, F2 and F3 +74.9 ps. From E on, the final report reads each corner's own parasitics; the hold column
+F +79.9 ps, F2 and F3 +73c9f3ab + edits  E on, the final report reads each corner's own parasitics; the hold column
 is then the fast corner's.
 
 Run G has 21 store-buffer entries and the 243.00 x 121.50 um outline, and was built from synthesis by
