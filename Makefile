@@ -157,6 +157,27 @@ $(SENSOR_VIEWS): $(addprefix $(PROJECT)/macros/,make_tsens_lef.py make_tsens_lib
 	python3 $(PROJECT)/macros/make_tsens_lef.py > $(SENSOR_VIEWS_DIR)/tsens_14x10.lef
 	bash $(PROJECT)/macros/make_tsens_libs.sh $(SENSOR_VIEWS_DIR)
 
+# PATH REPORTS
+# The worst paths of the last sign-off run, from its database and parasitics: setup at the slow corner and hold
+# at the fast one, in the mode named (make path_report REPORT_MODE=shift). The router cannot read the sign-off
+# database, so plain OpenROAD reads it.
+REPORT_RUN ?= $(PROJECT)/build/signoff/toliara_l1d
+REPORT_DIR = $(PROJECT)/build/reports
+REPORT_MODE ?= func
+
+.PHONY: path_report
+path_report:
+	mkdir -p $(REPORT_DIR)
+	REPORT_LIBERTY_FILES='$(call views_liberty,ss)' REPORT_ODB=$(REPORT_RUN)/layout/final.odb \
+	  REPORT_SPEF=$(REPORT_RUN)/parasitics/SS.spef REPORT_SDC=$(PROJECT)/constraints/toliara_l1d_$(REPORT_MODE).sdc \
+	  REPORT_SIDE=max openroad -no_init -threads 4 -exit $(PROJECT)/flow/path_report.tcl \
+	  > $(REPORT_DIR)/$(REPORT_MODE)_setup_ss.rpt 2>&1
+	REPORT_LIBERTY_FILES='$(call views_liberty,ff)' REPORT_ODB=$(REPORT_RUN)/layout/final.odb \
+	  REPORT_SPEF=$(REPORT_RUN)/parasitics/FF.spef REPORT_SDC=$(PROJECT)/constraints/toliara_l1d_$(REPORT_MODE).sdc \
+	  REPORT_SIDE=min openroad -no_init -threads 4 -exit $(PROJECT)/flow/path_report.tcl \
+	  > $(REPORT_DIR)/$(REPORT_MODE)_hold_ff.rpt 2>&1
+	grep -h -A3 -e '^Startpoint' -e '^PORT GROUP' -e 'slack' $(REPORT_DIR)/$(REPORT_MODE)_*.rpt | grep -e PORT -e slack
+
 # HAND-OFF VIEWS
 include $(PROJECT)/flow/views.mk
 

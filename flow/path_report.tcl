@@ -1,0 +1,49 @@
+# LIBRARIES, LAYOUT AND PARASITICS
+foreach liberty $::env(REPORT_LIBERTY_FILES) {
+  read_liberty $liberty
+}
+read_db $::env(REPORT_ODB)
+read_spef $::env(REPORT_SPEF)
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+
+# WORST PATHS
+report_checks -path_delay $::env(REPORT_SIDE) -group_path_count 5 -format end -digits 1
+report_checks -path_delay $::env(REPORT_SIDE) -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+# REGISTER TO REGISTER
+# Port paths fill the worst five above, so the inner paths are listed apart, and so are the paths that start at
+# the tag and data macros.
+set registers [all_registers -edge_triggered]
+set inner_ends [all_registers -edge_triggered -data_pins]
+puts "INNER PATHS"
+report_checks -path_delay $::env(REPORT_SIDE) -from $registers -to $inner_ends -group_path_count 5 -format end -digits 1
+report_checks -path_delay $::env(REPORT_SIDE) -from $registers -to $inner_ends -format full_clock_expanded -digits 1
+foreach macro {fakeregfile_64x64 fakeram7_128x64 fakeregfile_32x46} {
+  puts "FROM MACRO $macro"
+  report_checks -path_delay $::env(REPORT_SIDE) -from [get_cells -filter "ref_name == $macro" *] -format full_clock_expanded -digits 1
+}
+
+# PORT GROUPS
+# The worst path from the inputs and to the outputs of each interface, against its budget.
+set groups {
+  load      {ld0_* ld1_*}
+  store     {st_* ctx_*}
+  tlb_fill  {tlbf_*}
+  l2        {l2_*}
+  ahb       {ahb_*}
+}
+foreach {group pattern} $groups {
+  foreach direction {input output} {
+    set ports [get_ports -quiet -filter "direction == $direction" $pattern]
+    if {![llength $ports]} continue
+    puts "PORT GROUP $group $direction"
+    if {$direction eq "input"} {
+      report_checks -path_delay $::env(REPORT_SIDE) -from $ports -format full_clock_expanded -digits 1
+    } else {
+      report_checks -path_delay $::env(REPORT_SIDE) -to $ports -format full_clock_expanded -digits 1
+    }
+  }
+}
