@@ -6,8 +6,9 @@ The plan was reviewed from the requirements and the plan alone, in three
 independent reads: ordinary operation (O), limits, errors and mode changes
 (L), and the budgets (B). Each read worked concrete cases through the plan and
 reported faults with their failing case. A second review of the fixed plan
-gave R1 to R5, and the message model later found I1. Every fix below is part
-of the Toliara-L1D specification.
+gave R1 to R5, and the message model later found I1. A read of the signed-off
+block's constraints, flow, views and records gave C1 to C4. Every fix below is
+part of the Toliara-L1D specification.
 
 The column "Covered by" names the case of the testbench's review run (review
 O1 is its case O1), other testbench runs, the model run that gives a
@@ -207,3 +208,40 @@ result. A check marked planned has not been run.
      - An invalidate marks every outstanding miss to its set and way
        no-allocate, even one whose read is still held.
      - review I1, ``FIX_INV_NO_ALLOCATE`` (message model)
+   * - C1
+     - The run records keep the sign-off verdicts but no path, so nobody can
+       tell which unit or part of the floorplan limits the slack, or how much
+       margin each port group has against its budget.
+     - moderate
+     - The record of run J lists the five worst setup paths at SS with the
+       stages of the worst, the worst hold path of each mode at FF, the worst
+       path of each port group and the worst inner paths, with the cause of
+       each and what would be tried next. make path_report writes them from
+       the last sign-off run.
+     - record of run J, section Worst paths
+   * - C2
+     - The views' SDC sources a helper of the sign-off installation by its
+       absolute path, so an integrator without that installation cannot read
+       it.
+     - moderate
+     - make views resolves every port delay to a number from the mean clock
+       arrival measured on the routed block, slow corner for -max and fast
+       for -min. The views' SDC reads and names no file.
+     - check_views item views_sdc_standalone, seen to fail on a views' SDC
+       that sources a file (make check_views_bad_inputs)
+   * - C3
+     - The sensor's LEF and Liberty are committed beside their generators,
+       but nothing holds them equal, so an edit to either side drifts
+       silently.
+     - moderate
+     - make sensor_views writes them again under build/macros before the
+       sign-off, and the sign-off configuration compares each committed view
+       with the rebuilt one.
+     - sign-off check rebuilt, run J (4 of 4 views equal)
+   * - C4
+     - The run table said that every run started from one synthesized
+       netlist on uncommitted edits, which is untrue of runs G to H5.
+     - minor
+     - The table gives each run its commit, or the last commit before it
+       with its edits, and says which runs shared one netlist.
+     - table of the layout runs

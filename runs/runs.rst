@@ -6,7 +6,7 @@ yet committed shows the last commit before it, marked "+ edits". Runs trial to F
 netlist (build/synth of 16:42) and the functional SDC, and ran flow scripts that were still being written:
 those of A to E landed in 8df5df1, those of F to F3 in a83e866. From run G on, every run was built from
 synthesis by the flow of its commit. Runs H1 to H3 ran the edits that landed in f3d3525, 91f29bc and
-856f7e2; run H4 is the layout of 856f7e2, and H5 signs off that same layout on d95bd5a.
+856f7e2; run H4 is the layout of 856f7e2, and H5 and J sign off that same layout on d95bd5a and 3e7d9a2.
 
 Timing is the flow's own at the stage reached, slow corner for setup and both corners for hold, except
 where a row names sign-off. Overflow is the global router's final figure, and DRC the detailed router's
@@ -30,6 +30,7 @@ H2     2026-12-20 21:27  f5ce247 + edits  GDS           0      0      +11.5  -- 
 H3     2026-12-20 21:35  f5ce247 + edits  sign-off      0      0      +5.1   --     0    14,003  --
 H4     2026-12-20 21:56  856f7e2          sign-off      0      0      +8.0   85     0    14,039  49,544
 H5     2026-12-20 23:13  d95bd5a          sign-off      0      0      +8.0   85     0    14,039  49,544
+J      2026-12-21 02:46  3e7d9a2          sign-off      0      0      +8.0   85     0    14,039  49,544
 =====  ================  ===============  ============  =====  =====  =====  =====  ===  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
@@ -46,9 +47,11 @@ Runs H1 to H4 were built from synthesis with the memory clock gates of f3d3525 a
 91f29bc. H1's WNS is the flow's, from scan_en to a sensor-domain clock gate, and TNS was not read; H2's DRC
 column is the router's 140 supply spacing markers on M8 and M9; H3's timing and hold are a sign-off run of
 some checks, H4's the whole sign-off's (setup +80.2 ps and +56.5 ps at SS). Overflow was kept for H4 only.
-Run H5 is H4's layout, which make found up to date, signed off again on d95bd5a: SIGNOFF PASS.
+Run H5 is H4's layout, which make found up to date, signed off again on d95bd5a: SIGNOFF PASS. Run J signs
+off the same layout once more on 3e7d9a2, with the outline goal on die area and the sensor's views rebuilt:
+SIGNOFF PASS, every figure equal to run H5's.
 
-Records: power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
+Records: closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
 (run E through the whole sign-off, and runs F to F3, which mend its port and shift-mode failures). Run E
 is run B rebuilt from the floorplan once the tag shift of run D was taken back; its global routing matched
 run B's exactly. Runs F to F3 restart from run E's placement at the clock tree; F3 differs from F2 only in
