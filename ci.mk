@@ -33,9 +33,11 @@ ci-early: $(RESULTS)/3_place.def
 # read the sign-off run's IR results. Outside CI: it takes about 40 minutes.
 SIGNOFF_OUT = $(PROJECT)/build/signoff/toliara_l1d
 SIGNOFF_CORES ?= 10
+# make signoff SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: gds sensor_views
-	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || true
+	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || true
 	$(MAKE) --no-print-directory own-checks IR_RUN=$(SIGNOFF_OUT)
-	cd $(PROJECT) && python3 -c 'import json, sys; verdict = json.load(open("$(SIGNOFF_OUT)/report.json"))["verdict"]; print("verdict", verdict); sys.exit(verdict not in ("PASS", "OPEN"))'
+	cd $(PROJECT) && python3 -c 'import json, sys; verdict = json.load(open("$(SIGNOFF_OUT)/report.json"))["verdict"]; print("verdict", verdict); sys.exit(verdict not in ("PASS",) + (() if "--release" in "$(SIGNOFF_FLAGS)" else ("OPEN",)))'
