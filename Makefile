@@ -178,6 +178,20 @@ path_report:
 	  > $(REPORT_DIR)/$(REPORT_MODE)_hold_ff.rpt 2>&1
 	grep -h -A3 -e '^Startpoint' -e '^PORT GROUP' -e 'slack' $(REPORT_DIR)/$(REPORT_MODE)_*.rpt | grep -e PORT -e slack
 
+# The sensor's interface at each corner: setup and hold of code and valid, and the alarm's path to its
+# synchronizer against its bound.
+.PHONY: sensor_report
+sensor_report:
+	mkdir -p $(REPORT_DIR)
+	$(foreach corner,ss tt ff,REPORT_LIBERTY_FILES='$(call views_liberty,$(corner))' \
+	  REPORT_ODB=$(REPORT_RUN)/layout/final.odb REPORT_SPEF=$(REPORT_RUN)/parasitics/$(call views_upper,$(corner)).spef \
+	  REPORT_SDC=$(PROJECT)/constraints/toliara_l1d_func.sdc \
+	  openroad -no_init -threads 4 -exit $(PROJECT)/flow/sensor_report.tcl > $(REPORT_DIR)/sensor_$(corner).rpt 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/sensor_$(corner).rpt; exit 1; };)
+	@for corner in ss tt ff; do \
+	  echo "$$corner: $$(grep -e '^SENSOR' -e 'slack (' $(REPORT_DIR)/sensor_$$corner.rpt | tr -s ' ' | tr '\n' ' ')"; \
+	done
+
 # HAND-OFF VIEWS
 include $(PROJECT)/flow/views.mk
 
