@@ -110,12 +110,39 @@ measured from ideal sources at the M9 feed points down to the cell pins. The
 drop in the core's mesh and above adds to it and must fit in the rest of the
 chip's budget.
 
+Sign-off figures of release 1.0
+===============================
+
+The release run (run K) signed off commit 9428903 under the release bars.
+Figures that pass through a memory rest on its typical-only view, and power
+and IR on the memories' estimated power and the assumed bump lattice, so they
+are estimates.
+
+=========================================  ===================================
+Figure                                     Release run
+=========================================  ===================================
+setup slack, functional, SS / TT / FF      +56.5 / +179.6 / +242.9 ps
+hold slack, functional, FF                 +16.2 ps
+setup slack, shift, SS                     +912.4 ps
+hold slack, shift, FF                      +8.0 ps
+port skew, core_clk, functional, SS        19.7 ps
+mean clock arrival at the registers,       238.7 ps (SS), 144.7 ps (FF)
+core_clk, no driving cell
+mean clock arrival at the registers,       83.3 ps (SS), 50.1 ps (FF)
+fabric_clk, no driving cell
+power at the workload                      71.2 mW, memories 62.3 mW
+static IR, VDD / VSS                       1.40% (9.8 mV) / 1.55% (10.8 mV)
+placed cells                               49,544
+router, DRC, LVS                           0 violations, pass, pass
+=========================================  ===================================
+
 Thermal sensor
 ==============
 
 The sensor's views (macros/tsens_14x10.lef and the Liberty of each corner) are
 written from its data sheet figures by the scripts beside them. Inside the
-block its outputs meet the following, from the whole sign-off of run H5.
+block its outputs meet the following in release 1.0, from make sensor_report
+on the database of the release run (run K).
 
 =================================  ========  ========  ========
 Slack, functional mode             SS        TT        FF
@@ -130,7 +157,14 @@ after the outputs change and 8 ns before they may change again, so the margins
 above are those of the data sheet's 3 ns and 15 ns less the wires and the
 clock inverter.
 
-Static IR at the sensor's pins, from the same run at the workload's 71.2 mW:
+The alarm pin has no timing arc in the sensor's Liberty, because the alarm is
+an asynchronous level. Static timing therefore drops the functional SDC's
+2,222 ps bound on it with a warning, and sign-off does not time this path.
+make sensor_report launches the alarm at the fabric_clk edge and holds it to
+the same bound, which gives the alarm row above.
+
+Static IR at the sensor's pins, from the release run at the workload's
+71.2 mW:
 
 =============  ==========  ===========  ==========
 Pin            Drop (mV)   Drop         Limit
@@ -147,28 +181,42 @@ figures add to the drop in the core's mesh above the block.
 Hand-off views
 ==============
 
-=============  ==============================================================
-View           Content
-=============  ==============================================================
-GDS            the routed block with its memories and the sensor placed
-LEF            abstract with pins, M9 supply pins and obstructions that cover
-               exactly the L on every layer, the notch left open, and the
+Release 1.0 is commit 9428903 (tag v1.0). Its views come from the release
+run (run K), which built the block from a clean checkout and signed it off
+under the release bars.
+
+=============  ===========================================  ===================
+View           Content                                      File, written by
+=============  ===========================================  ===================
+GDS            the routed block with its memories and the   toliara_l1d.gds,
+               sensor placed                                make views
+LEF            abstract with pins, M9 supply pins and       toliara_l1d.lef,
+               obstructions that cover exactly the L on     make views
+               every layer, the notch left open, and the
                sensor's keep-outs
-Liberty        timing model of the block, one file per corner (slow, typical,
-               fast), each written in a session with that corner alone
-netlist        gate-level Verilog of the routed block
-SPEF           parasitics of the routed block, one file per corner
-SDC            the functional constraints without the input driving cell and
-               with every port delay resolved to a number, from which the
+Liberty        timing model of the block, one file per      toliara_l1d_ss.lib,
+               corner (slow, typical, fast), each written   _tt.lib, _ff.lib,
+               in a session with that corner alone          make views
+netlist        gate-level Verilog of the routed block       toliara_l1d.v,
+                                                            make views
+SPEF           parasitics of the routed block, one file     toliara_l1d_ss.spef,
+               per corner, from sign-off's extraction       _tt.spef, _ff.spef,
+                                                            make views
+SDC            the functional constraints without the       toliara_l1d.sdc,
+               input driving cell and with every port       make views
+               delay resolved to a number, from which the
                models were written
-=============  ==============================================================
+sensor views   the sensor's abstract and the Liberty of     macros/, committed;
+               each corner                                  make sensor_views
+                                                            writes them again
+=============  ===========================================  ===================
 
 make views writes them into build/views from the routed database, and make
 check_views holds them to the outline, the ports, the order of the corners and
-the functional constraints.
-The sensor's own abstract and timing view (macros/), and the note above on the IR
-drop at the sensor's pins and the timing across its interface, are handed over
-with them. Note the following when using the views:
+the functional constraints. On the release run it passed all 17 items, and
+make check_views_bad_inputs saw each of its four bad inputs fail on its own
+item. The note above on the IR drop at the sensor's pins and the timing
+across its interface is handed over with them. Note the following when using the views:
 
 - The kit's technology LEF has no OVERLAP layer, so the abstract's SIZE is the
   bounding box. A placer that blocks a macro's whole box needs the notch

@@ -31,6 +31,7 @@ H3     2026-12-20 21:35  f5ce247 + edits  sign-off      0      0      +5.1   -- 
 H4     2026-12-20 21:56  856f7e2          sign-off      0      0      +8.0   85     0    14,039  49,544
 H5     2026-12-20 23:13  d95bd5a          sign-off      0      0      +8.0   85     0    14,039  49,544
 J      2026-12-21 02:46  3e7d9a2          sign-off      0      0      +8.0   85     0    14,039  49,544
+K      2026-12-21 03:05  9428903          release       0      0      +8.0   85     0    14,039  49,544
 =====  ================  ===============  ============  =====  =====  =====  =====  ===  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
@@ -49,9 +50,11 @@ column is the router's 140 supply spacing markers on M8 and M9; H3's timing and 
 some checks, H4's the whole sign-off's (setup +80.2 ps and +56.5 ps at SS). Overflow was kept for H4 only.
 Run H5 is H4's layout, which make found up to date, signed off again on d95bd5a: SIGNOFF PASS. Run J signs
 off the same layout once more on 3e7d9a2, with the outline goal on die area and the sensor's views rebuilt:
-SIGNOFF PASS, every figure equal to run H5's.
+SIGNOFF PASS, every figure equal to run H5's. Run K is release 1.0: a fresh clone of 9428903 with an empty
+build folder, built from synthesis to GDS and signed off under the release bars, SIGNOFF PASS. Its netlist
+and layout are byte for byte run H4's.
 
-Records: closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
+Records: release (run K, release 1.0), closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
 (run E through the whole sign-off, and runs F to F3, which mend its port and shift-mode failures). Run E
 is run B rebuilt from the floorplan once the tag shift of run D was taken back; its global routing matched
 run B's exactly. Runs F to F3 restart from run E's placement at the clock tree; F3 differs from F2 only in
