@@ -1,13 +1,4 @@
-# LIBRARIES, LAYOUT AND PARASITICS
-foreach liberty $::env(REPORT_LIBERTY_FILES) {
-  read_liberty $liberty
-}
-read_db $::env(REPORT_ODB)
-read_spef $::env(REPORT_SPEF)
-
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
+source [file join [file dirname [info script]] read_timing.tcl]
 
 # WORST PATHS
 report_checks -path_delay $::env(REPORT_SIDE) -group_path_count 5 -format end -digits 1
