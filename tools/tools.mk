@@ -12,15 +12,15 @@ SYNTH_MACRO_LIBS = $(KIT_VIEWS)/fakeram7_128x64.lib $(KIT_VIEWS)/fakeregfile_64x
   $(KIT_VIEWS)/fakeregfile_32x46.lib $(PROJECT)/macros/tsens_14x10_ss.lib
 SYNTH_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT)/design.json"))["files"]))')
 
-# Synthesis is redone when the content of its inputs changes: the stamp is rewritten only when a checksum
-# differs.
+# Synthesis is redone when the content of its inputs or the period changes: the stamp is rewritten only
+# when a line differs.
 SYNTH_INPUTS = $(PROJECT)/tools/synthesize.tcl $(PROJECT)/design.json $(PROJECT)/constraints/toliara_l1d_func.sdc \
   $(addprefix $(PROJECT)/,$(SYNTH_SOURCES)) $(SYNTH_MACRO_LIBS)
 
 .PHONY: synth_inputs
 $(SYNTH_DIR)/inputs.sum: synth_inputs
 	@mkdir -p $(SYNTH_DIR)
-	@sha1sum $(SYNTH_INPUTS) > $@.new
+	@{ sha1sum $(SYNTH_INPUTS); echo "CORE_PERIOD $(CORE_PERIOD)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
 
 $(SYNTH_DIR)/toliara_l1d.v: $(SYNTH_DIR)/inputs.sum
