@@ -8,6 +8,11 @@ FLOW_DIR ?= $(PROJECT)/build/flow
 SDC ?= $(FLOW_DIR)/toliara_l1d_layout.sdc
 RESULTS = $(FLOW_DIR)/results/asap7/toliara_l1d/base
 
+# SPEED GRADE
+# One layout serves both grades, so synthesis and the layout read the functional constraints at the faster
+# grade's period, in ps. Each sign-off configuration sets its own.
+export CORE_PERIOD ?= 1000
+
 # The platform sets its own list of cells to avoid after the design's settings, so ours goes on the command
 # line. DFFHQx4 has no scan twin; the scan flops stay free for sizing.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
@@ -60,10 +65,14 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	  cp $< $@; \
 	fi
 
-# The layout's constraints: the functional ones, with scan_en left free.
-$(FLOW_DIR)/toliara_l1d_layout.sdc: $(PROJECT)/constraints/toliara_l1d_func.sdc $(PROJECT)/constraints/toliara_l1d_layout.sdc
+# The layout's constraints: the functional ones at the period that the layout is closed at, with scan_en
+# left free. The file is rewritten only when its content changes.
+.PHONY: layout_sdc_inputs
+$(FLOW_DIR)/toliara_l1d_layout.sdc: layout_sdc_inputs
 	mkdir -p $(FLOW_DIR)
-	cat $^ > $@
+	{ echo 'set ::env(CORE_PERIOD) $(CORE_PERIOD)'; \
+	  cat $(PROJECT)/constraints/toliara_l1d_func.sdc $(PROJECT)/constraints/toliara_l1d_layout.sdc; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(RESULTS)/1_2_yosys.sdc: $(SDC)
 	mkdir -p $(RESULTS)

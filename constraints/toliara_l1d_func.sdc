@@ -1,5 +1,11 @@
 # CLOCKS
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+# The speed grade sets the core_clk period: 1111 ps (900 MHz) unless the session names another in
+# CORE_PERIOD, such as 1000 for the 1.0 GHz grade.
+set core_period 1111
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 2222 [get_ports fabric_clk]
 
 # The sensor drives its own 50 MHz clock, so sensor_clk starts at the macro's clk_out pin.
@@ -89,10 +95,10 @@ set_output_delay {*}$fabric -min 0 $fabric_out
 # CORE_CLK AND FABRIC_CLK
 # Asynchronous clocks: the AHB handshakes and the reset synchronizers cross here. The bound of one core_clk
 # period keeps the held request and status words ahead of their synchronized qualifiers.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The same crossing in the other direction.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # The fabric reset enters the core through its own synchronizer, and its port budget already takes 1000 ps
 # of the bound above, so this path gets the budget plus one fabric_clk period.

@@ -1,137 +1,13 @@
-include = "signoff/toliara_l1d.limits.toml"
+# The 900 MHz grade. The layout is the one closed at 1.000 ns for the 1.0 GHz grade.
+include = ["signoff/toliara_l1d.limits.toml", "signoff/toliara_l1d_common.toml"]
 design = "design.json"
-
-[vars]
-flow_results = "build/flow/results/asap7/toliara_l1d/base"
-
-[files]
-synth = "build/synth/toliara_l1d.v"
-def = "$flow_results/6_final.def"
-gds = "$flow_results/6_final.gds"
 
 # MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/toliara_l1d_func.sdc"]
+vars = { CORE_PERIOD = "1111" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/toliara_l1d_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram7_128x64"
-model = ["macros/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["macros/fakeregfile_32x46.sv"]
-
-[[macro]]
-name = "tsens_14x10"
-lef = "macros/tsens_14x10.lef"
-lib = { slow = "macros/tsens_14x10_ss.lib", typical = "macros/tsens_14x10_tt.lib", fast = "macros/tsens_14x10_ff.lib" }
-model = ["tb/tsens_env_pkg.sv", "macros/tsens_14x10.sv"]
-
-# GENERATED VIEWS
-# The sensor's views are committed beside their generators, and make sensor_views writes them again.
-[[rebuilt]]
-committed = "macros/tsens_14x10.lef"
-built = "build/macros/tsens_14x10.lef"
-
-[[rebuilt]]
-committed = "macros/tsens_14x10_*.lib"
-built = "build/macros/tsens_14x10_*.lib"
-
-# POWER
-# The sources are the bumps that flow/feed_points.tcl finds on the M9 straps and writes to
-# power_sources.toml beside the layout; they are copied here from that file.
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-sources.VDD = [["M9", 17.000, 2.250], ["M9", 17.000, 3.750], ["M9", 17.000, 5.250], ["M9", 17.000, 49.250], ["M9", 17.000, 50.750], ["M9", 17.000, 52.250], ["M9", 17.000, 53.750], ["M9", 17.000, 55.250], ["M9", 17.000, 99.250], ["M9", 17.000, 100.750], ["M9", 17.000, 102.250], ["M9", 17.000, 103.750], ["M9", 17.000, 105.250], ["M9", 67.000, 2.250], ["M9", 67.000, 3.750], ["M9", 67.000, 5.250], ["M9", 67.000, 49.250], ["M9", 67.000, 50.750], ["M9", 67.000, 52.250], ["M9", 67.000, 53.750], ["M9", 67.000, 55.250], ["M9", 67.000, 99.250], ["M9", 67.000, 100.750], ["M9", 67.000, 102.250], ["M9", 67.000, 103.750], ["M9", 67.000, 105.250], ["M9", 117.000, 2.250], ["M9", 117.000, 3.750], ["M9", 117.000, 5.250], ["M9", 117.000, 49.250], ["M9", 117.000, 50.750], ["M9", 117.000, 52.250], ["M9", 117.000, 53.750], ["M9", 117.000, 55.250], ["M9", 117.000, 99.250], ["M9", 117.000, 100.750], ["M9", 117.000, 102.250], ["M9", 117.000, 103.750], ["M9", 117.000, 105.250], ["M9", 167.000, 2.250], ["M9", 167.000, 3.750], ["M9", 167.000, 5.250], ["M9", 167.000, 49.250], ["M9", 167.000, 50.750], ["M9", 167.000, 52.250], ["M9", 167.000, 53.750], ["M9", 167.000, 55.250], ["M9", 217.000, 2.250], ["M9", 217.000, 3.750], ["M9", 217.000, 5.250], ["M9", 217.000, 49.250], ["M9", 217.000, 50.750], ["M9", 217.000, 52.250], ["M9", 217.000, 53.750], ["M9", 217.000, 55.250]]
-sources.VSS = [["M9", 4.500, 12.750], ["M9", 4.500, 14.250], ["M9", 4.500, 15.750], ["M9", 4.500, 17.250], ["M9", 4.500, 18.750], ["M9", 4.500, 62.750], ["M9", 4.500, 64.250], ["M9", 4.500, 65.750], ["M9", 4.500, 67.250], ["M9", 4.500, 68.750], ["M9", 4.500, 112.750], ["M9", 4.500, 114.250], ["M9", 4.500, 115.750], ["M9", 4.500, 117.250], ["M9", 4.500, 118.750], ["M9", 54.500, 12.750], ["M9", 54.500, 14.250], ["M9", 54.500, 15.750], ["M9", 54.500, 17.250], ["M9", 54.500, 18.750], ["M9", 54.500, 62.750], ["M9", 54.500, 64.250], ["M9", 54.500, 65.750], ["M9", 54.500, 67.250], ["M9", 54.500, 68.750], ["M9", 54.500, 112.750], ["M9", 54.500, 114.250], ["M9", 54.500, 115.750], ["M9", 54.500, 117.250], ["M9", 54.500, 118.750], ["M9", 104.500, 12.750], ["M9", 104.500, 14.250], ["M9", 104.500, 15.750], ["M9", 104.500, 17.250], ["M9", 104.500, 18.750], ["M9", 104.500, 62.750], ["M9", 104.500, 64.250], ["M9", 104.500, 65.750], ["M9", 104.500, 67.250], ["M9", 104.500, 68.750], ["M9", 104.500, 112.750], ["M9", 104.500, 114.250], ["M9", 104.500, 115.750], ["M9", 104.500, 117.250], ["M9", 104.500, 118.750], ["M9", 154.500, 12.750], ["M9", 154.500, 14.250], ["M9", 154.500, 15.750], ["M9", 154.500, 17.250], ["M9", 154.500, 18.750], ["M9", 154.500, 62.750], ["M9", 154.500, 64.250], ["M9", 154.500, 65.750], ["M9", 154.500, 67.250], ["M9", 154.500, 68.750], ["M9", 154.500, 112.750], ["M9", 154.500, 114.250], ["M9", 154.500, 115.750], ["M9", 154.500, 117.250], ["M9", 154.500, 118.750], ["M9", 204.500, 12.750], ["M9", 204.500, 14.250], ["M9", 204.500, 15.750], ["M9", 204.500, 17.250], ["M9", 204.500, 18.750]]
-
-# UNREAD INPUTS
-[[allow]]
-what = "unread_input"
-names = ["ahb_hmastlock", "ahb_hburst", "ahb_hprot", "ahb_hsize", "ahb_htrans[0]", "ahb_haddr[0]",
-  "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]",
-  "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]",
-  "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]",
-  "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]",
-  "ahb_haddr[31]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]",
-  "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
-  "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "AHB-Lite inputs that this slave does not need: word registers in a 256-byte window decoded from haddr[7:2], every access taken as a single word, no protection or locking, htrans[1] alone tells an active transfer, and the register fields hold hwdata[21:16], [15:8] and [0] only"
-
-[[allow]]
-what = "unread_input"
-names = ["st_req_va[0]", "st_req_va[1]", "st_req_va[2]"]
-reason = "a store names its 8-byte word by st_req_va[47:3] and its bytes by st_req_be, so the low address bits carry nothing"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by placement"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.core_ready"]
-reason = "core reset, stretched by two cycles, into fabric_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["ahb_hresetn"]
-to = ["u_ahb_regs.u_fabric_reset_sync.meta"]
-reason = "fabric reset level into core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["ahb_hresetn"]
-to = ["u_sensor_if.u_capture_reset_sync.meta"]
-modes = ["func"]
-reason = "fabric reset level into the sensor capture clock, which is fabric_clk itself in scan mode"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.request", "u_ahb_regs.acknowledge"]
-reason = "request and acknowledge levels of the AHB handshake to the core-domain registers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.request_word", "u_ahb_regs.request_flush"]
-reason = "loaded only while request and acknowledge are both low, and read by core_clk while the synchronized request is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.response"]
-reason = "loaded before acknowledge rises and still while it is high, read by fabric_clk once the synchronized acknowledge is high"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_sensor_if.code_toggle"]
-reason = "toggle for each sensor code, into fabric_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_sensor_if.capture_ready"]
-reason = "capture side out of reset, into fabric_clk, where it masks the code toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sensor_if.code_q"]
-reason = "sensor code held for 16 sensor clock cycles, loaded by fabric_clk after its toggle has crossed"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tsens/alarm"]
-reason = "asynchronous alarm level of the sensor"

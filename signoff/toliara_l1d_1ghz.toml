@@ -1,0 +1,14 @@
+# The 1.0 GHz grade: the same layout, with core_clk at 1.000 ns in the functional constraints and in the
+# bench, whose workload then gives the throughput and the activity for power at that clock.
+include = ["signoff/toliara_l1d_1ghz.limits.toml", "signoff/toliara_l1d_common.toml"]
+design = "design_1ghz.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/toliara_l1d_func.sdc"]
+vars = { CORE_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/toliara_l1d_shift.sdc"]
