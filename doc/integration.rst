@@ -181,7 +181,7 @@ figures add to the drop in the core's mesh above the block.
 Hand-off views
 ==============
 
-Release 1.0 is commit 9428903 (tag v1.0). Its views come from the release
+Release 1.0 is commit 9428903. Its views come from the release
 run (run K), which built the block from a clean checkout and signed it off
 under the release bars.
 

@@ -36,7 +36,7 @@ K      2026-12-21 03:05  9428903          release       0      0      +8.0   85 
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
 runs D and F not at all. Worst setup slack, where WNS is 0: A +87.5 ps, B +18.7 ps, D +39.3 ps, E +28.9 ps,
-F +79.9 ps, F2 and F3 +73c9f3ab + edits  E on, the final report reads each corner's own parasitics; the hold column
+F +79.9 ps, F2 and F3 +74.9 ps. From E on, the final report reads each corner's own parasitics; the hold column
 is then the fast corner's.
 
 Run G has 21 store-buffer entries and the 243.00 x 121.50 um outline, and was built from synthesis by

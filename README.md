@@ -14,7 +14,7 @@ and tag copy 1 south-east of the inner corner, and the sensor on the corner.
 
 ## Release 1.0
 
-Release 1.0 is commit 9428903, tagged v1.0. Run K built it from a fresh clone with an empty build folder,
+Release 1.0 is commit 9428903. Run K built it from a fresh clone with an empty build folder,
 from synthesis to GDS, and signed it off under the release bars: SIGNOFF PASS with every check passed and
 nothing pending, and the project's own checks passed on the same run. The hand-off views were written from
 run K's database and passed their checks. All figures below come from run K unless a row says otherwise.
@@ -62,13 +62,13 @@ Open or estimated:
 
 ## Rebuilding the release
 
-From a clean checkout of v1.0 with an empty build folder, on 15 cores:
+From a clean checkout of commit 9428903 (`git checkout 9428903`) with an empty build folder, on 15 cores:
 
 | Command | What it does | Time in run K |
 |---|---|---|
 | `make signoff SIGNOFF_FLAGS=--release` | synthesis (25 s), floorplan to GDS (5.5 min), the sign-off under the release bars (51 min at 10 jobs), then the own checks (20 s) | 58 min |
 | `make views check_views check_views_bad_inputs` | the hand-off views into build/views and their checks | 1.4 min |
-| `make path_report`, `make sensor_report` | the worst paths and the sensor interface's slack of the last sign-off run; these targets landed after v1.0 and were run from main on run K's database | about 3 min |
+| `make path_report`, `make sensor_report` | the worst paths and the sensor interface's slack of the last sign-off run; these targets landed after 9428903 and were run from main on run K's database | about 3 min |
 
 ## Using the repository
 
