@@ -29,15 +29,37 @@ ci-early: $(RESULTS)/3_place.def
 	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --early $< --out $(CI_DIR)/early -j $(CI_CORES)
 
 # SIGN-OFF
-# The whole block from synthesis to GDS, the sign-off command on it, then the project's own checks, which
-# read the sign-off run's IR results. Outside CI: it takes about 40 minutes.
+# The whole block from synthesis to GDS, the sign-off command on it under each speed grade's configuration,
+# one after the other, then the project's own checks, which read each run's IR results. Outside CI: it
+# takes about 110 minutes. The 900 MHz grade must pass. The 1.0 GHz grade may stay open on the items that
+# tb/pending lists, except under the release bars.
+SIGNOFF_GRADES = toliara_l1d toliara_l1d_1ghz
 SIGNOFF_OUT = $(PROJECT)/build/signoff/toliara_l1d
 SIGNOFF_CORES ?= 10
 # make signoff SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-grades
 signoff: gds sensor_views
-	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || true
-	$(MAKE) --no-print-directory own-checks IR_RUN=$(SIGNOFF_OUT)
-	cd $(PROJECT) && python3 -c 'import json, sys; verdict = json.load(open("$(SIGNOFF_OUT)/report.json"))["verdict"]; print("verdict", verdict); sys.exit(verdict not in ("PASS",) + (() if "--release" in "$(SIGNOFF_FLAGS)" else ("OPEN",)))'
+	$(MAKE) --no-print-directory signoff-grades
+
+signoff-grades:
+	@failed=""; \
+	for name in $(SIGNOFF_GRADES); do \
+	  (cd $(PROJECT) && signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out build/signoff/$$name \
+	    -j $(SIGNOFF_CORES)); \
+	  $(MAKE) --no-print-directory sensor-ir IR_RUN=$(PROJECT)/build/signoff/$$name || failed="$$failed $$name:sensor-ir"; \
+	  verdict=$$(python3 -c 'import json; print(json.load(open("$(PROJECT)/build/signoff/'$$name'/report.json"))["verdict"])') \
+	    || verdict=missing; \
+	  echo "verdict $$name $$verdict"; \
+	  case "$$name $$verdict $(SIGNOFF_FLAGS)" in \
+	    *" PASS "*) ;; \
+	    "toliara_l1d_1ghz OPEN ") ;; \
+	    *) failed="$$failed $$name:$$verdict";; \
+	  esac; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
+	$(MAKE) --no-print-directory slvt-share || failed="$$failed slvt-share"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "sign-off passed at both grades, own checks passed"
