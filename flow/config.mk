@@ -66,6 +66,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+# Setup is repaired to 40 ps. Repaired to 0 at 1.000 ns, the layout read +20.3 ps in the flow's own timing
+# and +13.3 ps in sign-off, and hold repair had put two buffers on the worst path meanwhile.
+export SETUP_SLACK_MARGIN = 40
 # Hold is repaired to 20 ps. With 10 ps, one path at the fast corner still read -2.9 ps in sign-off, whose
 # extraction and single-corner sessions differ from the flow's estimates by up to 13 ps.
 export HOLD_SLACK_MARGIN = 20
