@@ -1,6 +1,5 @@
 # CLOCKS
-# The speed grade sets the core_clk period: 1111 ps (900 MHz) unless the session names another in
-# CORE_PERIOD, such as 1000 for the 1.0 GHz grade.
+# The speed grade sets the core_clk period in ps: 1111 for 900 MHz, 1000 for 1.0 GHz.
 set core_period 1111
 if {[info exists ::env(CORE_PERIOD)]} {
   set core_period $::env(CORE_PERIOD)
@@ -114,7 +113,8 @@ set_max_delay 2222 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks sensor_clk]
 
 # SENSOR ALARM
-# The alarm is an asynchronous level into a two-flop synchronizer on fabric_clk.
+# The alarm is a level into a two-flop synchronizer on fabric_clk. The sensor's view launches it 3 ns after
+# the rising edge of its clock, as it does code and valid, so the bound is those 3 ns and one fabric_clk period.
 set alarm [get_pins -of_objects $sensor -filter "direction == output && name =~ *alarm"]
-set_max_delay 2222 -ignore_clock_latency -from $alarm
-set_false_path -hold -from $alarm
+set_max_delay 5222 -ignore_clock_latency -through $alarm
+set_false_path -hold -through $alarm

@@ -9,10 +9,11 @@ puts "SENSOR HOLD"
 report_checks -path_delay min -from $outputs -format full_clock_expanded -digits 1
 
 # ALARM
-# The alarm pin has no timing arc, so it is no start point under the functional SDC. It is launched here at
-# the fabric_clk edge with no delay, and its path to the synchronizer is held to the same bound.
+# The sensor's view launches the alarm from clk_out, and the functional constraints bound its path to the
+# synchronizer. The report stops if that path is not timed.
 set alarm [get_pins -of_objects $sensor -filter "direction == output && name =~ *alarm"]
-set_input_delay 0 -clock fabric_clk $alarm
-set_max_delay 2222 -ignore_clock_latency -from $alarm
+if {![llength [find_timing_paths -path_delay max -through $alarm]]} {
+  error "no timed path through [get_full_name $alarm]"
+}
 puts "SENSOR ALARM"
-report_checks -path_delay max -from $alarm -format full_clock_expanded -digits 1
+report_checks -path_delay max -through $alarm -format full_clock_expanded -digits 1
