@@ -7,7 +7,8 @@ independent reads: ordinary operation (O), limits, errors and mode changes
 (L), and the budgets (B). Each read worked concrete cases through the plan and
 reported faults with their failing case. A second review of the fixed plan
 gave R1 to R5, and the message model later found I1. A read of the signed-off
-block's constraints, flow, views and records gave C1 to C4. Every fix below is
+block's constraints, flow, views and records gave C1 to C4, and a read of
+release 1.0 gave D1 to D3. Every fix below is
 part of the Toliara-L1D specification.
 
 The column "Covered by" names the case of the testbench's review run (review
@@ -246,4 +247,30 @@ result. A check marked planned has not been run.
      - minor
      - The table gives each run its commit, or the last commit before it
        with its edits, and says which runs shared one netlist.
+     - table of the layout runs
+   * - D1
+     - The sensor's Liberty gave the alarm pin no timing arc, so the timer
+       took the pin as no valid start point and dropped the bound on its
+       path to the synchronizer, with a warning, in both modes. Only make
+       sensor_report timed that path, and a timing session on the hand-off
+       views had the same gap.
+     - moderate
+     - The sensor's view launches the alarm 3 ns after the rising edge of
+       clk_out, as the sensor's model changes it with the held code. The
+       constraints bound the path through the pin to 3 ns and one fabric_clk
+       period (one shift period in shift mode) and cut hold there.
+     - sign-off timing at both grades (run L4); make check_views_alarm,
+       which times the alarm on the hand-off views alone with each grade's
+       constraints and fails on the sensor's Liberty without the arc (make
+       check_views_alarm_bad_input)
+   * - D2
+     - The README called release 1.0 tagged and told the reader to rebuild
+       from the tag, which the landed repository does not hold.
+     - minor
+     - The README and the integration notes name the commit, 9428903.
+     - README, section Release 1.0
+   * - D3
+     - A sentence after the run table was garbled by an edit.
+     - minor
+     - Mended.
      - table of the layout runs

@@ -4,6 +4,7 @@ VIEWS_RESULTS ?= $(or $(RESULTS),$(PROJECT)/build/flow/results/asap7/toliara_l1d
 VIEWS_DIR ?= $(PROJECT)/build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_SDC = $(VIEWS_DIR)/toliara_l1d.sdc
+VIEWS_SDC_1GHZ = $(VIEWS_DIR)/toliara_l1d_1ghz.sdc
 VIEWS_THREADS ?= 2
 VIEWS_CORNERS = ss tt ff
 VIEWS_EXE = $(or $(PLACE_ROUTE_EXE),openroad) -no_init -threads $(VIEWS_THREADS) -exit
@@ -11,7 +12,7 @@ views_upper = $(shell echo $(1) | tr a-z A-Z)
 
 .PHONY: views check_views check_views_bad_inputs
 
-views: $(addprefix $(VIEWS_DIR)/toliara_l1d,.gds .lef .v .sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
+views: $(addprefix $(VIEWS_DIR)/toliara_l1d,.gds .lef .v .sdc _1ghz.sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
 
 # LAYOUT
 # The flow writes 6_final.gds last, and make knows how to rebuild it, so it stands for all its results.
@@ -95,22 +96,34 @@ $(foreach corner,ss ff,$(eval $(call views_arrival,$(corner))))
 
 # The views' constraints are the functional ones with every port delay counted from the ideal clock edge at
 # the port, so they source nothing. The input driving cell is left out, since the timing models would
-# otherwise count it into every arc.
-$(VIEWS_SDC): $(VIEWS_FUNCTIONAL_SDC) $(VIEWS_WORK)/arrival_ss.txt $(VIEWS_WORK)/arrival_ff.txt \
-    $(PROJECT)/flow/views_sdc.py
+# otherwise count it into every arc. Each speed grade gets its own, with its core_clk period; the port
+# budgets and the timing models are the same for both.
+views_grade_sdc = python3 $(PROJECT)/flow/views_sdc.py --functional-sdc $(VIEWS_FUNCTIONAL_SDC) \
+  --slow $(VIEWS_WORK)/arrival_ss.txt --fast $(VIEWS_WORK)/arrival_ff.txt --core-period $(1) --out $(2).partial \
+  && mv $(2).partial $(2)
+VIEWS_SDC_INPUTS = $(VIEWS_FUNCTIONAL_SDC) $(VIEWS_WORK)/arrival_ss.txt $(VIEWS_WORK)/arrival_ff.txt \
+  $(PROJECT)/flow/views_sdc.py
+
+$(VIEWS_SDC): $(VIEWS_SDC_INPUTS)
 	mkdir -p $(@D)
-	python3 $(PROJECT)/flow/views_sdc.py --functional-sdc $(VIEWS_FUNCTIONAL_SDC) \
-	  --slow $(VIEWS_WORK)/arrival_ss.txt --fast $(VIEWS_WORK)/arrival_ff.txt --out $@.partial
-	mv $@.partial $@
+	$(call views_grade_sdc,1111,$@)
+
+$(VIEWS_SDC_1GHZ): $(VIEWS_SDC_INPUTS)
+	mkdir -p $(@D)
+	$(call views_grade_sdc,1000,$@)
 
 # CHECK
-VIEWS_CHECK = python3 $(PROJECT)/scripts/check_views.py --config $(PROJECT)/flow/config.mk \
-  --functional-sdc $(PROJECT)/constraints/toliara_l1d_func.sdc
+VIEWS_CHECK_GRADE = python3 $(PROJECT)/scripts/check_views.py --config $(PROJECT)/flow/config.mk \
+  --functional-sdc $(PROJECT)/constraints/toliara_l1d_func.sdc --core-period
+VIEWS_CHECK = $(VIEWS_CHECK_GRADE) 1111
 VIEWS_INPUTS = --lef $(VIEWS_DIR)/toliara_l1d.lef --netlist $(VIEWS_DIR)/toliara_l1d.v --views-sdc $(VIEWS_SDC)
 VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/toliara_l1d_$(corner).lib)
 
+# Every check runs for each grade's constraints.
 check_views: views
 	$(VIEWS_CHECK) $(VIEWS_INPUTS) $(VIEWS_MODELS)
+	$(VIEWS_CHECK_GRADE) 1000 --lef $(VIEWS_DIR)/toliara_l1d.lef --netlist $(VIEWS_DIR)/toliara_l1d.v \
+	  --views-sdc $(VIEWS_SDC_1GHZ) $(VIEWS_MODELS)
 
 # BAD INPUTS
 # Each must fail on its own item: a LEF with the leg's M5 obstruction moved into the notch, the slow model
@@ -137,3 +150,26 @@ check_views_bad_inputs: views
 	  --views-sdc $(VIEWS_BAD_DIR)/sourcing.sdc $(VIEWS_MODELS),views_sdc_standalone) \
 	if [ -n "$$passed" ]; then echo "check_views did not fail as expected on:$$passed"; exit 1; fi; \
 	echo "check_views failed on every bad input, each on its own item"
+
+# SENSOR ALARM
+# A timing session that reads only the views (netlist, slow-corner parasitics and Liberty, and each grade's
+# constraints) must time the sensor alarm's path to its synchronizer against the bound, with no constraint
+# dropped on an invalid start or end point. It fails once on the sensor's Liberty without the alarm's arc.
+views_alarm = VIEWS_LIBERTY_FILES='$(1)' VIEWS_NETLIST=$(VIEWS_DIR)/toliara_l1d.v \
+  VIEWS_SPEF=$(VIEWS_DIR)/toliara_l1d_ss.spef VIEWS_SDC=$(2) sta -no_init -threads 2 -exit \
+  $(PROJECT)/flow/views_alarm.tcl > $(3) 2>&1 \
+  && ! grep -e 'is not a valid' -e 'VIOLATED' $(3) && grep -h 'slack (MET)' $(3)
+
+.PHONY: check_views_alarm check_views_alarm_bad_input
+check_views_alarm: views
+	$(call views_alarm,$(call views_liberty,ss),$(VIEWS_SDC),$(VIEWS_WORK)/alarm_900.log)
+	$(call views_alarm,$(call views_liberty,ss),$(VIEWS_SDC_1GHZ),$(VIEWS_WORK)/alarm_1ghz.log)
+
+check_views_alarm_bad_input: views
+	mkdir -p $(VIEWS_BAD_DIR)
+	patch -s -o $(VIEWS_BAD_DIR)/tsens_14x10_ss.lib $(PROJECT)/macros/tsens_14x10_ss.lib \
+	  $(PROJECT)/tests/cases/sensor_alarm_no_arc.patch
+	if $(call views_alarm,$(subst $(PROJECT)/macros/,$(VIEWS_BAD_DIR)/,$(call views_liberty,ss)),$(VIEWS_SDC),$(VIEWS_BAD_DIR)/alarm_no_arc.log); \
+	then echo "check_views_alarm passed without the alarm's arc"; exit 1; fi
+	grep -q 'no timed path through' $(VIEWS_BAD_DIR)/alarm_no_arc.log
+	echo "check_views_alarm failed on the sensor's Liberty without the alarm's arc"

@@ -305,11 +305,20 @@ def delay_value(words):
     return None
 
 
-def expected_views_sdc(functional):
+def expected_views_sdc(functional, core_period):
     """The functional statements as the views' SDC must hold them: a string where a statement stays, and
     (command, clock, words) where a port delay counted from the mean arrival must be resolved."""
-    expected, arrival_clocks, inside_tree = [], {}, False
+    expected, arrival_clocks, inside_tree, inside_period = [], {}, False, False
     for line in functional:
+        if inside_period:
+            inside_period = line != "}"
+            continue
+        if line == "if {[info exists ::env(CORE_PERIOD)]} {":
+            inside_period = True
+            continue
+        if re.match(r"^set core_period \S+$", line):
+            expected.append("set core_period %s" % core_period)
+            continue
         if inside_tree:
             if line == "}":
                 inside_tree = False
@@ -358,6 +367,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True,
                         help="CORNER=FILE, from the slowest corner to the fastest")
     parser.add_argument("--functional-sdc", required=True)
+    parser.add_argument("--core-period", required=True, help="core_clk period of the views' speed grade, in ps")
     parser.add_argument("--views-sdc", required=True)
     parser.add_argument("--cell", default="toliara_l1d")
     parser.add_argument("--show", action="append", help="pin whose arcs are printed for each corner")
@@ -447,10 +457,10 @@ def main():
                      "".join("\n      " + line for line in wrong[:10])))
 
     # CONSTRAINTS
-    # Every statement of the functional SDC stays, except its drivers, the sourced helper and the condition on
-    # the built tree. A port delay counted from the mean arrival must name its clock and a number, and every
+    # Every statement of the functional SDC stays, except its drivers, the sourced helper, the condition on
+    # the built tree and the session's choice of the period, which becomes the grade's number. A port delay counted from the mean arrival must name its clock and a number, and every
     # such delay of a clock and side must imply the same positive arrival.
-    expected = expected_views_sdc(statements(args.functional_sdc))
+    expected = expected_views_sdc(statements(args.functional_sdc), args.core_period)
     views = statements(args.views_sdc)
     drivers = [line for line in views if line.startswith("set_driving_cell")]
     differ = []
