@@ -12,8 +12,11 @@ ci: ci-model ci-function check-trace ci-layout ci-early
 ci-model:
 	cd $(PROJECT) && python3 -m pytest -q model
 
+# The 1.0 GHz grade runs the same bench at 1.000 ns; its throughput goal is judged in the whole sign-off.
 ci-function:
 	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(CI_CORES)
+	cd $(PROJECT) && signoff run signoff/toliara_l1d_1ghz.toml --only design,bench --out $(CI_DIR)/function_1ghz \
+	  -j $(CI_CORES)
 
 ci-layout: place place_checks check_floorplan ci-equiv scan-shift slvt-share reset-x
 
