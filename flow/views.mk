@@ -127,8 +127,8 @@ check_views: views
 
 # BAD INPUTS
 # Each must fail on its own item: a LEF with the leg's M5 obstruction moved into the notch, the slow model
-# handed in as the fast one, the functional SDC, with its driving cells, handed in as the views' SDC, and the
-# views' SDC sourcing a file of port budgets.
+# handed in as the fast one, the functional SDC, with its driving cells, handed in as the views' SDC, the
+# views' SDC sourcing a file of port budgets, and the 900 MHz views' SDC checked as the 1.0 GHz one.
 VIEWS_BAD_DIR = $(VIEWS_WORK)/bad_inputs
 views_expect_failure = $(VIEWS_CHECK) $(2) > $(VIEWS_BAD_DIR)/$(1).log; \
   if [ $$? -eq 0 ] || ! grep -q '^FAIL  $(3): ' $(VIEWS_BAD_DIR)/$(1).log; then passed="$$passed $(1)"; fi;
@@ -148,6 +148,8 @@ check_views_bad_inputs: views
 	  --views-sdc $(PROJECT)/constraints/toliara_l1d_func.sdc $(VIEWS_MODELS),views_sdc) \
 	$(call views_expect_failure,sourcing,--lef $(VIEWS_DIR)/toliara_l1d.lef --netlist $(VIEWS_DIR)/toliara_l1d.v \
 	  --views-sdc $(VIEWS_BAD_DIR)/sourcing.sdc $(VIEWS_MODELS),views_sdc_standalone) \
+	$(VIEWS_CHECK_GRADE) 1000 $(VIEWS_INPUTS) $(VIEWS_MODELS) > $(VIEWS_BAD_DIR)/other_grade.log; \
+	if [ $$? -eq 0 ] || ! grep -q '^FAIL  views_sdc: ' $(VIEWS_BAD_DIR)/other_grade.log; then passed="$$passed other_grade"; fi; \
 	if [ -n "$$passed" ]; then echo "check_views did not fail as expected on:$$passed"; exit 1; fi; \
 	echo "check_views failed on every bad input, each on its own item"
 
