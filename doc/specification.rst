@@ -3,7 +3,8 @@ Toliara-L1D specification
 =========================
 
 Toliara-L1D is the 16 KB four-way L1 data cache of the server core, built flat
-as one L-shaped block (``toliara_l1d``) on ASAP7 at 900 MHz. It is planned at
+as one L-shaped block (``toliara_l1d``) on ASAP7 at 900 MHz, and signed off on
+the same layout at 1.0 GHz as a second speed grade. It is planned at
 about 48,000 placed cells, with 21 memory macros and the thermal sensor as a
 black box. The tags are prevalidated as in "The Spider and the Mountain",
 section "Intel and HP Caches in Their Chip". Each line stores a one-hot vector
@@ -135,7 +136,7 @@ holding register while a fill writes its tag. The replay causes and their
 priority are given in the port interface, section Replay causes.
 
 Two hitting loads a cycle on different banks move 16 bytes a cycle, which is
-14.4 GB/s at 1.111 ns.
+14.4 GB/s at 1.111 ns and 16.0 GB/s at 1.000 ns.
 
 Store pipe and store buffer
 ===========================
@@ -331,7 +332,8 @@ Clocks, resets and crossings
 ===========  ==========  ====================================================
 Clock        Period      Source
 ===========  ==========  ====================================================
-core_clk     1.111 ns    port, 900 MHz at SS, 0.63 V, 100 C
+core_clk     1.111 ns    port, 900 MHz at SS, 0.63 V, 100 C; 1.000 ns
+                         (1.0 GHz) for the faster speed grade
 fabric_clk   2.222 ns    port, 450 MHz, AHB-Lite
 sensor_clk   20 ns       the sensor's clk_out pin, 50 MHz
 ===========  ==========  ====================================================
@@ -378,8 +380,9 @@ sensor code, sensor to      toggle through     code held for a sensor period
 fabric                      two flops, code    (20 ns), toggle path bounded
                             sampled on the     to one fabric_clk period
                             toggle edge
-sensor alarm to fabric      two-flop           one fabric_clk period
-                            synchronizer
+sensor alarm to fabric      two-flop           the view's 3 ns after the
+                            synchronizer       sensor_clk edge and one
+                                               fabric_clk period
 SENSOR_CTRL to the sensor   static, written    none, changed with the sensor
                             by software        disabled
 AHB request, fabric to      four-phase level   address and data held until
