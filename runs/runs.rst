@@ -32,6 +32,10 @@ H4     2026-12-20 21:56  856f7e2          sign-off      0      0      +8.0   85 
 H5     2026-12-20 23:13  d95bd5a          sign-off      0      0      +8.0   85     0    14,039  49,544
 J      2026-12-21 02:46  3e7d9a2          sign-off      0      0      +8.0   85     0    14,039  49,544
 K      2026-12-21 03:05  9428903          release       0      0      +8.0   85     0    14,039  49,544
+L1     2026-12-21 04:39  a195e50          sign-off      0      0      +9.3   --     0    --      --
+L2     2026-12-21 05:14  d3d21a8 + edits  sign-off      0      0      +7.6   116    0    14,098  --
+L3     2026-12-21 05:53  2187a54 + edits  sign-off      0      0      +7.6   116    0    14,098  50,298
+L4     2026-12-21 06:58  bb7e55e + edits  sign-off      0      0      +8.7   122    0    14,094  50,284
 =====  ================  ===============  ============  =====  =====  =====  =====  ===  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
@@ -54,7 +58,15 @@ SIGNOFF PASS, every figure equal to run H5's. Run K is release 1.0: a fresh clon
 build folder, built from synthesis to GDS and signed off under the release bars, SIGNOFF PASS. Its netlist
 and layout are byte for byte run H4's.
 
-Records: release (run K, release 1.0), closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
+Runs L1 to L4 close the same RTL at 1.000 ns for the 1.0 GHz grade; their timing and hold columns are
+sign-off's at 1.000 ns (setup +13.3, +56.7, +56.7 and +69.0 ps at SS), and at 1.111 ns run L3 read
++167.7 ps and run L4 +180.0 ps. L1 and L2 ran sign-off's slack check alone, L3 and L4 the whole sign-off.
+L2 set the setup margin on make's command line, which 2187a54 then committed; L3 is L2's layout, byte for
+byte, with a first form of the alarm's bound that sign-off's constraint check refused; L4's edits against
+bb7e55e were one comment line of the functional SDC, and a clean clone of e907b93 rebuilt its DEF byte for
+byte. Overflow and area of L1 were not kept.
+
+Records: grade_1ghz (runs K to L4 at 1.000 ns), release (run K, release 1.0), closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
 (run E through the whole sign-off, and runs F to F3, which mend its port and shift-mode failures). Run E
 is run B rebuilt from the floorplan once the tag shift of run D was taken back; its global routing matched
 run B's exactly. Runs F to F3 restart from run E's placement at the clock tree; F3 differs from F2 only in

@@ -9,7 +9,7 @@ neighbour's 81.00 x 60.75 um notch) with 21 SRAM macros and the sensor.
 
 ![Placed block](runs/toliara_l1d_place.png)
 
-The placed block of run H4: the notch at the north-east, the four data-way clusters, tag copy 0 north-west
+The placed block of run L4: the notch at the north-east, the four data-way clusters, tag copy 0 north-west
 and tag copy 1 south-east of the inner corner, and the sensor on the corner.
 
 ## Release 1.0
