@@ -168,7 +168,8 @@ $(SENSOR_VIEWS): $(addprefix $(PROJECT)/macros/,make_tsens_lef.py make_tsens_lib
 
 # PATH REPORTS
 # The worst paths of the last sign-off run, from its database and parasitics: setup at the slow corner and hold
-# at the fast one, in the mode named (make path_report REPORT_MODE=shift). The router cannot read the sign-off
+# at the fast one, in the mode named (make path_report REPORT_MODE=shift), at the period of CORE_PERIOD (make
+# path_report CORE_PERIOD=1111 for the 900 MHz grade). The router cannot read the sign-off
 # database, so plain OpenROAD reads it.
 REPORT_RUN ?= $(PROJECT)/build/signoff/toliara_l1d
 REPORT_DIR = $(PROJECT)/build/reports
@@ -185,7 +186,7 @@ path_report:
 	  REPORT_SPEF=$(REPORT_RUN)/parasitics/FF.spef REPORT_SDC=$(PROJECT)/constraints/toliara_l1d_$(REPORT_MODE).sdc \
 	  REPORT_SIDE=min openroad -no_init -threads 4 -exit $(PROJECT)/flow/path_report.tcl \
 	  > $(REPORT_DIR)/$(REPORT_MODE)_hold_ff.rpt 2>&1
-	grep -h -A3 -e '^Startpoint' -e '^PORT GROUP' -e 'slack' $(REPORT_DIR)/$(REPORT_MODE)_*.rpt | grep -e PORT -e slack
+	grep -h -A3 -e '^Startpoint' -e '^PORT GROUP' -e '^NAMED PATH' -e 'slack' $(REPORT_DIR)/$(REPORT_MODE)_*.rpt | grep -e PORT -e NAMED -e slack
 
 # The sensor's interface at each corner: setup and hold of code and valid, and the alarm's path to its
 # synchronizer against its bound.

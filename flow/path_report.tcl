@@ -38,3 +38,22 @@ foreach {group pattern} $groups {
     }
   }
 }
+
+# NAMED PATHS
+# The paths that the run records follow from one layout to the next, each by its worst slack.
+proc report_named_path {label args} {
+  set paths [find_timing_paths -path_delay $::env(REPORT_SIDE) {*}$args -sort_by_slack]
+  if {![llength $paths]} {
+    error "no timed path for $label"
+  }
+  set path [lindex $paths 0]
+  puts [format "NAMED PATH %-12s %8.1f %s to %s" $label [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+report_named_path block
+report_named_path inner -from $registers -to $inner_ends
+report_named_path l2_fill_id -from [get_ports l2_fill_id*]
+report_named_path store_hold -to [get_pins -hierarchical u_store_buffer.send_hold*/D]
+report_named_path tag -from [get_cells -filter "ref_name == fakeregfile_64x64" *]
+report_named_path ppn -from [get_cells -filter "ref_name == fakeregfile_32x46" *]
+report_named_path data -from [get_cells -filter "ref_name == fakeram7_128x64" *]
