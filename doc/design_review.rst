@@ -250,10 +250,11 @@ result. A check marked planned has not been run.
      - table of the layout runs
    * - D1
      - The sensor's Liberty gave the alarm pin no timing arc, so the timer
-       took the pin as no valid start point and dropped the bound on its
-       path to the synchronizer, with a warning, in both modes. Only make
-       sensor_report timed that path, and a timing session on the hand-off
-       views had the same gap.
+       warned in both modes that the pin is no valid start point for the
+       bound on its path to the synchronizer (STA-1554). Sign-off's sessions
+       of release 1.0 still list that path as starting at an inner pin, but
+       the bound rested on a form that the timer flags, and a timing session
+       on the hand-off views had the same warning.
      - moderate
      - The sensor's view launches the alarm 3 ns after the rising edge of
        clk_out, as the sensor's model changes it with the held code. The

@@ -47,7 +47,10 @@ beside their pins, and all inputs go straight into flops.
 Clocks
 ======
 
-- core_clk at 900 MHz clocks the load, store, TLB fill and L2 interfaces.
+- core_clk clocks the load, store, TLB fill and L2 interfaces at 900 MHz, or
+  at 1.0 GHz for the faster speed grade. Both grades use the same layout and
+  views; only the SDC differs (``toliara_l1d.sdc`` and
+  ``toliara_l1d_1ghz.sdc``).
 - fabric_clk at 450 MHz clocks the AHB-Lite slave and ts_alarm. The block
   treats it as asynchronous to core_clk. If the chip makes it by dividing
   core_clk, the divided clock itself, or its phase, must reach the fabric_clk
@@ -110,70 +113,75 @@ measured from ideal sources at the M9 feed points down to the cell pins. The
 drop in the core's mesh and above adds to it and must fit in the rest of the
 chip's budget.
 
-Sign-off figures of release 1.0
+Sign-off figures of release 1.1
 ===============================
 
-The release run (run K) signed off commit 9428903 under the release bars.
-Figures that pass through a memory rest on its typical-only view, and power
-and IR on the memories' estimated power and the assumed bump lattice, so they
-are estimates.
+The release run (run M) signed off commit 3140dfa under the release bars at
+both grades, on one layout. Figures that pass through a memory rest on its
+typical-only view, and power and IR on the memories' estimated power and the
+assumed bump lattice, so they are estimates.
 
-=========================================  ===================================
-Figure                                     Release run
-=========================================  ===================================
-setup slack, functional, SS / TT / FF      +56.5 / +179.6 / +242.9 ps
-hold slack, functional, FF                 +16.2 ps
-setup slack, shift, SS                     +912.4 ps
-hold slack, shift, FF                      +8.0 ps
-port skew, core_clk, functional, SS        19.7 ps
-mean clock arrival at the registers,       238.7 ps (SS), 144.7 ps (FF)
-core_clk, no driving cell
-mean clock arrival at the registers,       83.3 ps (SS), 50.1 ps (FF)
-fabric_clk, no driving cell
-power at the workload                      71.2 mW, memories 62.3 mW
-static IR, VDD / VSS                       1.40% (9.8 mV) / 1.55% (10.8 mV)
-placed cells                               49,544
-router, DRC, LVS                           0 violations, pass, pass
-=========================================  ===================================
+=========================================  =================  =================
+Figure                                     900 MHz            1.0 GHz
+=========================================  =================  =================
+setup slack, functional, SS / TT / FF      +180.0 / +256.0 /  +69.0 / +145.0 /
+                                           +299.4 ps          +188.4 ps
+hold slack, functional, FF                 +16.0 ps           +16.0 ps
+setup slack, shift, SS                     +939.9 ps          +939.9 ps
+hold slack, shift, FF                      +8.7 ps            +8.7 ps
+port skew, core_clk, functional, SS        28.0 ps            28.0 ps
+mean clock arrival at the registers,       251.2 ps (SS),     same
+core_clk, no driving cell                  152.8 ps (FF)
+mean clock arrival at the registers,       86.0 ps (SS),      same
+fabric_clk, no driving cell                51.3 ps (FF)
+power at the workload                      71.3 mW, memories  75.5 mW, memories
+                                           62.3 mW            65.6 mW
+static IR, VDD / VSS                       1.27% / 1.55%      1.38% / 1.63%
+placed cells                               50,284             same layout
+router, DRC, LVS                           0 violations,      same layout
+                                           pass, pass
+=========================================  =================  =================
 
 Thermal sensor
 ==============
 
 The sensor's views (macros/tsens_14x10.lef and the Liberty of each corner) are
-written from its data sheet figures by the scripts beside them. Inside the
-block its outputs meet the following in release 1.0, from make sensor_report
-on the database of the release run (run K).
+written from its data sheet figures by the scripts beside them. Code and valid
+change 3 ns after the rising edge of clk_out and hold until 18 ns. The alarm
+compares the held code with the threshold, so the view launches it 3 ns after
+the rising edge as well. Inside the block the outputs meet the following in
+release 1.1, from make sensor_report on the database of the release run
+(run M) at each grade.
 
 =================================  ========  ========  ========
 Slack, functional mode             SS        TT        FF
 =================================  ========  ========  ========
-setup of valid and code            +6.49 ns  +6.55 ns  +6.58 ns
-hold of code                       +7.20 ns  +7.19 ns  +7.18 ns
-alarm against its 2,222 ps bound   +2.00 ns  +2.07 ns  +2.11 ns
+setup of valid and code            +6.51 ns  +6.56 ns  +6.60 ns
+hold of code                       +7.19 ns  +7.18 ns  +7.17 ns
+alarm against its 5,222 ps bound   +1.77 ns  +1.82 ns  +1.84 ns
 =================================  ========  ========  ========
+
+The sensor's clocks and the fabric_clk bound do not change with the grade, so
+both grades give the same figures (make sensor_report with each grade's
+constraints on its own run).
 
 The capture flops take code and valid on the falling edge of sensor_clk, 7 ns
 after the outputs change and 8 ns before they may change again, so the margins
 above are those of the data sheet's 3 ns and 15 ns less the wires and the
-clock inverter.
+clock inverter. The alarm's bound is the view's 3 ns plus one fabric_clk
+period, and sign-off's own timing holds the path to it at both grades.
 
-The alarm pin has no timing arc in the sensor's Liberty, because the alarm is
-an asynchronous level. Static timing therefore drops the functional SDC's
-2,222 ps bound on it with a warning, and sign-off does not time this path.
-make sensor_report launches the alarm at the fabric_clk edge and holds it to
-the same bound, which gives the alarm row above.
+Static IR at the sensor's pins, from the release run at the workload's power
+of each grade:
 
-Static IR at the sensor's pins, from the release run at the workload's
-71.2 mW:
-
-=============  ==========  ===========  ==========
-Pin            Drop (mV)   Drop         Limit
-=============  ==========  ===========  ==========
-u_tsens/VDD    3.39        0.49%        1%
-u_tsens/VSS    3.12        0.45%        1%
-C, VDD         4.75        0.68%        --
-C, VSS         7.48        1.07%        --
-=============  ==========  ===========  ==========
+=============  ======================  ======================  ==========
+Pin            900 MHz, 71.3 mW        1.0 GHz, 75.5 mW        Limit
+=============  ======================  ======================  ==========
+u_tsens/VDD    3.38 mV, 0.48%          3.56 mV, 0.51%          1%
+u_tsens/VSS    3.10 mV, 0.44%          3.26 mV, 0.47%          1%
+C, VDD         4.79 mV, 0.68%          5.11 mV, 0.73%          --
+C, VSS         7.35 mV, 1.05%          7.86 mV, 1.12%          --
+=============  ======================  ======================  ==========
 
 The drop at C is the worst of the four supply nodes nearest the corner. Both
 figures add to the drop in the core's mesh above the block.
@@ -181,9 +189,10 @@ figures add to the drop in the core's mesh above the block.
 Hand-off views
 ==============
 
-Release 1.0 is commit 9428903. Its views come from the release
-run (run K), which built the block from a clean checkout and signed it off
-under the release bars.
+Release 1.1 is commit 3140dfa. Its views come from the release run (run M),
+which built the block from a clean checkout and signed it off at both grades
+under the release bars. Release 1.0 (commit 9428903, run K) had the same set
+of views with one SDC, at 900 MHz.
 
 =============  ===========================================  ===================
 View           Content                                      File, written by
@@ -202,10 +211,12 @@ netlist        gate-level Verilog of the routed block       toliara_l1d.v,
 SPEF           parasitics of the routed block, one file     toliara_l1d_ss.spef,
                per corner, from sign-off's extraction       _tt.spef, _ff.spef,
                                                             make views
-SDC            the functional constraints without the       toliara_l1d.sdc,
-               input driving cell and with every port       make views
-               delay resolved to a number, from which the
-               models were written
+SDC            the functional constraints without the       toliara_l1d.sdc
+               input driving cell and with every port       (900 MHz),
+               delay resolved to a number, one file for     toliara_l1d_1ghz.sdc
+               each grade; the models were written from     (1.0 GHz),
+               the 900 MHz one, and the grades differ only  make views
+               in the core_clk period
 sensor views   the sensor's abstract and the Liberty of     macros/, committed;
                each corner                                  make sensor_views
                                                             writes them again
@@ -213,9 +224,14 @@ sensor views   the sensor's abstract and the Liberty of     macros/, committed;
 
 make views writes them into build/views from the routed database, and make
 check_views holds them to the outline, the ports, the order of the corners and
-the functional constraints. On the release run it passed all 17 items, and
-make check_views_bad_inputs saw each of its four bad inputs fail on its own
-item. The note above on the IR drop at the sensor's pins and the timing
+the functional constraints, once with each grade's SDC. make check_views_alarm
+reads only the views (netlist, slow-corner SPEF and Liberty, and each grade's
+SDC) in a timing session and requires the sensor alarm's path to its
+synchronizer to be timed within its bound. On the
+release run, check_views passed all 17 items with each grade's SDC,
+check_views_bad_inputs saw each of its five bad inputs fail on its own item,
+and check_views_alarm timed the alarm at +1.77 ns with either SDC and failed
+on the sensor's Liberty without the alarm's arc. The note above on the IR drop at the sensor's pins and the timing
 across its interface is handed over with them. Note the following when using the views:
 
 - The kit's technology LEF has no OVERLAP layer, so the abstract's SIZE is the

@@ -19,8 +19,9 @@ configuration (signoff run --only slack, its own extraction) gives:
          fail setup/func/SS: -0.054547 ns (at least 0), l2_fill_id[0] to u_miss_queue.fill_index[1]$_DFF_P_/D;
          55 of 16158 endpoints miss, by 0.9648 ns in all
 
-Hold, the shift mode and the typical and fast corners pass. The 55 endpoints are the L2 fill-id decode into
-the miss queue, the store-buffer send hold and the T stage of load pipe 0.
+Hold, the shift mode and the typical and fast corners pass. Among the 55 endpoints are the L2 fill-id
+decode into the miss queue (-54.5 ps), the store-buffer send hold (-33.9 ps) and the T stage of load
+pipe 0 (-7.6 ps).
 
 Run L1: the layout repaired at 1.000 ns
 ---------------------------------------
@@ -42,8 +43,8 @@ Run L2: setup repaired to a 40 ps margin
 
 Run L2 repeats L1 with SETUP_SLACK_MARGIN = 40 (ps): setup repair aims at +40 ps in the flow's estimate,
 and hold repair may not take a path below it. The fill-id path lost both hold buffers, and sign-off's setup
-rose to +56.7 ps. Hold at FF in shift mode fell from +9.3 to +7.6 ps, still above
-0, and SLVT rose from 4.9% to 5.8% of cells.
+rose to +56.7 ps. Hold at FF in shift mode fell from +9.3 to +7.6 ps, and SLVT rose from 4.9% to 5.8% of
+cells.
 
 Run L3 built the same layout as L2 (byte for byte) with a first fix of the alarm's bound, an input delay on
 the sensor's alarm pin. Its whole sign-off at 900 MHz passed everything but the constraints check, which
@@ -69,7 +70,7 @@ the other, each with --record:
    PASS  sdc          21 of 21 items passed, 2978 s
    SIGNOFF FAIL toliara_l1d (not signed off): 28 passed; failed: crossings
 
-   toliara_l1d_1ghz (1.000 ns), 50.3 min at 10 jobs
+   toliara_l1d_1ghz (1.000 ns), 46.4 min at 10 jobs
    PASS  crossings    13 of 13 items passed, 196 s
    PASS  slack        36 of 36 items passed, 552 s
    PASS  ir           2 of 2 items passed, 1418 s
@@ -86,8 +87,10 @@ Before and after
 ----------------
 
 Setup slack at SS, functional mode, 1.000 ns, in ps, from sign-off's own extraction of each layout. Run K
-was timed by signoff run --only slack under the 1.0 GHz configuration; the paths come from make
-path_report and one session of the same scripts on each run's database.
+was timed by signoff run --only slack under the 1.0 GHz configuration. The paths come from make
+path_report on each run's sign-off database: its port groups, and the named paths that it lists since
+3140dfa. For runs K, L1 and L2 the same queries ran in a session of their own before they joined the
+script; on run L4 the script gave every figure of its column again.
 
 =================================================  ======  ======  ======  ======
 Path                                               K       L1      L2      L4
@@ -104,20 +107,20 @@ SLVT share of cells                                4.8%    4.9%    5.8%    6.1%
 
 Worst path of each port group at 1.000 ns, functional mode, SS, in ps (run L2 and run L4):
 
-==========  =====  ======  ======  ======
-Group       Side   Budget  L2      L4
-==========  =====  ======  ======  ======
-load        in     450     +109.2  +138.3
-load        out    555     +136.9  +165.2
-store       in     450     +99.6   +124.9
-store       out    555     +139.2  +176.6
-TLB fill    in     500     +78.1   +102.5
-TLB fill    out    555     +165.7  +180.8
-L2          in     610     +56.7   +69.0
-L2          out    610     +156.0  +154.2
-AHB-Lite    in     1000    +619.4  +621.3
-AHB-Lite    out    1000    +1005.9 +1003.4
-==========  =====  ======  ======  ======
+==========  =====  ======  =======  =======
+Group       Side   Budget  L2       L4
+==========  =====  ======  =======  =======
+load        in     450     +109.2   +138.3
+load        out    555     +136.9   +165.2
+store       in     450     +99.6    +124.9
+store       out    555     +139.2   +176.6
+TLB fill    in     500     +78.1    +102.5
+TLB fill    out    555     +165.7   +180.8
+L2          in     610     +56.7    +69.0
+L2          out    610     +156.0   +154.2
+AHB-Lite    in     1000    +619.4   +621.3
+AHB-Lite    out    1000    +1005.9  +1003.4
+==========  =====  ======  =======  =======
 
 What limits the slack
 ---------------------

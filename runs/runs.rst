@@ -36,6 +36,7 @@ L1     2026-12-21 04:39  a195e50          sign-off      0      0      +9.3   -- 
 L2     2026-12-21 05:14  d3d21a8 + edits  sign-off      0      0      +7.6   116    0    14,098  --
 L3     2026-12-21 05:53  2187a54 + edits  sign-off      0      0      +7.6   116    0    14,098  50,298
 L4     2026-12-21 06:58  bb7e55e + edits  sign-off      0      0      +8.7   122    0    14,094  50,284
+M      2026-12-21 08:46  3140dfa          release       0      0      +8.7   122    0    14,094  50,284
 =====  ================  ===============  ============  =====  =====  =====  =====  ===  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
@@ -66,7 +67,12 @@ byte, with a first form of the alarm's bound that sign-off's constraint check re
 bb7e55e were one comment line of the functional SDC, and a clean clone of e907b93 rebuilt its DEF byte for
 byte. Overflow and area of L1 were not kept.
 
-Records: grade_1ghz (runs K to L4 at 1.000 ns), release (run K, release 1.0), closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
+Run M is release 1.1: a fresh clone of 3140dfa with an empty build folder, built from synthesis to GDS and
+signed off under the release bars at both grades, one after the other. Its netlist and layout are byte for
+byte run L4's, and so are its figures; the timing and hold columns are those at 1.000 ns (+180.0 ps setup at
+1.111 ns).
+
+Records: release_1_1 (run M, release 1.1), grade_1ghz (runs K to L4 at 1.000 ns), release (run K, release 1.0), closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
 (run E through the whole sign-off, and runs F to F3, which mend its port and shift-mode failures). Run E
 is run B rebuilt from the floorplan once the tag shift of run D was taken back; its global routing matched
 run B's exactly. Runs F to F3 restart from run E's placement at the clock tree; F3 differs from F2 only in
