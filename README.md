@@ -92,7 +92,7 @@ on a checkout of 9428903: 1 of 9 locked files missing).
 |---|---|
 | `make ci` | the test command: model tests, sources and testbench with mutants, the testbench at 1.000 ns, the trace check, the flow through placement with its checks, equivalence of the placed netlist and a faulty copy that must fail it, the early constraint check |
 | `make gds` | synthesis, floorplan, placement, clock tree and routing into build/flow |
-| `make signoff` | `make gds`, the whole sign-off under each grade's configuration, then the own checks (about 95 minutes); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | `make gds`, the whole sign-off under each grade's configuration, then the own checks (about 100 minutes); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make sensor_report` | the sensor interface's slack at each corner from the last sign-off run, into build/reports |
 | `make own-checks` | scan shift through every chain, X after reset, SLVT share and IR at the sensor's pins |
 | `make views` | the hand-off views of the routed block into build/views (GDS, abstract LEF, Liberty per corner, netlist, SPEF, an SDC per grade); `make check_views` and `make check_views_alarm` check them |
