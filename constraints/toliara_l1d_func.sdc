@@ -113,8 +113,9 @@ set_max_delay 2222 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks sensor_clk]
 
 # SENSOR ALARM
-# The alarm is a level into a two-flop synchronizer on fabric_clk. The sensor's view launches it 3 ns after
-# the rising edge of its clock, as it does code and valid, so the bound is those 3 ns and one fabric_clk period.
+# The alarm is an asynchronous level into a two-flop synchronizer on fabric_clk, and the sensor's view gives
+# the pin no arc. The bound starts at the pin, which the timer then takes as an inner start point, and allows
+# one fabric_clk period.
 set alarm [get_pins -of_objects $sensor -filter "direction == output && name =~ *alarm"]
-set_max_delay 5222 -ignore_clock_latency -through $alarm
-set_false_path -hold -through $alarm
+set_max_delay 2222 -ignore_clock_latency -from $alarm
+set_false_path -hold -from $alarm

@@ -80,8 +80,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks sensor_clk] -to [get
 set_false_path -hold -from [get_clocks sensor_clk] -to [get_clocks fabric_clk]
 
 # SENSOR ALARM
-# The alarm is a level into a two-flop synchronizer on fabric_clk. The sensor's view launches it 3 ns after
-# the rising edge of its clock, as it does code and valid, so the bound is those 3 ns and one shift period.
+# The alarm is an asynchronous level into its two-flop synchronizer, bounded from the pin as in functional
+# mode, here by one shift period.
 set alarm [get_pins -of_objects $sensor -filter "direction == output && name =~ *alarm"]
-set_max_delay 13000 -ignore_clock_latency -through $alarm
-set_false_path -hold -through $alarm
+set_max_delay 10000 -ignore_clock_latency -from $alarm
+set_false_path -hold -from $alarm

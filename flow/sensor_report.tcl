@@ -9,11 +9,11 @@ puts "SENSOR HOLD"
 report_checks -path_delay min -from $outputs -format full_clock_expanded -digits 1
 
 # ALARM
-# The sensor's view launches the alarm from clk_out, and the functional constraints bound its path to the
-# synchronizer. The report stops if that path is not timed.
+# The alarm is an asynchronous level with no arc in the sensor's view, and the functional constraints bound its
+# path to the synchronizer from the pin. The report stops if that path is not timed.
 set alarm [get_pins -of_objects $sensor -filter "direction == output && name =~ *alarm"]
-if {![llength [find_timing_paths -path_delay max -through $alarm]]} {
-  error "no timed path through [get_full_name $alarm]"
+if {![llength [find_timing_paths -path_delay max -from $alarm]]} {
+  error "no timed path from [get_full_name $alarm]"
 }
 puts "SENSOR ALARM"
-report_checks -path_delay max -through $alarm -format full_clock_expanded -digits 1
+report_checks -path_delay max -from $alarm -format full_clock_expanded -digits 1

@@ -14,7 +14,7 @@ read_sdc $::env(VIEWS_SDC)
 # SENSOR ALARM
 set sensor [get_cells -filter "ref_name == tsens_14x10" *]
 set alarm [get_pins -of_objects $sensor -filter "direction == output && name =~ *alarm"]
-if {![llength [find_timing_paths -path_delay max -through $alarm]]} {
-  error "no timed path through [get_full_name $alarm]"
+if {![llength [find_timing_paths -path_delay max -from $alarm]]} {
+  error "no timed path from [get_full_name $alarm]"
 }
-report_checks -path_delay max -through $alarm -format full_clock_expanded -digits 1
+report_checks -path_delay max -from $alarm -format full_clock_expanded -digits 1

@@ -119,6 +119,7 @@ scheme = "qualified"
 from = ["u_sensor_if.code_q"]
 reason = "sensor code held for 16 sensor clock cycles, loaded by fabric_clk after its toggle has crossed"
 
-# The alarm enters u_sensor_if.u_alarm_sync. Since the sensor's view launches it from clk_out, the crossing
-# check finds no crossing at the alarm pin, so it has no entry here. The constraints bound its path to the
-# synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tsens/alarm"]
+reason = "asynchronous alarm level of the sensor, into the two-flop synchronizer u_sensor_if.u_alarm_sync on fabric_clk"

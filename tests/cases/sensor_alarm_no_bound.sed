@@ -1,0 +1,1 @@
+/-from \$alarm/d
