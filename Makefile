@@ -40,7 +40,7 @@ synth: $(NETLIST)
 STAMPS = $(FLOW_DIR)/stamps
 FLOORPLAN_INPUTS = $(addprefix $(PROJECT)/flow/,config.mk floorplan.tcl cut_rows.tcl scan_insert.tcl pins.tcl \
   macros.tcl pdn.tcl feed_points.tcl) $(addprefix $(PROJECT)/macros/,tsens_14x10.lef tsens_14x10_ss.lib tsens_14x10_ff.lib)
-PLACE_INPUTS = $(PROJECT)/flow/scan_stitch.tcl
+PLACE_INPUTS = $(PROJECT)/flow/scan_stitch.tcl $(PROJECT)/flow/spares.tcl
 CTS_INPUTS = $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/post_cts.tcl $(PROJECT)/tools/tools.mk
 GRT_INPUTS = $(PROJECT)/flow/global_route.tcl
 FINAL_INPUTS = $(PROJECT)/flow/corner_timing.tcl $(PROJECT)/flow/layer_rc.tcl

@@ -52,6 +52,25 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
 
+# SPARE CELLS
+# Groups of spare cells for metal-only fixes go in once the chains are stitched, ahead of repair, and are
+# locked and kept from every later change. The mix, grid and reach are the specification's (section Spare
+# cells). A group is placed within 26 um of every register, so that the plan's 30 um still holds after
+# legalization and repair have moved the registers.
+export PRE_RESIZE_TCL = $(FLOW_SETTINGS)/spares.tcl
+export SPARE_PREFIX = spare_
+export SPARE_VT = L
+export SPARE_MIX = INVx1 INVx2 INVx4 BUFx2 BUFx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AND2x2 AOI21x1 OAI21x1 \
+  AOI22x1 OAI22x1 XOR2x2 AO22x1 SDFHx1 SDFHx1 ICGx2
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_TIES = 2
+export SPARE_PITCH = 40
+export SPARE_REACH = 30
+export SPARE_PLACE_REACH = 26
+export SPARE_DENSE_UNITS = u_load0 u_load1 u_store_buffer u_miss_queue u_ahb_regs u_tlb
+export SPARE_DENSE_RADIUS = 10
+export SPARE_DENSE_COUNT = 150
+
 # ROUTE
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
