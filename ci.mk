@@ -18,7 +18,7 @@ ci-function:
 	cd $(PROJECT) && signoff run signoff/toliara_l1d_1ghz.toml --only design,bench --out $(CI_DIR)/function_1ghz \
 	  -j $(CI_CORES)
 
-ci-layout: place place_checks check_floorplan ci-equiv scan-shift slvt-share reset-x
+ci-layout: place place_checks check_floorplan spare-cells ci-equiv scan-shift slvt-share reset-x
 
 # The placed netlist must prove equal to the RTL, and a copy with one inverter removed must not.
 ci-equiv:
@@ -64,5 +64,6 @@ signoff-grades:
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory slvt-share || failed="$$failed slvt-share"; \
+	$(MAKE) --no-print-directory spare-cells || failed="$$failed spare-cells"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off passed at both grades, own checks passed"

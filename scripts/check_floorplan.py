@@ -438,7 +438,7 @@ def clock_roots(net, seen, depth=0):
     return roots
 
 
-def check_scan(block, chains_path):
+def check_scan(block, chains_path, spare_prefix):
     chains = {}
     with open(chains_path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
@@ -449,8 +449,9 @@ def check_scan(block, chains_path):
             chains.setdefault(int(fields[0]), []).append((int(fields[1]), fields[2]))
     check("scan: eight chains", sorted(chains) == list(range(CHAIN_COUNT)), "chains %s" % sorted(chains))
 
+    # Spare flops stay out of the chains by plan.
     flops = {inst.getName().replace("\\", ""): inst for inst in block.getInsts()
-             if inst.getMaster().getName().startswith("SDF")}
+             if inst.getMaster().getName().startswith("SDF") and not inst.getName().startswith(spare_prefix)}
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF|DHL|DLL", inst.getMaster().getName())]
     check("scan: every flop is a scan flop", not plain, "%d plain flops, such as %s" % (len(plain), plain[:3]))
     listed = [name for chain in chains.values() for _, name in chain]
@@ -537,7 +538,7 @@ def main():
         check_macros(block, outline, stage)
         check_signal_layers(block, stage)
         if stage == "placed":
-            check_scan(block, args.chains)
+            check_scan(block, args.chains, settings["SPARE_PREFIX"])
         db.destroy(db)
 
     for name, passed, detail in results:

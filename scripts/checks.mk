@@ -7,12 +7,12 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # The final netlist once the layout is routed, the placed one until then
 CHECK_NETLIST ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.v) $(CHECKS_RESULTS)/3_place.v)
 
-.PHONY: own-checks own-checks-bad-inputs scan-shift reset-x slvt-share sensor-ir
+.PHONY: own-checks own-checks-bad-inputs scan-shift reset-x slvt-share sensor-ir spare-cells
 
 # Every check runs even when one before it fails, and the target fails if any did.
 own-checks:
 	@failed=""; \
-	for check in scan-shift reset-x slvt-share sensor-ir; do \
+	for check in scan-shift reset-x slvt-share sensor-ir spare-cells; do \
 	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -65,9 +65,20 @@ sensor-ir:
 	python3 $(PROJECT)/scripts/check_sensor_ir.py --ir-dir $(IR_RUN)/ir --def $(IR_RUN)/layout/final.def \
 	  --liberty $(IR_LIBERTY) --limit-pct $(SENSOR_IR_LIMIT_PCT)
 
+# SPARE CELLS
+# The spare groups of the routed layout, or of the placed one until then, against the plan's mix, count and
+# reach and the table of places that the placement stage wrote.
+SPARE_DEF ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.def) $(CHECKS_RESULTS)/3_place.def)
+SPARE_PLAN ?= $(CHECKS_RESULTS)/spare_cells.tsv
+
+spare-cells:
+	openroad -python -exit $(PROJECT)/scripts/check_spares.py --config $(PROJECT)/flow/config.mk --def $(SPARE_DEF) \
+	  --plan $(SPARE_PLAN) $(foreach lef,$(LEFS),--lef $(lef))
+
 # BAD INPUTS
 # Each check must fail on an input known to be wrong: a netlist with one chain link tied low, the RTL with
-# the reset taken off two AHB output flops, a netlist of half SLVT cells and a drop of 1.3% at the sensor.
+# the reset taken off two AHB output flops, a netlist of half SLVT cells, a drop of 1.3% at the sensor, and
+# layouts with one spare group removed and with one spare input on the VDD rail.
 BAD_DIR = $(CHECKS_DIR)/bad_inputs
 
 own-checks-bad-inputs:
@@ -84,5 +95,10 @@ own-checks-bad-inputs:
 	  RESET_X_DIR=$(BAD_DIR)/reset_x && passed="$$passed reset-x"; \
 	$(CHECKS_MAKE) slvt-share CHECK_NETLIST=$(PROJECT)/tests/cases/slvt_over_limit.v && passed="$$passed slvt-share"; \
 	$(CHECKS_MAKE) sensor-ir IR_RUN=$(PROJECT)/tests/cases/sensor_ir_over_limit && passed="$$passed sensor-ir"; \
+	python3 $(PROJECT)/tests/cases/spare_bad_def.py $(SPARE_DEF) $(BAD_DIR)/spare_group_removed.def --remove-group 5 \
+	  && ! $(CHECKS_MAKE) spare-cells SPARE_DEF=$(BAD_DIR)/spare_group_removed.def || passed="$$passed spare-cells(group)"; \
+	python3 $(PROJECT)/tests/cases/spare_bad_def.py $(SPARE_DEF) $(BAD_DIR)/spare_on_rail.def \
+	  --rail spare_g3_NAND2x1_5/A:VDD \
+	  && ! $(CHECKS_MAKE) spare-cells SPARE_DEF=$(BAD_DIR)/spare_on_rail.def || passed="$$passed spare-cells(rail)"; \
 	if [ -n "$$passed" ]; then echo "passed on a bad input:$$passed"; exit 1; fi; \
 	echo "every own check failed on its bad input"
