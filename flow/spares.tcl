@@ -232,7 +232,7 @@ proc place_group {cx cy} {
 
   set ties {}
   for {set tie 0} {$tie < $tie_count} {incr tie} {
-    lappend ties [odb::dbNet_create $block ${prefix}g${group}_tie${tie}]
+    lappend ties [odb::dbNet_create $block ${prefix}g${group}_tie${tie}_net]
   }
   set input 0
   for {set row 0} {$row < 3} {incr row} {
