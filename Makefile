@@ -110,6 +110,18 @@ picture: $(FLOW_DIR)/toliara_l1d_place.png
 $(FLOW_DIR)/toliara_l1d_place.png: $(RESULTS)/3_place.def
 	PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ klayout -zz -r $(PROJECT)/flow/picture.py
 
+# The spare groups marked on the placed and on the routed layout
+.PHONY: spare_pictures
+spare_pictures: $(FLOW_DIR)/toliara_l1d_spares_place.png $(FLOW_DIR)/toliara_l1d_spares_routed.png
+
+$(FLOW_DIR)/toliara_l1d_spares_place.png: $(RESULTS)/3_place.def
+	PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_SPARES=$(RESULTS)/spare_cells.tsv \
+	  klayout -zz -r $(PROJECT)/flow/picture.py
+
+$(FLOW_DIR)/toliara_l1d_spares_routed.png: $(RESULTS)/6_final.gds
+	PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_SPARES=$(RESULTS)/spare_cells.tsv \
+	  PICTURE_ROUTING=1 klayout -zz -r $(PROJECT)/flow/picture.py
+
 clean:
 	rm -rf $(FLOW_DIR)
 
