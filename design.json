@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=latency",
       "+test=resets",
-      "+test=sensor",
+      "+test=sensor+forwarding",
       "+test=review",
       "+test=random +seed=1",
       "+test=random +seed=2",
