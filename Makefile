@@ -222,3 +222,15 @@ include $(PROJECT)/model/model.mk
 include $(PROJECT)/model/trace.mk
 include $(PROJECT)/scripts/checks.mk
 include $(PROJECT)/ci.mk
+
+# Leakage at the typical corner of a netlist (make leakage LEAKAGE_NETLIST=...), in all and of the spare
+# cells, for the cost of the spares.
+LEAKAGE_NETLIST ?= $(VIEWS_RESULTS)/6_final.v
+
+.PHONY: leakage
+leakage:
+	mkdir -p $(REPORT_DIR)
+	REPORT_LIBERTY_FILES='$(call views_liberty,tt)' REPORT_NETLIST=$(LEAKAGE_NETLIST) \
+	  sta -no_init -exit $(PROJECT)/flow/leakage.tcl > $(REPORT_DIR)/leakage.rpt 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/leakage.rpt; exit 1; }
+	grep -e '^LEAKAGE' -e '^Total' -e '^Macro' -e '^Sequential' -e '^Combinational' -e '^Clock' $(REPORT_DIR)/leakage.rpt
