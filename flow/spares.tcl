@@ -294,4 +294,7 @@ foreach point [lsort -integer -index 0 [lsort -integer -index 1 $registers]] {
 }
 close $placed_file
 
+# The new cells' supply pins join the rails here, since the flow's next global_connect comes after the tree.
+global_connect
+
 utl::info FLW 62 "Spare groups: $grid_groups on the grid, $dense_groups in control logic, $reach_groups for reach; $spare_count cells."
