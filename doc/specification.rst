@@ -380,9 +380,8 @@ sensor code, sensor to      toggle through     code held for a sensor period
 fabric                      two flops, code    (20 ns), toggle path bounded
                             sampled on the     to one fabric_clk period
                             toggle edge
-sensor alarm to fabric      two-flop           the view's 3 ns after the
-                            synchronizer       sensor_clk edge and one
-                                               fabric_clk period
+sensor alarm to fabric      two-flop           one fabric_clk period from
+                            synchronizer       the sensor's alarm pin
 SENSOR_CTRL to the sensor   static, written    none, changed with the sensor
                             by software        disabled
 AHB request, fabric to      four-phase level   address and data held until
@@ -422,6 +421,85 @@ Test
   entries, store-buffer and miss-queue entries, stage registers, counters,
   AHB registers) and each memory clock pin sits behind an ICG whose test
   enable is scan_en.
+
+Spare cells
+===========
+
+The base layers carry spare cells, so that a functional fix found after
+tape-out can be made in metal alone. They are placed in groups, each of which
+holds every type below, in LVT as the design's flops are. The kit has no
+two-input mux, so AO22 serves as one with an inverter on the select. The
+design's registers have synchronous reset, made by a gate in front of D, and
+the kit's scan flop has only the inverted output QN. A spare register bit with
+reset is therefore a spare flop behind a NAND2 of its next value and
+core_rst_n, whose QN then gives the value, 0 in reset.
+
+==============  ==========  =====================================
+Cell            Per group   Use in a fix
+==============  ==========  =====================================
+INVx1, x2, x4   1 each      inversion, a select's complement
+BUFx2, BUFx4    1 each      repeater, hold delay
+NAND2x1         2           reset of a spare flop, logic
+NOR2x1          2           a clock gate's enable in reset, logic
+AND2x2          1           logic
+AOI21x1         1           logic
+OAI21x1         1           logic
+AOI22x1         1           logic
+OAI22x1         1           logic
+XOR2x2          1           compare, parity
+AO22x1          1           two-input mux
+SDFHx1          2           register, with or without reset
+ICGx2           1           clock gate for spare registers
+TIELOx1         2           ties for the group's inputs
+==============  ==========  =====================================
+
+- A group is 19 cells and 2 ties in three adjacent rows, 3.5 um
+  across and 0.81 um high.
+- Groups stand on a 40 um grid over the core wherever a register lies within
+  26 um of a grid point. Where the control logic is dense, a second grid of
+  half that pitch adds a group at each point with at least 150 registers of
+  the load pipes, store buffer, miss queue, AHB-Lite registers or TLB within
+  10 um, unless a group is closer than 10 um. Any register still more than
+  26 um from every placed group then gets a group of its own.
+- Every register of the block has a full group within 30 um, centre to
+  centre. The 4 um between the placement bound and this figure covers
+  legalization and repair, which move registers after the groups are placed.
+- The count is between 1% and 2% of the block's standard cells, tap, tie,
+  fill and decap cells aside.
+- Every input of a spare is tied to one of its group's two TIELO cells, the
+  two taking alternate inputs, so that a metal change can lift any input
+  from its tie. Outputs are left open. This holds for the flops' CLK, D, SE
+  and SI and the clock gate's CLK, ENA and SE as well.
+- Names: ``spare_g<group>_<cell>_<index>`` for the cells,
+  ``spare_g<group>_tie<n>`` for the ties and ``spare_g<group>_tie<n>_net``
+  for their nets.
+- The groups are placed after global placement, once the chains are
+  stitched, and locked and kept from sizing, buffering and removal by every
+  later step. The placement stage lists each spare's place in
+  ``spare_cells.tsv`` beside the layout.
+
+Spare flops are in no scan chain and no clock tree, and what that costs
+falls on the fix.
+
+- Clock. A spare register takes its clock from the tree of its own clock
+  domain, at a net that feeds the design's clock gates and is gated by
+  nothing, never at a leaf behind another register group's gate. With an
+  enable, the group's clock gate goes between that net and the flops, which
+  then sit at the same depth as the design's gated registers. The tap adds
+  its pins' load to that net, so the fix must time the register and repair
+  hold with spare buffers.
+- Reset through a clock gate. A gated register resets only if its gate opens
+  in reset, so the gate's enable becomes the next-value enable or the
+  inverted core_rst_n, from a NOR2 and two inverters of the group.
+- Scan. A register built from spares is not scanned, so its faults are not
+  covered by the test patterns. A fix may splice it into a chain in metal
+  (SI from the chain's previous flop, its QN to the next SI, SE and the
+  gate's SE on scan_en), which lengthens that chain by one and changes the
+  patterns.
+- Reach is a straight line from register to group. A route that must pass
+  round a macro or the sensor, whose M1 to M4 are blocked, is longer, so a
+  fix beside a macro may take the group on its own side rather than the
+  nearest.
 
 Floorplan
 =========
@@ -729,9 +807,10 @@ Testbench
 The self-checking testbench drives and checks the block at its ports. It keeps
 its own memory and page table and checks every load's data and cause, every
 response field, the L2 requests and the AHB-Lite responses. It does not run the
-reference model's trace checker. Its twelve runs all passed on the RTL in the
-sign-off's bench check of 17:02, which passed its 16 items with 12.3 s of
-simulation. The sign-off's other checks were not part of that run.
+reference model's trace checker. Its twelve runs, one of which chains the
+sensor and forwarding tests, all passed on the RTL in the bench check of
+run N's sign-off at 1.111 ns, and at 1.000 ns in a bench and mutant run of
+the same commit.
 
 ===================  ==========================================================
 Run                  Content
@@ -748,10 +827,17 @@ resets               core_rst_n in traffic with L2 reads and unsent stores
                      credits restarting at L2_CREDITS, ahb_hresetn during
                      traffic, AHB-Lite accesses cut by either reset, counters
                      checked exactly at the end
-sensor               codes and alarm through a model of the sensor around the
+sensor, forwarding   codes and alarm through a model of the sensor around the
                      threshold, the code rate, a threshold changed while
                      disabled, and ahb_hresetn clearing control, status and
-                     count
+                     count. Then, from a reset of its own, forwarding with the
+                     L2 credits withheld, so that the stores stay in the
+                     buffer and only core_clk matters: 13 rounds of 20
+                     stores, one word for each entry, each stored byte the
+                     complement of the array's, and loads of all 21 words on
+                     both pipes. The run fails unless every bit of every
+                     lane of every entry was forwarded to each pipe as a 1
+                     over a 0 and as a 0 over a 1.
 review               one named case for each of O1 to O5, L1 to L5 and R1 to
                      R5, and I1 (an L2 invalidate before, between or after a
                      fill's two beats). The run prints each case's name and
