@@ -8,7 +8,9 @@ independent reads: ordinary operation (O), limits, errors and mode changes
 reported faults with their failing case. A second review of the fixed plan
 gave R1 to R5, and the message model later found I1. A read of the signed-off
 block's constraints, flow, views and records gave C1 to C4, and a read of
-release 1.0 gave D1 to D3. Every fix below is
+release 1.0 gave D1 to D3, and a read of release 1.1 gave D4 and D5. The
+spare-cell plan had a review of its own, from the requirements and that plan
+alone, which gave S1 to S5. Every fix below is
 part of the Toliara-L1D specification.
 
 The column "Covered by" names the case of the testbench's review run (review
@@ -275,3 +277,88 @@ result. A check marked planned has not been run.
      - minor
      - Mended.
      - table of the layout runs
+   * - D4
+     - The fix of D1 gave the sensor's alarm an arc 3 ns after the rising
+       edge of clk_out, a figure that the sensor's data does not give: the
+       sensor gives the alarm as an asynchronous level, and the comparison
+       of the held code with the threshold is the project's own model. A
+       top-level team reading that view would time the alarm as synchronous
+       to sensor_clk. The arc also took the crossing check's hold on the
+       alarm's synchronizer, whose entry was dropped.
+     - moderate
+     - The view gives the alarm no arc again. The constraints bound the path
+       from the pin to one fabric_clk period (one shift period in shift
+       mode) and cut hold there, the form that the constraints check
+       accepted in release 1.0. The timer warns that the pin is no start
+       point of its own and takes it as an inner one. The synchronizer is
+       back under a crossing entry. What D1 traded for its fix was a figure
+       outside the sensor's data and that crossing entry.
+     - crossing check with the entry (14 of 14 at both grades, run P);
+       make sensor_report and make check_views_alarm, which time the path
+       from the pin and fail on an SDC without the bound
+       (make check_views_alarm_bad_input)
+   * - D5
+     - Mutant 25 (bit 4 of byte 2 of store-buffer entry 16 stuck at 0 in
+       the forwarding to load pipe 1) survived the bench at 1.000 ns and not
+       at 1.111 ns. Forwarding was reached only where random and review
+       traffic happened to meet an entry, so which faults were caught
+       followed the phase of fabric_clk against core_clk.
+     - moderate
+     - The bench gains a forwarding test that rests on core_clk alone: with
+       the L2 credits withheld the stores stay in the buffer, every entry
+       forwards every bit of every lane to both pipes in both directions,
+       and the run fails unless it saw all of them. The drawn mutants are
+       unchanged.
+     - bench run sensor+forwarding, which catches mutant 25 in the mutant
+       check of both grades' sign-off (release run P)
+   * - S1
+     - A fix that needs a new gated register in the miss queue taps a leaf
+       net of the tree nearby. Every miss-queue entry and stage register is
+       behind its own clock gate, so that leaf clocks only when an unrelated
+       enable is high, and the plan did not say that the tap must be of the
+       register's own clock domain.
+     - serious
+     - The plan names the tap: an ungated net of the register's own clock
+       that feeds the design's clock gates, with the group's clock gate
+       between it and the spare flops, so that they sit at the depth of the
+       design's gated registers.
+     - plan only, for the metal fix to follow; its sign-off times the
+       register
+   * - S2
+     - A two-bit register with synchronous reset behind the group's AND2:
+       the kit's scan flop has only QN, so the bit reads 1 in reset, the
+       second bit has no AND2, and behind a clock gate whose enable is low
+       in reset neither bit resets.
+     - moderate
+     - The recipe is a NAND2 of the next value and core_rst_n on each bit's
+       D (QN then gives the value, 0 in reset), and the gate's enable is the
+       next-value enable or the inverted reset, from a NOR2 and two
+       inverters. The group's two NAND2 serve two bits.
+     - plan only; the metal fix's bench and equivalence check
+   * - S3
+     - The groups are kept from sizing and removal before the tree is
+       built, and a spare flop kept so can stop the tree builder.
+     - none
+     - No fix. The spare flops' clock pins are on their group's tie, so the
+       tree builder never meets them. The flow built the tree and routed
+       with every spare kept (run N), and make spare-cells found every
+       planned spare in its place.
+     - runs N and P; make spare-cells
+   * - S4
+     - A register built from spares is not scanned, and the plan left the
+       splice into a chain unstated, with the clock gate's SE tied low.
+     - moderate
+     - The plan keeps the spares out of the chains, as the block's owner
+       asked, and states the splice a fix may make (SI, QN, SE and the
+       gate's SE) and its cost: one more flop in that chain and new
+       patterns.
+     - plan only
+   * - S5
+     - Reach is measured centre to centre. A register beside a tag macro
+       and a group 12 um away across it pass, but M1 to M4 are blocked over
+       the macro, so the route goes round its end, 41 um or more.
+     - minor
+     - Not fixed in the check, which bounds the straight line at 30 um. The
+       plan says that a fix beside a macro or the sensor may take the group
+       on its own side. The worst straight-line reach is 25.3 um (runs N and P).
+     - make spare-cells (straight line only)

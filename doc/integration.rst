@@ -113,10 +113,10 @@ measured from ideal sources at the M9 feed points down to the cell pins. The
 drop in the core's mesh and above adds to it and must fit in the rest of the
 chip's budget.
 
-Sign-off figures of release 1.1
+Sign-off figures of release 1.2
 ===============================
 
-The release run (run M) signed off commit 3140dfa under the release bars at
+The release run (run P) signed off commit f707e1c under the release bars at
 both grades, on one layout. Figures that pass through a memory rest on its
 typical-only view, and power and IR on the memories' estimated power and the
 assumed bump lattice, so they are estimates.
@@ -124,20 +124,21 @@ assumed bump lattice, so they are estimates.
 =========================================  =================  =================
 Figure                                     900 MHz            1.0 GHz
 =========================================  =================  =================
-setup slack, functional, SS / TT / FF      +180.0 / +256.0 /  +69.0 / +145.0 /
-                                           +299.4 ps          +188.4 ps
-hold slack, functional, FF                 +16.0 ps           +16.0 ps
-setup slack, shift, SS                     +939.9 ps          +939.9 ps
-hold slack, shift, FF                      +8.7 ps            +8.7 ps
-port skew, core_clk, functional, SS        28.0 ps            28.0 ps
-mean clock arrival at the registers,       251.2 ps (SS),     same
-core_clk, no driving cell                  152.8 ps (FF)
-mean clock arrival at the registers,       86.0 ps (SS),      same
-fabric_clk, no driving cell                51.3 ps (FF)
-power at the workload                      71.3 mW, memories  75.5 mW, memories
+setup slack, functional, SS / TT / FF      +170.0 / +254.2 /  +59.0 / +143.2 /
+                                           +298.7 ps          +187.7 ps
+hold slack, functional, FF                 +11.3 ps           +11.3 ps
+setup slack, shift, SS                     +948.2 ps          +948.2 ps
+hold slack, shift, FF                      +9.5 ps            +9.5 ps
+port skew, core_clk, functional, SS        32.4 ps            32.4 ps
+mean clock arrival at the registers,       261.3 ps (SS),     same
+core_clk, no driving cell                  159.8 ps (FF)
+mean clock arrival at the registers,       81.2 ps (SS),      same
+fabric_clk, no driving cell                48.1 ps (FF)
+power at the workload                      71.3 mW, memories  75.6 mW, memories
                                            62.3 mW            65.6 mW
-static IR, VDD / VSS                       1.27% / 1.55%      1.38% / 1.63%
-placed cells                               50,284             same layout
+static IR, VDD / VSS                       1.29% / 1.55%      1.39% / 1.63%
+placed cells                               51,232, of them    same layout
+                                           630 spares, ties
 router, DRC, LVS                           0 violations,      same layout
                                            pass, pass
 =========================================  =================  =================
@@ -147,18 +148,20 @@ Thermal sensor
 
 The sensor's views (macros/tsens_14x10.lef and the Liberty of each corner) are
 written from its data sheet figures by the scripts beside them. Code and valid
-change 3 ns after the rising edge of clk_out and hold until 18 ns. The alarm
-compares the held code with the threshold, so the view launches it 3 ns after
-the rising edge as well. Inside the block the outputs meet the following in
-release 1.1, from make sensor_report on the database of the release run
-(run M) at each grade.
+change 3 ns after the rising edge of clk_out and hold until 18 ns. The data
+sheet gives the alarm as an asynchronous level, so the view gives it no arc
+from any clock. Its path to the two-flop synchronizer is bounded to one
+fabric_clk period in the functional constraints (one shift period in shift
+mode), with hold cut, and the synchronizer is listed as a crossing. Inside the
+block the outputs meet the following in release 1.2, from make sensor_report
+on the database of the release run (run P) at each grade.
 
 =================================  ========  ========  ========
 Slack, functional mode             SS        TT        FF
 =================================  ========  ========  ========
-setup of valid and code            +6.51 ns  +6.56 ns  +6.60 ns
-hold of code                       +7.19 ns  +7.18 ns  +7.17 ns
-alarm against its 5,222 ps bound   +1.77 ns  +1.82 ns  +1.84 ns
+setup of valid and code            +6.52 ns  +6.58 ns  +6.61 ns
+hold of code                       +7.16 ns  +7.17 ns  +7.17 ns
+alarm against its 2,222 ps bound   +2.02 ns  +2.09 ns  +2.12 ns
 =================================  ========  ========  ========
 
 The sensor's clocks and the fabric_clk bound do not change with the grade, so
@@ -168,31 +171,60 @@ constraints on its own run).
 The capture flops take code and valid on the falling edge of sensor_clk, 7 ns
 after the outputs change and 8 ns before they may change again, so the margins
 above are those of the data sheet's 3 ns and 15 ns less the wires and the
-clock inverter. The alarm's bound is the view's 3 ns plus one fabric_clk
-period, and sign-off's own timing holds the path to it at both grades.
+clock inverter. Because the alarm pin has no arc, the timer starts the bound
+at the pin as an inner start point and warns that the pin is no start point of
+its own (STA-1554). make sensor_report and make check_views_alarm time the path
+from the pin against the bound and fail when no path is timed from it.
+Sign-off's timing lists the same path from the pin under the bound, and its
+crossing check verifies the synchronizer.
 
 Static IR at the sensor's pins, from the release run at the workload's power
 of each grade:
 
 =============  ======================  ======================  ==========
-Pin            900 MHz, 71.3 mW        1.0 GHz, 75.5 mW        Limit
+Pin            900 MHz, 71.3 mW        1.0 GHz, 75.6 mW        Limit
 =============  ======================  ======================  ==========
-u_tsens/VDD    3.38 mV, 0.48%          3.56 mV, 0.51%          1%
-u_tsens/VSS    3.10 mV, 0.44%          3.26 mV, 0.47%          1%
-C, VDD         4.79 mV, 0.68%          5.11 mV, 0.73%          --
-C, VSS         7.35 mV, 1.05%          7.86 mV, 1.12%          --
+u_tsens/VDD    3.39 mV, 0.48%          3.58 mV, 0.51%          1%
+u_tsens/VSS    3.12 mV, 0.45%          3.28 mV, 0.47%          1%
+C, VDD         5.05 mV, 0.72%          5.45 mV, 0.78%          --
+C, VSS         7.77 mV, 1.11%          8.34 mV, 1.19%          --
 =============  ======================  ======================  ==========
 
 The drop at C is the worst of the four supply nodes nearest the corner. Both
 figures add to the drop in the core's mesh above the block.
 
+Spare cells
+===========
+
+The base layers hold 30 groups of spare cells for fixes in metal alone, 570
+cells and 60 tie cells in all (1.12% of the standard cells, run P). Their mix,
+grid and reach, and how a fix should clock, reset and scan a register built
+from them, are in the Toliara-L1D specification, section Spare cells. In short:
+
+- Every spare is named ``spare_g<group>_<cell>_<index>`` (for example
+  ``spare_g12_SDFHx1_16``), and each group's two ties are
+  ``spare_g<group>_tie0`` and ``tie1``, with the nets ``spare_g<group>_tie0_net``
+  and ``_tie1_net``.
+- A group is 19 cells in three adjacent rows, 3.5 um across: INVx1, x2 and x4,
+  BUFx2 and x4, two NAND2x1, two NOR2x1, AND2x2, AOI21x1, OAI21x1, AOI22x1,
+  OAI22x1, XOR2x2, AO22x1, two SDFHx1 and ICGx2, all LVT.
+- Every register of the block has a full group within 30 um in a straight
+  line (25.3 um at worst, run P).
+- Every input is on one of the group's TIELO cells, and every output is open.
+  A fix lifts the inputs it needs from the tie in metal.
+- The placement stage writes ``spare_cells.tsv`` beside the layout, with each
+  spare's group, master, place and orientation. ``make spare-cells`` checks a
+  layout against it.
+
 Hand-off views
 ==============
 
-Release 1.1 is commit 3140dfa. Its views come from the release run (run M),
+Release 1.2 is commit f707e1c. Its views come from the release run (run P),
 which built the block from a clean checkout and signed it off at both grades
-under the release bars. Release 1.0 (commit 9428903, run K) had the same set
-of views with one SDC, at 900 MHz.
+under the release bars. The netlist holds every spare cell and tie by name,
+and the GDS places them as the routed layout does. Release 1.1 (commit
+3140dfa, run M) had the same set of views with the sensor's earlier alarm
+arc, and release 1.0 (commit 9428903, run K) one SDC, at 900 MHz.
 
 =============  ===========================================  ===================
 View           Content                                      File, written by
@@ -230,8 +262,8 @@ SDC) in a timing session and requires the sensor alarm's path to its
 synchronizer to be timed within its bound. On the
 release run, check_views passed all 17 items with each grade's SDC,
 check_views_bad_inputs saw each of its five bad inputs fail on its own item,
-and check_views_alarm timed the alarm at +1.77 ns with either SDC and failed
-on the sensor's Liberty without the alarm's arc. The note above on the IR drop at the sensor's pins and the timing
+and check_views_alarm timed the alarm from the sensor's pin at +2.02 ns with
+either SDC and failed on an SDC without the alarm's bound. The note above on the IR drop at the sensor's pins and the timing
 across its interface is handed over with them. Note the following when using the views:
 
 - The kit's technology LEF has no OVERLAP layer, so the abstract's SIZE is the

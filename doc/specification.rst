@@ -478,6 +478,11 @@ TIELOx1         2           ties for the group's inputs
   later step. The placement stage lists each spare's place in
   ``spare_cells.tsv`` beside the layout.
 
+Sign-off's structure and equivalence checks take the spares with no setting of
+their own: no spare output drives a net, and each tie drives spare inputs
+alone, so there is no constant output, unread input or undriven net to list,
+and no compared point changes.
+
 Spare flops are in no scan chain and no clock tree, and what that costs
 falls on the fix.
 

@@ -37,6 +37,9 @@ L2     2026-12-21 05:14  d3d21a8 + edits  sign-off      0      0      +7.6   116
 L3     2026-12-21 05:53  2187a54 + edits  sign-off      0      0      +7.6   116    0    14,098  50,298
 L4     2026-12-21 06:58  bb7e55e + edits  sign-off      0      0      +8.7   122    0    14,094  50,284
 M      2026-12-21 08:46  3140dfa          release       0      0      +8.7   122    0    14,094  50,284
+N0     2026-12-21 12:24  f34b877          GDS           0      0      +15.2  116    0    14,098  50,298
+N      2026-12-21 12:16  1a6bbf9          sign-off      0      0      +9.5   96     0    14,222  51,232
+P      2026-12-21 14:18  f707e1c          release       0      0      +9.5   96     0    14,222  51,232
 =====  ================  ===============  ============  =====  =====  =====  =====  ===  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
@@ -72,7 +75,15 @@ signed off under the release bars at both grades, one after the other. Its netli
 byte run L4's, and so are its figures; the timing and hold columns are those at 1.000 ns (+180.0 ps setup at
 1.111 ns).
 
-Records: release_1_1 (run M, release 1.1), grade_1ghz (runs K to L4 at 1.000 ns), release (run K, release 1.0), closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
+Run N0 is the layout without spare cells, built by make with the spare hook emptied on its command line,
+and run N the layout with them (runs/spares.rst). N's timing and hold columns are its sign-off's at
+1.111 ns (setup +170.0 ps at SS), where every check but the record passed; N0's hold is the flow's at the
+fast corner. Run P is release 1.2: a fresh clone of f707e1c with an empty build folder, built from
+synthesis to GDS and signed off under the release bars at both grades. Its netlist and layout are byte for
+byte run N's; its timing and hold columns are those at 1.000 ns (+59.0 ps setup at SS, +170.0 ps at
+1.111 ns).
+
+Records: release_1_2 (run P, release 1.2), spares (runs N0 and N, the spare cells), release_1_1 (run M, release 1.1), grade_1ghz (runs K to L4 at 1.000 ns), release (run K, release 1.0), closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
 (run E through the whole sign-off, and runs F to F3, which mend its port and shift-mode failures). Run E
 is run B rebuilt from the floorplan once the tag shift of run D was taken back; its global routing matched
 run B's exactly. Runs F to F3 restart from run E's placement at the clock tree; F3 differs from F2 only in
