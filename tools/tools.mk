@@ -7,14 +7,15 @@ KIT_VIEWS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PLACE_ROUTE_EXE ?= $(shell command -v laypnr)
 
 # SYNTHESIS
-SYNTH_DIR = $(PROJECT)/build/synth
+SYNTH_DIR ?= $(PROJECT)/build/synth
+SYNTH_DESIGN ?= design.json
 SYNTH_MACRO_LIBS = $(KIT_VIEWS)/fakeram7_128x64.lib $(KIT_VIEWS)/fakeregfile_64x64.lib \
   $(KIT_VIEWS)/fakeregfile_32x46.lib $(PROJECT)/macros/tsens_14x10_ss.lib
-SYNTH_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT)/design.json"))["files"]))')
+SYNTH_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT)/$(SYNTH_DESIGN)"))["files"]))')
 
 # Synthesis is redone when the content of its inputs or the period changes: the stamp is rewritten only
 # when a line differs.
-SYNTH_INPUTS = $(PROJECT)/tools/synthesize.tcl $(PROJECT)/design.json $(PROJECT)/constraints/toliara_l1d_func.sdc \
+SYNTH_INPUTS = $(PROJECT)/tools/synthesize.tcl $(PROJECT)/$(SYNTH_DESIGN) $(PROJECT)/constraints/toliara_l1d_func.sdc \
   $(addprefix $(PROJECT)/,$(SYNTH_SOURCES)) $(SYNTH_MACRO_LIBS)
 
 .PHONY: synth_inputs
@@ -25,7 +26,7 @@ $(SYNTH_DIR)/inputs.sum: synth_inputs
 
 $(SYNTH_DIR)/toliara_l1d.v: $(SYNTH_DIR)/inputs.sum
 	mkdir -p $(SYNTH_DIR)
-	cd $(PROJECT) && FLOW_HOME=$(FLOW_HOME) gatesyn tools/synthesize.tcl design.json $@ $(SYNTH_DIR) $(SYNTH_MACRO_LIBS) \
+	cd $(PROJECT) && FLOW_HOME=$(FLOW_HOME) gatesyn tools/synthesize.tcl $(SYNTH_DESIGN) $@ $(SYNTH_DIR) $(SYNTH_MACRO_LIBS) \
 	  > $(SYNTH_DIR)/synthesize.log 2>&1 || (tail -20 $(SYNTH_DIR)/synthesize.log; exit 1)
 	grep -A9 '^cells ' $(SYNTH_DIR)/synthesize.log
 
