@@ -216,6 +216,14 @@ from them, are in the Toliara-L1D specification, section Spare cells. In short:
   spare's group, master, place and orientation. ``make spare-cells`` checks a
   layout against it.
 
+A fix in metal lists the spares it used in a table with the columns group,
+instance, master and use. With ``SPARE_DEF`` set to the fixed layout and
+``SPARE_USED`` to that table, ``make spare-cells`` checks that every listed
+spare has an input off the ties and drives a load, and holds every other spare
+and tie to the rules above. Mix and count still cover all spares. Reach is
+judged over all groups, and reported without a verdict over the groups that
+no fix has used, because a fix takes the group nearest its logic.
+
 Hand-off views
 ==============
 

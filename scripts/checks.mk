@@ -67,18 +67,23 @@ sensor-ir:
 
 # SPARE CELLS
 # The spare groups of the routed layout, or of the placed one until then, against the plan's mix, count and
-# reach and the table of places that the placement stage wrote.
+# reach and the table of places that the placement stage wrote. After a fix in metal, SPARE_DEF names the
+# fixed layout and SPARE_USED the table of the spares that the fix used.
 SPARE_DEF ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.def) $(CHECKS_RESULTS)/3_place.def)
 SPARE_PLAN ?= $(CHECKS_RESULTS)/spare_cells.tsv
+SPARE_USED ?=
+SPARE_BASE_DEF ?= $(CHECKS_RESULTS)/6_final.def
 
 spare-cells:
 	openroad -python -exit $(PROJECT)/scripts/check_spares.py --config $(PROJECT)/flow/config.mk --def $(SPARE_DEF) \
-	  --plan $(SPARE_PLAN) $(foreach lef,$(LEFS),--lef $(lef))
+	  --plan $(SPARE_PLAN) $(foreach lef,$(LEFS),--lef $(lef))$(if $(SPARE_USED), --used $(SPARE_USED))
 
 # BAD INPUTS
 # Each check must fail on an input known to be wrong: a netlist with one chain link tied low, the RTL with
 # the reset taken off two AHB output flops, a netlist of half SLVT cells, a drop of 1.3% at the sensor, and
-# layouts with one spare group removed and with one spare input on the VDD rail.
+# layouts with one spare group removed and with one spare input on the VDD rail. With SPARE_USED, the used
+# spares are also checked on the layout before the fix, where they are still on their ties, and on the fixed
+# layout with an unlisted spare of a used group lifted off its tie.
 BAD_DIR = $(CHECKS_DIR)/bad_inputs
 
 own-checks-bad-inputs:
@@ -100,5 +105,13 @@ own-checks-bad-inputs:
 	python3 $(PROJECT)/tests/cases/spare_bad_def.py $(SPARE_DEF) $(BAD_DIR)/spare_on_rail.def \
 	  --rail spare_g3_NAND2x1_5/A:VDD \
 	  && ! $(CHECKS_MAKE) spare-cells SPARE_DEF=$(BAD_DIR)/spare_on_rail.def || passed="$$passed spare-cells(rail)"; \
+	if [ -n "$(SPARE_USED)" ]; then \
+	  test -f $(SPARE_BASE_DEF) && ! $(CHECKS_MAKE) spare-cells SPARE_DEF=$(SPARE_BASE_DEF) \
+	    || passed="$$passed spare-cells(used on ties)"; \
+	  python3 $(PROJECT)/tests/cases/spare_bad_def.py $(SPARE_DEF) $(BAD_DIR)/spare_unlisted_lifted.def \
+	    --lift-unlisted $(SPARE_USED) \
+	    && ! $(CHECKS_MAKE) spare-cells SPARE_DEF=$(BAD_DIR)/spare_unlisted_lifted.def \
+	    || passed="$$passed spare-cells(unlisted lifted)"; \
+	fi; \
 	if [ -n "$$passed" ]; then echo "passed on a bad input:$$passed"; exit 1; fi; \
 	echo "every own check failed on its bad input"
