@@ -1,5 +1,5 @@
 # The 900 MHz grade. The layout is the one closed at 1.000 ns for the 1.0 GHz grade.
-include = ["signoff/toliara_l1d.limits.toml", "signoff/toliara_l1d_common.toml"]
+include = ["signoff/toliara_l1d.limits.toml", "signoff/toliara_l1d_common.toml", "signoff/toliara_l1d_files.toml"]
 design = "design.json"
 
 # MODES

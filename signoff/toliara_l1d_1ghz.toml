@@ -1,6 +1,6 @@
 # The 1.0 GHz grade: the same layout, with core_clk at 1.000 ns in the functional constraints and in the
 # bench, whose workload then gives the throughput and the activity for power at that clock.
-include = ["signoff/toliara_l1d_1ghz.limits.toml", "signoff/toliara_l1d_common.toml"]
+include = ["signoff/toliara_l1d_1ghz.limits.toml", "signoff/toliara_l1d_common.toml", "signoff/toliara_l1d_files.toml"]
 design = "design_1ghz.json"
 
 # MODES
