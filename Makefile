@@ -159,6 +159,9 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 # The last violations are mended on the routed database by this stage (make eco), which writes 6_eco.*.
 include $(PROJECT)/flow/eco.mk
 
+# The alarm-seen flag of release 1.3, made in metal on release 1.2's routed layout (make eco-alarm-seen)
+include $(PROJECT)/eco/alarm_seen.mk
+
 routed_picture: $(FLOW_DIR)/toliara_l1d_routed.png
 
 $(FLOW_DIR)/toliara_l1d_routed.png: $(RESULTS)/6_final.def
@@ -183,7 +186,7 @@ $(SENSOR_VIEWS): $(addprefix $(PROJECT)/macros/,make_tsens_lef.py make_tsens_lib
 # at the fast one, in the mode named (make path_report REPORT_MODE=shift), at the period of CORE_PERIOD (make
 # path_report CORE_PERIOD=1111 for the 900 MHz grade). The router cannot read the sign-off
 # database, so plain OpenROAD reads it.
-REPORT_RUN ?= $(PROJECT)/build/signoff/toliara_l1d
+REPORT_RUN ?= $(PROJECT)/build/signoff/toliara_l1d_eco
 REPORT_DIR = $(PROJECT)/build/reports
 REPORT_MODE ?= func
 
@@ -225,7 +228,7 @@ include $(PROJECT)/ci.mk
 
 # Leakage at the typical corner of a netlist (make leakage LEAKAGE_NETLIST=...), in all and of the spare
 # cells, for the cost of the spares.
-LEAKAGE_NETLIST ?= $(VIEWS_RESULTS)/6_final.v
+LEAKAGE_NETLIST ?= $(VIEWS_RESULTS)/$(VIEWS_STEM).v
 
 .PHONY: leakage
 leakage:
@@ -234,3 +237,49 @@ leakage:
 	  sta -no_init -exit $(PROJECT)/flow/leakage.tcl > $(REPORT_DIR)/leakage.rpt 2>&1 \
 	  || { tail -20 $(REPORT_DIR)/leakage.rpt; exit 1; }
 	grep -e '^LEAKAGE' -e '^Total' -e '^Macro' -e '^Sequential' -e '^Combinational' -e '^Clock' $(REPORT_DIR)/leakage.rpt
+
+# SIGN-OFF
+# Release 1.3: release 1.2's layout rebuilt from these sources, the alarm-seen ECO on it, then the sign-off
+# command on the ECO's layout under each speed grade's configuration, the two side by side, then the
+# project's own checks on that layout, which read each run's IR results. Outside CI. Both grades must pass.
+# make signoff-base signs off release 1.2's layout instead, where the 1.0 GHz grade may stay open on the
+# items that tb/pending lists, except under the release bars.
+SIGNOFF_GRADES ?= toliara_l1d_eco toliara_l1d_1ghz_eco
+SIGNOFF_CORES ?= 7
+# make signoff SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS ?= $(ALARM_CHECKS)
+
+.PHONY: signoff signoff-base signoff-grades
+signoff: eco-alarm-seen eco-synth sensor_views
+	$(MAKE) --no-print-directory signoff-grades $(SIGNOFF_CHECKS)
+
+signoff-base: gds sensor_views
+	$(MAKE) --no-print-directory signoff-grades SIGNOFF_GRADES="toliara_l1d toliara_l1d_1ghz" SIGNOFF_CHECKS=
+
+signoff-grades:
+	@mkdir -p $(PROJECT)/build/signoff
+	@for name in $(SIGNOFF_GRADES); do \
+	  (cd $(PROJECT) && signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out build/signoff/$$name \
+	    -j $(SIGNOFF_CORES) > build/signoff/$$name.log 2>&1) & \
+	done; \
+	wait
+	@failed=""; \
+	for name in $(SIGNOFF_GRADES); do \
+	  tail -1 $(PROJECT)/build/signoff/$$name.log; \
+	  $(MAKE) --no-print-directory sensor-ir IR_RUN=$(PROJECT)/build/signoff/$$name || failed="$$failed $$name:sensor-ir"; \
+	  verdict=$$(python3 -c 'import json; print(json.load(open("$(PROJECT)/build/signoff/'$$name'/report.json"))["verdict"])') \
+	    || verdict=missing; \
+	  echo "verdict $$name $$verdict"; \
+	  case "$$name $$verdict $(SIGNOFF_FLAGS)" in \
+	    *" PASS "*) ;; \
+	    "toliara_l1d_1ghz OPEN ") ;; \
+	    *) failed="$$failed $$name:$$verdict";; \
+	  esac; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
+	$(MAKE) --no-print-directory slvt-share || failed="$$failed slvt-share"; \
+	$(MAKE) --no-print-directory spare-cells || failed="$$failed spare-cells"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "sign-off passed at both grades, own checks passed"

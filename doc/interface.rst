@@ -378,9 +378,10 @@ ahb_hreadyout, ahb_hresp and ahb_hrdata[31:0] come from flops.
 - A transfer starts when hsel and hready are high and htrans is NONSEQ or
   SEQ. IDLE and BUSY get a zero-wait OKAY.
 - Each access is a 32-bit word at the byte offset haddr[7:0], with
-  haddr[1:0] and haddr[31:8] ignored. Any hsize is treated as a word.
-  Bursts are taken as single transfers, and hburst, hprot and hmastlock are
-  ignored.
+  haddr[1:0] and haddr[31:8] ignored. Any hsize is treated as a word. The
+  one exception is the clear of SENSOR_STATUS[25], which looks at the
+  transfer's byte lanes (see Sensor alarm). Bursts are taken as single
+  transfers, and hburst, hprot and hmastlock are ignored.
 - Registers in the fabric domain and unmapped offsets answer with no wait
   state. Unmapped offsets read 0, and writes to them or to read-only
   registers are ignored, all with OKAY.
@@ -403,8 +404,9 @@ Offset  Name            Access  Domain  Fields
 0x00    ID              RO      fabric  constant 0x4C31_4430
 0x04    SENSOR_CTRL     RW      fabric  [0] enable, [15:8] trim, [21:16]
                                         threshold, reset value 0
-0x08    SENSOR_STATUS   RO      fabric  [9:0] last code, [16] a code has
-                                        arrived since reset, [24] alarm
+0x08    SENSOR_STATUS   RO,     fabric  [9:0] last code, [16] a code has
+                        [25]            arrived since reset, [24] alarm,
+                        W1C             [25] alarm seen (release 1.3)
 0x0C    SENSOR_COUNT    RO      fabric  [15:0] codes received since reset,
                                         wraps
 0x10    CACHE_CTRL      RW      core    write [0] = 1 starts a flush, read [0]
@@ -446,6 +448,42 @@ ts_alarm follows the sensor's asynchronous alarm level through a two-flop
 synchronizer and an output flop, within 4 fabric_clk cycles. It is not gated
 by SENSOR_CTRL, and SENSOR_STATUS[24] shows the same synchronized level. It is
 0 during ahb_hresetn.
+
+Alarm seen
+----------
+
+SENSOR_STATUS[25] holds an alarm until software clears it, so that an alarm
+shorter than the poll interval is not lost. Release 1.3 adds it as a
+metal-only change. Release 1.2 and earlier read the bit as 0.
+
+- Set. In the fabric_clk cycle after the synchronized alarm (the level that
+  bit 24 shows) is 1, the bit is 1.
+- Clear. A write to SENSOR_STATUS whose byte lanes include bit 25 and whose
+  hwdata[25] is 1 clears the bit at the end of its data phase. The lanes
+  follow hsize[1:0] and haddr[1:0] as AHB-Lite gives them: a word, a
+  halfword at offset 2 and a byte at offset 3 include bit 25. hsize[2] is not
+  decoded, because a transfer wider than the 32-bit bus is not legal.
+- A write of 0 to bit 25, or a write whose lanes leave out bit 25, leaves
+  the bit as it is. Every other bit of SENSOR_STATUS stays read-only, and a
+  write to it has no other effect.
+- ahb_hresetn clears the bit, and core_rst_n leaves it. ts_alarm and bit 24
+  are unchanged by the new bit.
+
+Where the set and the clear meet, the outcome is as follows:
+
+=====================================================  ========================
+Case                                                   Bit 25 after the cycle
+=====================================================  ========================
+clearing write's data phase, synchronized alarm 1      1 (the set wins)
+clearing write's data phase, synchronized alarm 0      0
+ahb_hresetn sampled low, synchronized alarm 1          0 (reset wins)
+first cycle after ahb_hresetn, synchronized alarm 1    1
+=====================================================  ========================
+
+A read returns the bit as it stands at the end of its address phase, less
+a clear in that same cycle. A read right behind a clearing write therefore
+reads 0, even where the alarm sets the bit again in that cycle, and the next
+read sees the set.
 
 Ordering
 ========

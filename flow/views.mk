@@ -2,6 +2,8 @@ PROJECT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 VIEWS_RESULTS ?= $(or $(RESULTS),$(PROJECT)/build/flow/results/asap7/toliara_l1d/base)
 VIEWS_DIR ?= $(PROJECT)/build/views
+# Release 1.3's layout: release 1.2's with the alarm-seen ECO
+VIEWS_STEM ?= 6_alarm_seen
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_SDC = $(VIEWS_DIR)/toliara_l1d.sdc
 VIEWS_SDC_1GHZ = $(VIEWS_DIR)/toliara_l1d_1ghz.sdc
@@ -15,17 +17,17 @@ views_upper = $(shell echo $(1) | tr a-z A-Z)
 views: $(addprefix $(VIEWS_DIR)/toliara_l1d,.gds .lef .v .sdc _1ghz.sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
 
 # LAYOUT
-# The flow writes 6_final.gds last, and make knows how to rebuild it, so it stands for all its results.
-VIEWS_LAYOUT = $(VIEWS_RESULTS)/6_final.gds $(VIEWS_RESULTS)/6_final.odb
+# The GDS is written last, and make knows how to rebuild it, so it stands for all the layout's results.
+VIEWS_LAYOUT = $(VIEWS_RESULTS)/$(VIEWS_STEM).gds $(VIEWS_RESULTS)/$(VIEWS_STEM).odb
 
 # PARASITICS
 # Sign-off extracts every corner afresh. Its parasitics replace the flow's only where they are newer than the
 # routed database, so that an older sign-off run never meets a newer layout. The recipes choose again when
 # they run, since the flow may have rebuilt the layout meanwhile.
-VIEWS_PARASITICS ?= $(PROJECT)/build/signoff/toliara_l1d/parasitics
-views_signoff_spef = $(shell test $(VIEWS_PARASITICS)/$(1).spef -nt $(VIEWS_RESULTS)/6_final.odb \
+VIEWS_PARASITICS ?= $(PROJECT)/build/signoff/toliara_l1d_eco/parasitics
+views_signoff_spef = $(shell test $(VIEWS_PARASITICS)/$(1).spef -nt $(VIEWS_RESULTS)/$(VIEWS_STEM).odb \
   && echo $(VIEWS_PARASITICS)/$(1).spef)
-views_spef = $(or $(call views_signoff_spef,$(call views_upper,$(1))),$(VIEWS_RESULTS)/6_final.spef)
+views_spef = $(or $(call views_signoff_spef,$(call views_upper,$(1))),$(VIEWS_RESULTS)/$(VIEWS_STEM).spef)
 
 # LIBERTY
 # Cells of the three Vts at the corner, the memories' only view, and the sensor's view of the corner.
@@ -47,7 +49,7 @@ $(VIEWS_DIR)/toliara_l1d_$(1).spef: $(VIEWS_LAYOUT) $(call views_spef,$(1))
 $(VIEWS_DIR)/toliara_l1d_$(1).lib: $(VIEWS_LAYOUT) $(call views_spef,$(1)) $(VIEWS_SDC) \
     $(PROJECT)/flow/write_views.tcl $(call views_liberty,$(1))
 	mkdir -p $(VIEWS_WORK)
-	VIEWS_LIBERTY_FILES='$(call views_liberty,$(1))' VIEWS_RESULTS=$(VIEWS_RESULTS) \
+	VIEWS_LIBERTY_FILES='$(call views_liberty,$(1))' VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_STEM=$(VIEWS_STEM) \
 	  VIEWS_SPEF=$$(call views_spef,$(1)) VIEWS_SDC=$(VIEWS_SDC) VIEWS_CORNER=$(1) VIEWS_TIMING_MODEL=$$@.partial \
 	  $(VIEWS_EXE) $(PROJECT)/flow/write_views.tcl > $(VIEWS_WORK)/liberty_$(1).log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/liberty_$(1).log; exit 1)
@@ -58,20 +60,20 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
 # ABSTRACT
 $(VIEWS_DIR)/toliara_l1d.lef: $(VIEWS_LAYOUT) $(PROJECT)/flow/views_abstract.tcl $(PROJECT)/flow/views_outline.py
 	mkdir -p $(VIEWS_WORK)
-	VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_ABSTRACT=$(VIEWS_WORK)/abstract.lef VIEWS_GEOMETRY=$(VIEWS_WORK)/geometry.txt \
+	VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_STEM=$(VIEWS_STEM) VIEWS_ABSTRACT=$(VIEWS_WORK)/abstract.lef VIEWS_GEOMETRY=$(VIEWS_WORK)/geometry.txt \
 	  $(VIEWS_EXE) $(PROJECT)/flow/views_abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/abstract.log; exit 1)
 	python3 $(PROJECT)/flow/views_outline.py --abstract $(VIEWS_WORK)/abstract.lef \
 	  --geometry $(VIEWS_WORK)/geometry.txt --out $@
 
 # GDS, NETLIST AND CONSTRAINTS
-$(VIEWS_DIR)/toliara_l1d.gds: $(VIEWS_RESULTS)/6_final.gds
+$(VIEWS_DIR)/toliara_l1d.gds: $(VIEWS_RESULTS)/$(VIEWS_STEM).gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/toliara_l1d.v: $(VIEWS_RESULTS)/6_final.gds $(VIEWS_RESULTS)/6_final.v
+$(VIEWS_DIR)/toliara_l1d.v: $(VIEWS_RESULTS)/$(VIEWS_STEM).gds $(VIEWS_RESULTS)/$(VIEWS_STEM).v
 	mkdir -p $(@D)
-	cp $(VIEWS_RESULTS)/6_final.v $@
+	cp $(VIEWS_RESULTS)/$(VIEWS_STEM).v $@
 
 # MEAN CLOCK ARRIVAL
 # The port budgets count from the mean clock arrival at the registers. It is measured on the routed block
@@ -85,7 +87,7 @@ $(VIEWS_WORK)/arrival_$(1).txt: $(VIEWS_LAYOUT) $(call views_spef,$(1)) $(VIEWS_
     $(PROJECT)/flow/views_arrival.tcl $(call views_liberty,$(1))
 	mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $(VIEWS_FUNCTIONAL_SDC) > $(VIEWS_WORK)/functional_undriven_$(1).sdc
-	VIEWS_LIBERTY_FILES='$(call views_liberty,$(1))' VIEWS_RESULTS=$(VIEWS_RESULTS) \
+	VIEWS_LIBERTY_FILES='$(call views_liberty,$(1))' VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_STEM=$(VIEWS_STEM) \
 	  VIEWS_SPEF=$$(call views_spef,$(1)) VIEWS_SDC=$(VIEWS_WORK)/functional_undriven_$(1).sdc VIEWS_CORNER=$(1) \
 	  VIEWS_CLOCKS='$(VIEWS_BUDGET_CLOCKS)' VIEWS_ARRIVAL=$$@.partial \
 	  $(VIEWS_EXE) $(PROJECT)/flow/views_arrival.tcl > $(VIEWS_WORK)/arrival_$(1).log 2>&1 \

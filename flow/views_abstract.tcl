@@ -1,4 +1,4 @@
-read_db $::env(VIEWS_RESULTS)/6_final.odb
+read_db $::env(VIEWS_RESULTS)/$::env(VIEWS_STEM).odb
 
 # ABSTRACT
 # Every layer in use is closed over the whole die here, and the outline step then opens the notch.

@@ -5,7 +5,7 @@ foreach liberty $::env(VIEWS_LIBERTY_FILES) {
 }
 
 # LAYOUT AND PARASITICS
-read_db $::env(VIEWS_RESULTS)/6_final.odb
+read_db $::env(VIEWS_RESULTS)/$::env(VIEWS_STEM).odb
 read_spef $::env(VIEWS_SPEF)
 report_parasitic_annotation
 
