@@ -100,6 +100,39 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# A free spare buffer near a point. With prefer_used, groups that the change already uses come first, so
+# that as many groups as possible stay whole.
+proc spare_group {inst} {
+  regexp {^spare_g(\d+)_} [$inst getName] -> group
+  return $group
+}
+
+proc free_buffer {point prefer_used} {
+  set used_groups [lsort -unique [lmap row $::used {lindex $row 0}]]
+  set best ""
+  set best_rank {}
+  foreach candidate [$::block getInsts] {
+    set name [$candidate getName]
+    if {![regexp {^spare_g(\d+)_BUFx[24]_\d+$} $name -> group]} {
+      continue
+    }
+    if {[lsearch -index 1 $::used $name] >= 0} {
+      continue
+    }
+    set outside [expr {$prefer_used && [lsearch $used_groups $group] < 0}]
+    set rank [list $outside [distance $point [centre $candidate]]]
+    if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0] ||
+        ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
+      set best $candidate
+      set best_rank $rank
+    }
+  }
+  if {$best eq ""} {
+    error "no spare buffer is left"
+  }
+  return $best
+}
+
 # READ DATA, BIT 25
 # The next value of ahb_hrdata[25] is a NOR2 of the read-select complement and response[25]'s QN. Bit 24's
 # AO32 holds the fabric read select, the SENSOR_STATUS offset decode and the synchronized alarm.
@@ -171,14 +204,10 @@ foreach port {ahb_hsel ahb_hready {ahb_htrans[1]}} {
 set transfer [[output_iterm $gate] getNet]
 set write [past_buffers [port_net ahb_hwrite]]
 set reset_n [past_buffers [port_net ahb_hresetn]]
-set size0 [port_net {ahb_hsize[0]}]
-set size1 [port_net {ahb_hsize[1]}]
-set address0 [port_net {ahb_haddr[0]}]
-set address1 [port_net {ahb_haddr[1]}]
-set data25 [port_net {ahb_hwdata[25]}]
-foreach net [list $size0 $size1 $address0 $address1 $data25] {
-  if {[llength [$net getITerms]] != 0} {
-    error "[$net getName] already has loads"
+set new_ports {{ahb_hsize[0]} {ahb_hsize[1]} {ahb_haddr[0]} {ahb_haddr[1]} {ahb_hwdata[25]}}
+foreach port $new_ports {
+  if {[llength [[port_net $port] getITerms]] != 0} {
+    error "$port already has loads"
   }
 }
 
@@ -287,6 +316,25 @@ set seen_register [take SDFHx1 "alarm seen register"]
 set write_register [take SDFHx1 "SENSOR_STATUS write register"]
 set seen [drive $seen_register QN eco_alarm_seen]
 set status_write [drive $write_register QN eco_status_write]
+
+# PORT BUFFERS
+# Each input that the change reads gets a spare buffer, the one nearest its pin, as every other input of
+# the block has one.
+proc port_buffer {port} {
+  set bterm [$::block findBTerm $port]
+  set box [$bterm getBBox]
+  set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set buffer [free_buffer $pin 0]
+  lappend ::used [list [spare_group $buffer] [$buffer getName] [master_of $buffer] "input buffer of $port"]
+  attach $buffer A [$bterm getNet]
+  return [drive $buffer Y eco_[string map {[ _ ] {}} $port]]
+}
+
+set size0 [port_buffer {ahb_hsize[0]}]
+set size1 [port_buffer {ahb_hsize[1]}]
+set address0 [port_buffer {ahb_haddr[0]}]
+set address1 [port_buffer {ahb_haddr[1]}]
+set data25 [port_buffer {ahb_hwdata[25]}]
 
 # Lane 3 of the transfer: hsize[1] or haddr[1] with hsize[0] or haddr[0]
 set gate [take NOR2x1 "hsize\[0\] nor haddr\[0\]"]
@@ -489,36 +537,6 @@ proc report_endpoints {stage} {
   }
 }
 
-# Buffers come from groups that the change already uses where any is left, so that as many groups as
-# possible stay whole, and otherwise from the group nearest the endpoint.
-proc nearest_buffer {inst pin} {
-  set used_groups [lsort -unique [lmap row $::used {lindex $row 0}]]
-  set best ""
-  set best_rank {}
-  foreach candidate [$::block getInsts] {
-    set name [$candidate getName]
-    if {![regexp {^spare_g(\d+)_BUFx[24]_\d+$} $name -> group]} {
-      continue
-    }
-    if {[lsearch -index 1 $::used $name] >= 0} {
-      continue
-    }
-    set rank [list [expr {[lsearch $used_groups $group] < 0}] [distance [centre $inst] [centre $candidate]]]
-    if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0] ||
-        ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
-      set best $candidate
-      set best_rank $rank
-      set best_group $group
-    }
-  }
-  if {$best eq ""} {
-    error "no spare buffer is left"
-  }
-  lappend ::used [list $best_group [$best getName] [master_of $best] \
-    "hold delay at [string map {\\ {}} [$inst getName]]/$pin"]
-  return $best
-}
-
 set extracted 0
 for {set round 1} {$round <= 3} {incr round} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -537,7 +555,9 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach iterm $short {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    set buffer [nearest_buffer $inst $pin]
+    set buffer [free_buffer [centre $inst] 1]
+    lappend used [list [spare_group $buffer] [$buffer getName] [master_of $buffer] \
+      "hold delay at [string map {\\ {}} [$inst getName]]/$pin"]
     attach $buffer A [$iterm getNet]
     attach $inst $pin [drive $buffer Y eco_hold_[$buffer getName]]
     utl::info FLW 84 "Round $round: [$inst getName]/$pin delayed by [$buffer getName]."

@@ -20,15 +20,16 @@
      ],
      "inc": [],
      "data": [],
-@@ -59,6 +59,7 @@
+@@ -58,7 +58,7 @@
+       "+test=workload",
        "+test=latency",
        "+test=resets",
-       "+test=sensor+forwarding",
-+      "+test=alarm_seen",
+-      "+test=sensor+forwarding",
++      "+test=sensor+forwarding+alarm_seen",
        "+test=review",
        "+test=random +seed=1",
        "+test=random +seed=2",
-@@ -70,7 +71,7 @@
+@@ -70,7 +70,7 @@
      ]
    },
    "spec": "doc/specification.rst",
@@ -59,15 +60,16 @@
      ],
      "inc": [],
      "data": [],
-@@ -59,6 +59,7 @@
+@@ -58,7 +58,7 @@
+       "+test=workload",
        "+test=latency",
        "+test=resets",
-       "+test=sensor+forwarding",
-+      "+test=alarm_seen",
+-      "+test=sensor+forwarding",
++      "+test=sensor+forwarding+alarm_seen",
        "+test=review",
        "+test=random +seed=1",
        "+test=random +seed=2",
-@@ -70,7 +71,7 @@
+@@ -70,7 +70,7 @@
      ]
    },
    "spec": "doc/specification.rst",
