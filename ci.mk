@@ -1,6 +1,7 @@
 # CONTINUOUS INTEGRATION
-# The test command of every landing: sources and testbench with mutants, the layout through placement with
-# its own checks, equivalence of the placed netlist, and the early constraint check on the placed layout.
+# The test command of every landing: sources and testbench with coverage and mutants, the layout through
+# placement with its own checks, equivalence of the placed netlist, and the early constraint check on the
+# placed layout.
 CI_DIR = $(PROJECT)/build/ci
 CI_CORES ?= 8
 SIGNOFF_CONFIG = signoff/toliara_l1d.toml
@@ -14,7 +15,8 @@ ci-model:
 
 # The 1.0 GHz grade runs the same bench at 1.000 ns; its throughput goal is judged in the whole sign-off.
 ci-function:
-	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(CI_CORES)
+	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function \
+	  -j $(CI_CORES)
 	cd $(PROJECT) && signoff run signoff/toliara_l1d_1ghz.toml --only design,bench --out $(CI_DIR)/function_1ghz \
 	  -j $(CI_CORES)
 
