@@ -3,32 +3,70 @@
 # placement with its own checks, equivalence of the placed netlist, and the early constraint check on the
 # placed layout.
 CI_DIR = $(PROJECT)/build/ci
-CI_CORES ?= 8
+CI_CORES ?= $(shell nproc)
 SIGNOFF_CONFIG = signoff/toliara_l1d.toml
 
-.PHONY: ci ci-model ci-function ci-layout ci-equiv ci-early place_checks
+# CORES
+# The function checks take half the cores and the layout the other half. The trace check, the equivalence
+# checker and the simulator keep their own thread counts.
+CI_FUNCTION_CORES = $(shell echo $$(( ($(CI_CORES) + 1) / 2 )))
+CI_LAYOUT_CORES = $(shell echo $$(( $(CI_CORES) > 1 ? $(CI_CORES) / 2 : 1 )))
 
-ci: ci-model ci-function check-trace ci-layout ci-early
+.PHONY: ci ci-steps ci-model ci-function ci-function-1ghz ci-trace ci-layout ci-placed ci-equiv ci-equiv-fault \
+  ci-early place_checks
+
+# STEPS
+# Every step runs beside the others, and a failing step stops only those that wait for it. A step of another
+# configuration joins CI_STEPS.
+CI_STEPS = ci-model ci-function ci-function-1ghz ci-trace reset-x ci-layout
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_CORES) --output-sync=target --keep-going ci-steps
+
+ci-steps: $(CI_STEPS)
 
 ci-model:
 	cd $(PROJECT) && python3 -m pytest -q model
 
+# FUNCTION
 # The 1.0 GHz grade runs the same bench at 1.000 ns; its throughput goal is judged in the whole sign-off.
+# It waits for the first run, so that the two share the function cores.
 ci-function:
 	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function \
-	  -j $(CI_CORES)
-	cd $(PROJECT) && signoff run signoff/toliara_l1d_1ghz.toml --only design,bench --out $(CI_DIR)/function_1ghz \
-	  -j $(CI_CORES)
+	  -j $(CI_FUNCTION_CORES)
 
-ci-layout: place place_checks check_floorplan spare-cells ci-equiv scan-shift slvt-share reset-x
+ci-function-1ghz: | ci-function
+	cd $(PROJECT) && signoff run signoff/toliara_l1d_1ghz.toml --only design,bench --out $(CI_DIR)/function_1ghz \
+	  -j $(CI_FUNCTION_CORES)
+
+# The bench's C++ is compiled at -O1, as sign-off compiles it, because at Verilator's default of -Os its
+# largest file takes several minutes. Verilator's own make reads the two variables from MAKEFLAGS. The runs
+# print the same lines either way.
+ci-trace:
+	$(MAKE) --no-print-directory check-trace OPT_FAST=-O1 OPT_GLOBAL=-O1
+
+# LAYOUT
+# The flow runs with -j1, because its own makefile names some stage outputs as inputs of later stages with
+# no rule that makes them. One make at a time builds and writes out the placed layout, because every make
+# that checks the stage stamps writes the same temporary file beside them. The checks that follow name no
+# layout file as a prerequisite.
+ci-layout:
+	$(MAKE) --no-print-directory -j1 place ORFS_ARGS='NUM_CORES=$(CI_LAYOUT_CORES) $(ORFS_ARGS)'
+	$(MAKE) --no-print-directory $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+	$(MAKE) --no-print-directory ci-placed
+
+# The longest checks are listed first, so that they start first when the job slots are few.
+ci-placed: ci-early ci-equiv-fault ci-equiv place_checks check_floorplan spare-cells scan-shift slvt-share
 
 # The placed netlist must prove equal to the RTL, and a copy with one inverter removed must not.
 ci-equiv:
 	$(MAKE) --no-print-directory equiv EQUIV_SECONDS=600
+
+ci-equiv-fault:
 	$(MAKE) --no-print-directory equiv-fault EQUIV_SECONDS=600
 
 place_checks: $(RESULTS)/3_place.odb
 	LAYOUT_ODB=$< $(or $(PLACE_ROUTE_EXE),openroad) -no_init -exit $(PROJECT)/flow/place_checks.tcl
 
 ci-early: $(RESULTS)/3_place.def
-	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --early $< --out $(CI_DIR)/early -j $(CI_CORES)
+	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --early $< --out $(CI_DIR)/early -j $(CI_LAYOUT_CORES)
