@@ -8,10 +8,10 @@ independent reads: ordinary operation (O), limits, errors and mode changes
 reported faults with their failing case. A second review of the fixed plan
 gave R1 to R5, and the message model later found I1. A read of the signed-off
 block's constraints, flow, views and records gave C1 to C4, and a read of
-release 1.0 gave D1 to D3, and a read of release 1.1 gave D4 and D5. The
-spare-cell plan had a review of its own, from the requirements and that plan
-alone, which gave S1 to S5. Every fix below is
-part of the Toliara-L1D specification.
+release 1.0 gave D1 to D3, a read of release 1.1 gave D4 and D5, and a read
+of release 1.2 gave D6 and D7. The spare-cell plan had a review of its own,
+from the requirements and that plan alone, which gave S1 to S5. Every fix
+below is part of the Toliara-L1D specification.
 
 The column "Covered by" names the case of the testbench's review run (review
 O1 is its case O1), other testbench runs, the model run that gives a
@@ -311,6 +311,29 @@ result. A check marked planned has not been run.
        unchanged.
      - bench run sensor+forwarding, which catches mutant 25 in the mutant
        check of both grades' sign-off (release run P)
+   * - D6
+     - CI ran lock, design, bench and mutants but not coverage, which the
+       requirements ask of every landing from RTL freeze on. A change that
+       leaves a line or branch of the RTL unreached by every bench run
+       passed CI, and would have shown only in the whole sign-off of the
+       next release.
+     - moderate
+     - CI's function run takes the coverage check with the others.
+     - CI runs CI2 to CI4, where coverage passed with 929 of 929 lines and
+       357 of 357 branches (record of runs CI1 to CI4)
+   * - D7
+     - CI took 31.2 min on e59092a with 4 jobs, against an aim of 20 min
+       (28.6 min in run CI1). Every step waited for the one before it, so
+       the layout started 17.6 min into the run, and the trace check spent
+       8.8 min building its bench at Verilator's default of -Os.
+     - minor
+     - make ci runs its steps side by side under make -j, with half the
+       cores for the function checks and half for the layout, and starts
+       the layout's checks once the placed layout is written. The trace
+       check's bench is compiled at -O1, as sign-off compiles it. No check
+       is left out or given other inputs.
+     - runs CI2 (12.0 min on 6 cores) and CI4 (13.9 min on 4 cores), with
+       the placed layout byte for byte run P's (record of runs CI1 to CI4)
    * - S1
      - A fix that needs a new gated register in the miss queue taps a leaf
        net of the tree nearby. Every miss-queue entry and stage register is
