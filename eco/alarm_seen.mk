@@ -1,10 +1,11 @@
 # ALARM SEEN, METAL-ONLY ECO OF RELEASE 1.2
 # Release 1.2's sources build its routed layout unchanged. The patches below are applied to copies under
 # build/eco/src, whose design files name the patched copies, and the ECO stage changes only the wiring of
-# release 1.2's routed database, with spare cells alone.
+# release 1.2's routed database, with spare cells alone. The reference model holds no AHB-Lite register, so
+# the change leaves it as it is.
 ECO_DIR = $(PROJECT)/eco
 ECO_SRC = $(PROJECT)/build/eco/src
-ECO_PATCHES = $(addprefix $(ECO_DIR)/,rtl.patch tb.patch model.patch design.patch)
+ECO_PATCHES = $(addprefix $(ECO_DIR)/,rtl.patch tb.patch design.patch)
 ECO_SYNTH_DIR = $(PROJECT)/build/eco/synth
 ALARM_STEM = 6_alarm_seen
 ALARM_LAYOUT = $(addprefix $(RESULTS)/$(ALARM_STEM),.odb .def .v)
@@ -16,11 +17,11 @@ ALARM_WORK = $(FLOW_DIR)/eco_alarm_seen
 # PATCHED COPIES
 eco-sources: $(ECO_SRC)/patched
 
-$(ECO_SRC)/patched: $(ECO_PATCHES) $(wildcard $(PROJECT)/rtl/*.sv $(PROJECT)/tb/*.sv $(PROJECT)/model/*.py) \
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(wildcard $(PROJECT)/rtl/*.sv $(PROJECT)/tb/*.sv) \
     $(PROJECT)/design.json $(PROJECT)/design_1ghz.json
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r $(PROJECT)/rtl $(PROJECT)/tb $(PROJECT)/model $(PROJECT)/design.json $(PROJECT)/design_1ghz.json $(ECO_SRC)
+	cp -r $(PROJECT)/rtl $(PROJECT)/tb $(PROJECT)/design.json $(PROJECT)/design_1ghz.json $(ECO_SRC)
 	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(patch) &&) true
 	touch $@
 
@@ -63,6 +64,13 @@ ALARM_CHECKS = CHECK_NETLIST=$(RESULTS)/$(ALARM_STEM).v SCAN_CHAINS=$(RESULTS)/$
   RESET_X_REPLACE=rtl/l1d_ahb_regs.sv=$(ECO_SRC)/rtl/l1d_ahb_regs.sv SPARE_DEF=$(RESULTS)/$(ALARM_STEM).def \
   SPARE_USED=$(RESULTS)/$(ALARM_STEM)_spares.tsv
 
+.PHONY: eco-own-checks eco-own-checks-bad-inputs
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks $(ALARM_CHECKS) IR_RUN=$(PROJECT)/build/signoff/toliara_l1d_eco
+
+eco-own-checks-bad-inputs:
+	$(MAKE) --no-print-directory own-checks-bad-inputs $(ALARM_CHECKS)
+
 # PICTURE
 # The routed ECO layout with every spare group marked and the spares that the ECO used in a colour of
 # their own
@@ -75,8 +83,9 @@ $(FLOW_DIR)/toliara_l1d_alarm_seen.png: $(ALARM_GDS)
 	  PICTURE_ROUTING=1 klayout -zz -r $(PROJECT)/flow/picture.py
 
 # CONTINUOUS INTEGRATION
-# The ECO's patched sources and bench, new test included, on every landing
+# The ECO's patched sources and bench, new test included, on every landing. It shares the function checks'
+# cores, after them.
 .PHONY: ci-eco
-ci-eco: $(ECO_SRC)/patched
+ci-eco: $(ECO_SRC)/patched | ci-function-1ghz
 	cd $(PROJECT) && signoff run signoff/toliara_l1d_eco.toml --only design,bench --out $(CI_DIR)/function_eco \
-	  -j $(CI_CORES)
+	  -j $(CI_FUNCTION_CORES)

@@ -29,15 +29,6 @@
        "+test=review",
        "+test=random +seed=1",
        "+test=random +seed=2",
-@@ -70,7 +70,7 @@
-     ]
-   },
-   "spec": "doc/specification.rst",
--  "model": "model/l1d_model.py",
-+  "model": "build/eco/src/model/l1d_model.py",
-   "macros": [
-     "fakeram7_128x64",
-     "fakeregfile_64x64",
 --- a/design_1ghz.json
 +++ b/design_1ghz.json
 @@ -16,7 +16,7 @@
@@ -69,12 +60,3 @@
        "+test=review",
        "+test=random +seed=1",
        "+test=random +seed=2",
-@@ -70,7 +70,7 @@
-     ]
-   },
-   "spec": "doc/specification.rst",
--  "model": "model/l1d_model.py",
-+  "model": "build/eco/src/model/l1d_model.py",
-   "macros": [
-     "fakeram7_128x64",
-     "fakeregfile_64x64",
