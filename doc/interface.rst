@@ -485,6 +485,11 @@ a clear in that same cycle. A read right behind a clearing write therefore
 reads 0, even where the alarm sets the bit again in that cycle, and the next
 read sees the set.
 
+Note that ahb_hresetn also returns SENSOR_CTRL to 0, and with a threshold of
+0 the sensor raises its alarm whenever it holds a code. Bit 25 is then set
+shortly after a fabric reset, and software should clear it once it has
+written the threshold.
+
 Ordering
 ========
 

@@ -89,3 +89,22 @@ $(FLOW_DIR)/toliara_l1d_alarm_seen.png: $(ALARM_GDS)
 ci-eco: $(ECO_SRC)/patched | ci-function-1ghz
 	cd $(PROJECT) && signoff run signoff/toliara_l1d_eco.toml --only design,bench --out $(CI_DIR)/function_eco \
 	  -j $(CI_FUNCTION_CORES)
+
+# THE NEW TEST ON RELEASE 1.2
+# The patched bench against release 1.2's RTL must fail, in the run that holds the new test: the same
+# design file with the release's AHB-Lite registers, under a configuration written here that differs from
+# the 900 MHz grade's in its design file alone.
+ECO_OLD_RTL = $(PROJECT)/build/eco/release_1_2
+
+.PHONY: eco-test-fails-on-1.2
+eco-test-fails-on-1.2: $(ECO_SRC)/patched
+	rm -rf $(ECO_OLD_RTL)
+	mkdir -p $(ECO_OLD_RTL)
+	sed 's|"build/eco/src/rtl/l1d_ahb_regs.sv"|"rtl/l1d_ahb_regs.sv"|' $(ECO_SRC)/design.json > $(ECO_OLD_RTL)/design.json
+	sed -e 's|^design = .*|design = "build/eco/release_1_2/design.json"|' -e 's|^name = .*|name = "toliara_l1d-eco-on-1-2"|' \
+	  $(PROJECT)/signoff/toliara_l1d_eco.toml > $(ECO_OLD_RTL)/bench.toml
+	cd $(PROJECT) && { signoff run build/eco/release_1_2/bench.toml --only bench --out build/eco/release_1_2/out -j 4 \
+	  > $(ECO_OLD_RTL)/bench.log 2>&1 || true; }
+	grep -e 'fail run/test=sensor+forwarding+alarm_seen' -e '^SIGNOFF' $(ECO_OLD_RTL)/bench.log
+	grep -q 'fail run/test=sensor+forwarding+alarm_seen:.*bit 25' $(ECO_OLD_RTL)/bench.log
+	echo "the new test fails on release 1.2's RTL"
