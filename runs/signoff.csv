@@ -16,6 +16,23 @@ toliara_l1d,setup_slack_ns,0.170022
 toliara_l1d,synth_cells,38740
 toliara_l1d,timed_endpoints,40305
 toliara_l1d,wire_length_um,675849
+toliara_l1d-eco,bench_cycles,5119
+toliara_l1d-eco,bench_load_gbps,14.4
+toliara_l1d-eco,bench_workload_end_ns,5683.9
+toliara_l1d-eco,bench_workload_start_ns,1239.9
+toliara_l1d-eco,cell_area_um2,7132.52
+toliara_l1d-eco,core_area_um2,28741.8
+toliara_l1d-eco,die_area_um2,29524.5
+toliara_l1d-eco,excepted_endpoints,15093
+toliara_l1d-eco,exceptions,22
+toliara_l1d-eco,hold_slack_ns,0.009568
+toliara_l1d-eco,max_delays_ns,16.555
+toliara_l1d-eco,period_ns,1.111
+toliara_l1d-eco,power_mw,71.353
+toliara_l1d-eco,setup_slack_ns,0.171515
+toliara_l1d-eco,synth_cells,38515
+toliara_l1d-eco,timed_endpoints,40315
+toliara_l1d-eco,wire_length_um,673831
 toliara_l1d_1ghz,bench_cycles,5119
 toliara_l1d_1ghz,bench_load_gbps,16
 toliara_l1d_1ghz,bench_workload_end_ns,5116
@@ -33,3 +50,20 @@ toliara_l1d_1ghz,setup_slack_ns,0.059022
 toliara_l1d_1ghz,synth_cells,38740
 toliara_l1d_1ghz,timed_endpoints,40305
 toliara_l1d_1ghz,wire_length_um,675849
+toliara_l1d_1ghz-eco,bench_cycles,5119
+toliara_l1d_1ghz-eco,bench_load_gbps,16
+toliara_l1d_1ghz-eco,bench_workload_end_ns,5116
+toliara_l1d_1ghz-eco,bench_workload_start_ns,1116
+toliara_l1d_1ghz-eco,cell_area_um2,7132.52
+toliara_l1d_1ghz-eco,core_area_um2,28741.8
+toliara_l1d_1ghz-eco,die_area_um2,29524.5
+toliara_l1d_1ghz-eco,excepted_endpoints,15093
+toliara_l1d_1ghz-eco,exceptions,22
+toliara_l1d_1ghz-eco,hold_slack_ns,0.009568
+toliara_l1d_1ghz-eco,max_delays_ns,16.444
+toliara_l1d_1ghz-eco,period_ns,1
+toliara_l1d_1ghz-eco,power_mw,75.6029
+toliara_l1d_1ghz-eco,setup_slack_ns,0.060515
+toliara_l1d_1ghz-eco,synth_cells,38515
+toliara_l1d_1ghz-eco,timed_endpoints,40315
+toliara_l1d_1ghz-eco,wire_length_um,673831
