@@ -113,35 +113,36 @@ measured from ideal sources at the M9 feed points down to the cell pins. The
 drop in the core's mesh and above adds to it and must fit in the rest of the
 chip's budget.
 
-Sign-off figures of release 1.2
+Sign-off figures of release 1.3
 ===============================
 
-The release run (run P) signed off commit f707e1c under the release bars at
-both grades, on one layout. Figures that pass through a memory rest on its
-typical-only view, and power and IR on the memories' estimated power and the
-assumed bump lattice, so they are estimates.
+The release run (run R) signed off commit 7ab5123 under the release bars at
+both grades, on the ECO layout: release 1.2's layout with the alarm-seen
+flag wired from its spare cells. Figures that pass through a memory rest on
+its typical-only view, and power and IR on the memories' estimated power and
+the assumed bump lattice, so they are estimates.
 
 =========================================  =================  =================
 Figure                                     900 MHz            1.0 GHz
 =========================================  =================  =================
-setup slack, functional, SS / TT / FF      +170.0 / +254.2 /  +59.0 / +143.2 /
-                                           +298.7 ps          +187.7 ps
-hold slack, functional, FF                 +11.3 ps           +11.3 ps
+setup slack, functional, SS / TT / FF      +171.5 / +253.5 /  +60.5 / +142.5 /
+                                           +298.6 ps          +187.6 ps
+hold slack, functional, FF                 +11.2 ps           +11.2 ps
 setup slack, shift, SS                     +948.2 ps          +948.2 ps
-hold slack, shift, FF                      +9.5 ps            +9.5 ps
-port skew, core_clk, functional, SS        32.4 ps            32.4 ps
-mean clock arrival at the registers,       261.3 ps (SS),     same
-core_clk, no driving cell                  159.8 ps (FF)
-mean clock arrival at the registers,       81.2 ps (SS),      same
-fabric_clk, no driving cell                48.1 ps (FF)
-power at the workload                      71.3 mW, memories  75.6 mW, memories
-                                           62.3 mW            65.6 mW
+hold slack, shift, FF                      +9.6 ps            +9.6 ps
+port skew, shift, SS                       32.4 ps            32.4 ps
+power at the workload                      71.35 mW,          75.60 mW,
+                                           memories 62.3 mW   memories 65.6 mW
 static IR, VDD / VSS                       1.29% / 1.55%      1.39% / 1.63%
 placed cells                               51,232, of them    same layout
-                                           630 spares, ties
-router, DRC, LVS                           0 violations,      same layout
-                                           pass, pass
+                                           630 spares and
+                                           ties, 24 spares
+                                           in use
+DRC, LVS, frozen base layers               pass, pass, pass   same layout
 =========================================  =================  =================
+
+Release 1.2 (run P) read the same within 2 ps and 0.01 mW, with no spare in
+use (runs/eco_alarm_seen.rst).
 
 Thermal sensor
 ==============
@@ -153,8 +154,8 @@ sheet gives the alarm as an asynchronous level, so the view gives it no arc
 from any clock. Its path to the two-flop synchronizer is bounded to one
 fabric_clk period in the functional constraints (one shift period in shift
 mode), with hold cut, and the synchronizer is listed as a crossing. Inside the
-block the outputs meet the following in release 1.2, from make sensor_report
-on the database of the release run (run P) at each grade.
+block the outputs meet the following in release 1.3, from make sensor_report
+on the database of the release run (run R) at each grade.
 
 =================================  ========  ========  ========
 Slack, functional mode             SS        TT        FF
@@ -178,11 +179,11 @@ from the pin against the bound and fail when no path is timed from it.
 Sign-off's timing lists the same path from the pin under the bound, and its
 crossing check verifies the synchronizer.
 
-Static IR at the sensor's pins, from the release run at the workload's power
-of each grade:
+Static IR at the sensor's pins, from the release run (run R) at the
+workload's power of each grade:
 
 =============  ======================  ======================  ==========
-Pin            900 MHz, 71.3 mW        1.0 GHz, 75.6 mW        Limit
+Pin            900 MHz, 71.35 mW       1.0 GHz, 75.60 mW       Limit
 =============  ======================  ======================  ==========
 u_tsens/VDD    3.39 mV, 0.48%          3.58 mV, 0.51%          1%
 u_tsens/VSS    3.12 mV, 0.45%          3.28 mV, 0.47%          1%
@@ -192,6 +193,21 @@ C, VSS         7.77 mV, 1.11%          8.34 mV, 1.19%          --
 
 The drop at C is the worst of the four supply nodes nearest the corner. Both
 figures add to the drop in the core's mesh above the block.
+
+Alarm seen
+==========
+
+Release 1.3 adds SENSOR_STATUS[25], which holds the sensor's over-temperature
+alarm from the fabric_clk cycle after the synchronized alarm until software
+writes 1 to the bit (Toliara-L1D interface note, section Alarm seen). The
+chip's thermal management should poll bit 25 rather than bit 24, which shows
+only the present level, and clear it with a word write (or a halfword or byte
+write that includes bit 25) once it has read it. ahb_hresetn clears the bit
+and returns the threshold to 0, with which the sensor raises its alarm as soon
+as it holds a code, so the bit must be cleared again after the threshold is
+written. core_rst_n leaves it. Release 1.2 and earlier read the bit as 0, and
+ts_alarm and bit 24 behave as before. The inputs hsize[1:0], haddr[1:0] and
+hwdata[25], which release 1.2 left unread, now reach the block's logic.
 
 Spare cells
 ===========
@@ -224,15 +240,38 @@ and tie to the rules above. Mix and count still cover all spares. Reach is
 judged over all groups, and reported without a verdict over the groups that
 no fix has used, because a fix takes the group nearest its logic.
 
+Release 1.3 used 24 spares for the alarm-seen flag (runs/eco_alarm_seen.rst
+lists each with its use), and the layout's netlist names them as before:
+
+=======  ===================================================  ==============
+Group    Used                                                 Left
+=======  ===================================================  ==============
+21       both SDFHx1, INVx1, INVx2, BUFx2, BUFx4, both        INVx4, AOI22x1,
+         NAND2x1, both NOR2x1, AND2x2, AOI21x1, OAI21x1,      XOR2x2, ICGx2
+         OAI22x1, AO22x1
+0, 12,   BUFx2 and BUFx4                                      the other 17
+17, 26
+6        BUFx4                                                the other 18
+others   none                                                 all 19
+=======  ===================================================  ==============
+
+The other 24 groups are whole. Over them alone, 301 of the 7,010 registers
+are more than 30 um from a whole group, the farthest 47.4 um
+(``u_miss_queue.l2_req_pa[0]``, run R). Groups 0, 6, 12, 17 and 26 lack only
+buffers, so a later fix near them can take its logic there and make a buffer
+from two of their inverters.
+
 Hand-off views
 ==============
 
-Release 1.2 is commit f707e1c. Its views come from the release run (run P),
-which built the block from a clean checkout and signed it off at both grades
-under the release bars. The netlist holds every spare cell and tie by name,
-and the GDS places them as the routed layout does. Release 1.1 (commit
-3140dfa, run M) had the same set of views with the sensor's earlier alarm
-arc, and release 1.0 (commit 9428903, run K) one SDC, at 900 MHz.
+Release 1.3 is commit 7ab5123. Its views come from the release run (run R),
+which built release 1.2's layout from a clean checkout, made the ECO on it
+and signed the ECO layout off at both grades under the release bars. The
+views have the same ports and outline as release 1.2's (commit f707e1c, run
+P), and their netlist and GDS hold the ECO's wiring, with every spare cell
+and tie by name. Release 1.1 (commit 3140dfa, run M) had the same set of
+views with the sensor's earlier alarm arc, and release 1.0 (commit 9428903,
+run K) one SDC, at 900 MHz.
 
 =============  ===========================================  ===================
 View           Content                                      File, written by

@@ -883,7 +883,10 @@ RTL status
 ==========
 
 The RTL is frozen at commit 41285d8, with STB_ENTRIES = 21 and L2_CREDITS = 4.
-Later changes to it are ECOs. The outline is fixed with it:
+Later changes to it are ECOs. The first is release 1.3's alarm-seen flag
+(SENSOR_STATUS[25]): rtl/ keeps release 1.2's AHB-Lite registers, and the
+change stands as a patch in eco/ with the testbench's, made in metal from
+the spare cells on release 1.2's routed layout. The outline is fixed with it:
 
 =====================  ==========================================================
 Item                   Frozen value

@@ -40,6 +40,9 @@ M      2026-12-21 08:46  3140dfa          release       0      0      +8.7   122
 N0     2026-12-21 12:24  f34b877          GDS           0      0      +15.2  116    0    14,098  50,298
 N      2026-12-21 12:16  1a6bbf9          sign-off      0      0      +9.5   96     0    14,222  51,232
 P      2026-12-21 14:18  f707e1c          release       0      0      +9.5   96     0    14,222  51,232
+Q0     2026-12-21 18:24  1b4f107 + edits  ECO sign-off  0      0      +9.5   --     0    14,222  51,232
+Q      2026-12-21 19:42  c5aa1dd + edits  ECO sign-off  0      0      +9.6   --     0    14,222  51,232
+R      2026-12-21 20:38  7ab5123          release       0      0      +9.6   --     0    14,222  51,232
 =====  ================  ===============  ============  =====  =====  =====  =====  ===  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
@@ -83,7 +86,18 @@ synthesis to GDS and signed off under the release bars at both grades. Its netli
 byte run N's; its timing and hold columns are those at 1.000 ns (+59.0 ps setup at SS, +170.0 ps at
 1.111 ns).
 
-Records: release_1_2 (run P, release 1.2), spares (runs N0 and N, the spare cells), release_1_1 (run M, release 1.1), grade_1ghz (runs K to L4 at 1.000 ns), release (run K, release 1.0), closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
+Runs Q0, Q and R are the alarm-seen ECO on release 1.2's routed layout, which make rebuilt each time with
+run P's DEF digest; they route no layout of their own, so the overflow column is empty, and the DRC column
+is the detailed router's markers after the ECO's last round. Their timing and hold columns are sign-off's at
+1.111 ns (setup +170.8, +171.5 and +171.5 ps at SS; +60.5 ps at 1.000 ns for Q and R). Q0 was the first
+whole sign-off of the ECO, at 1.111 ns only, with the testbench not yet patched: it failed on the five new
+inputs without a buffer and on the bench, and passed the frozen check and every layout and timing check.
+Q signed off both grades with --record on the ECO stage of c5aa1dd and the testbench patch of 0977d07, and R
+is release 1.3 from a fresh clone; the ECO stage wrote the same DEF in both (runs/eco_alarm_seen.rst,
+runs/release_1_3.rst).
+
+Records: release_1_3 (run R, release 1.3), eco_alarm_seen (runs Q0, Q and R, the ECO), ci_time (runs CI1 to
+CI4, the running time of make ci), release_1_2 (run P, release 1.2), spares (runs N0 and N, the spare cells), release_1_1 (run M, release 1.1), grade_1ghz (runs K to L4 at 1.000 ns), release (run K, release 1.0), closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
 (run E through the whole sign-off, and runs F to F3, which mend its port and shift-mode failures). Run E
 is run B rebuilt from the floorplan once the tag shift of run D was taken back; its global routing matched
 run B's exactly. Runs F to F3 restart from run E's placement at the clock tree; F3 differs from F2 only in

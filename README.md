@@ -13,49 +13,70 @@ notch) with 21 SRAM macros and the sensor. One layout is signed off at two speed
 The placed block of run P: the notch at the north-east, the four data-way clusters, tag copy 0 north-west
 and tag copy 1 south-east of the inner corner, the sensor on the corner, and the 30 spare-cell groups in red.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit f707e1c. It adds spare cells to the base layers, so that a functional fix can be made
-in metal alone, gives the sensor's alarm the view that its figures support, and adds a forwarding test to
-the testbench. Run P built it from a fresh clone with an empty build folder, from synthesis to GDS, and
-signed it off under the release bars with both configurations, one after the other:
-signoff/toliara_l1d.toml at 1.111 ns and signoff/toliara_l1d_1ghz.toml at 1.000 ns. Both gave SIGNOFF PASS with every check passed and nothing pending.
-The project's own checks, the spare-cell check among them, passed on the same run, and the hand-off views,
-with an SDC for each grade and the spares in their netlist and GDS, were written from run P's database and
-passed their checks. All figures below come from run P unless a row says otherwise. runs/release_1_2.rst
-gives the release run and runs/spares.rst the spare-cell runs N0 and N.
+Release 1.3 is commit 7ab5123. It adds SENSOR_STATUS[25], a sticky flag that holds an over-temperature alarm
+until software clears it, as a metal-only ECO on release 1.2's routed layout: release 1.2's sources build
+that layout again unchanged, make checks it against run P's DEF digest, and the ECO stage wires the flag
+from the spare cells that release 1.2 placed. Run R built it from a fresh clone with an empty build folder
+and signed the ECO layout off under the release bars with both configurations, side by side:
+signoff/toliara_l1d_eco.toml at 1.111 ns and signoff/toliara_l1d_1ghz_eco.toml at 1.000 ns. Both gave
+SIGNOFF PASS with every check passed, the frozen check among them, and nothing pending. The own checks passed
+on the ECO layout, and the hand-off views were written from it and passed their checks. All figures below come
+from run R unless a row says otherwise. runs/release_1_3.rst gives the release run and runs/eco_alarm_seen.rst
+the ECO.
 
 | Target (requirements) | Limit | 900 MHz | 1.0 GHz | Source |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C | slack >= 0 at the grade's period | +170.0 ps at 1.111 ns | +59.0 ps at 1.000 ns | release sign-off, run P |
-| Hold, every mode and corner | slack >= 0 | +9.5 ps (shift, FF); +11.3 ps (func, FF) | +9.5 ps (shift, FF); +11.3 ps (func, FF) | release sign-off, run P |
-| Port budgets (load 450/555 ps, TLB fill 500, L2 610, AHB-Lite 1,000) | met from the mean clock arrival | met; port skew 32.4 ps (func, SS) | met; port skew 32.4 ps (func, SS) | release sign-off, run P |
-| Throughput, two hitting loads a cycle | 14.4 GB/s; 16.0 GB/s | 14.40 GB/s | 16.00 GB/s | testbench run `workload` at each period, run P |
+| core_clk setup, SS 0.63 V 100 C | slack >= 0 at the grade's period | +171.5 ps at 1.111 ns | +60.5 ps at 1.000 ns | release sign-off, run R |
+| Hold, every mode and corner | slack >= 0 | +9.6 ps (shift, FF); +11.2 ps (func, FF) | +9.6 ps (shift, FF); +11.2 ps (func, FF) | release sign-off, run R |
+| Port budgets (load 450/555 ps, TLB fill 500, L2 610, AHB-Lite 1,000) | met from the mean clock arrival | met; port skew 32.4 ps (shift, SS) | met; port skew 32.4 ps (shift, SS) | release sign-off, run R |
+| Throughput, two hitting loads a cycle | 14.4 GB/s; 16.0 GB/s | 14.40 GB/s | 16.00 GB/s | testbench run `workload` at each period, run R |
 | Load latency, port to port | 4 cycles | 4 cycles | 4 cycles | testbench run `latency` |
-| Cells as placed | about 48,000 | 51,232 (STB_ENTRIES = 21), 630 of them spares and ties | same layout | release sign-off, run P |
-| Spare cells | 1% to 2% of the standard cells; a full group within 30 um of every register | 1.12%; 25.3 um at worst | same layout | own check `spare-cells`, run P |
-| Outline, fixed at RTL freeze | die area at most 29,524.5 um2 | 29,524.5 um2 | same layout | release sign-off, run P |
+| Cells as placed | about 48,000 | 51,232 (STB_ENTRIES = 21), 630 of them spares and ties, 24 spares in use | same layout | release sign-off, run R |
+| Frozen base layers | no cell added, removed, moved or resized; ports, pins and outline kept | 0, 0, 0, 0; kept; 48 nets rerouted | same layout | release sign-off (frozen, goals), run R |
+| Outline, fixed at RTL freeze | die area at most 29,524.5 um2 | 29,524.5 um2 | same layout | release sign-off, run R |
 | Utilization of the L at the floorplan | 52% | 52.5% | same layout | floorplan check in CI |
-| SLVT share of cells | at most 32% | 9.2% | same layout | own check `slvt-share`, run P |
-| Static IR per rail | 2.5% | VDD 1.29%, VSS 1.55% at 71.3 mW | VDD 1.39%, VSS 1.63% at 75.6 mW | release sign-off, run P |
-| Static IR at the sensor's supply pins | 1% | VDD 0.48%, VSS 0.45% | VDD 0.51%, VSS 0.47% | own check `sensor-ir`, run P |
-| Slew and capacitance | Liberty and SDC limits | no pin over | no pin over | release sign-off, run P |
-| Signal routing M1 to M7 | no signal above M7 | none above M7 | same layout | release sign-off, run P |
-| Router, DRC, LVS | clean | 0 router violations, DRC and LVS pass | same layout | release sign-off, run P |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | release sign-off, run P |
-| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 95.0% caught | 96.7% and 95.0% caught | release sign-off, run P |
-| Sensor alarm to its synchronizer | within one fabric_clk period, 2.222 ns | +2.02 ns at SS | +2.02 ns at SS | release sign-off and `make sensor_report`, run P; `make check_views_alarm` on its views |
+| SLVT share of cells | at most 32% | 9.2% | same layout | own check `slvt-share`, run R |
+| Static IR per rail | 2.5% | VDD 1.29%, VSS 1.55% at 71.35 mW | VDD 1.39%, VSS 1.63% at 75.6 mW | release sign-off, run R |
+| Static IR at the sensor's supply pins | 1% | VDD 0.49%, VSS 0.45% | VDD 0.51%, VSS 0.47% | own check `sensor-ir`, run R |
+| Slew and capacitance | Liberty and SDC limits | no pin over | no pin over | release sign-off, run R |
+| Signal routing M1 to M7 | no signal above M7 | none above M7 | same layout | release sign-off, run R |
+| Router, DRC, LVS | clean | DRC and LVS pass | same layout | release sign-off, run R |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | release sign-off, run R |
+| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 95.0% caught | 96.7% and 95.0% caught | release sign-off, run R |
+| Sensor alarm to its synchronizer | within one fabric_clk period, 2.222 ns | see runs/release_1_3.rst | see runs/release_1_3.rst | `make sensor_report`, run R |
 
-Power at the workload is 71.3 mW (memories 62.3 mW) at 900 MHz and 75.6 mW (memories 65.6 mW) at 1.0 GHz,
+Power at the workload is 71.35 mW (memories 62.3 mW) at 900 MHz and 75.6 mW (memories 65.6 mW) at 1.0 GHz,
 both estimates (see below).
 
-Closed: RTL (frozen at 41285d8, unchanged since), testbench and reference model with the forwarding test,
-the Murphi models, constraints in both modes with the period of each grade, the flow to GDS with the spare
-groups and the ECO stage, the power grid, the hand-off views with a self-contained SDC for each grade, the
-equivalence proof of the placed netlist, and every sign-off check at both grades. The sensor's view gives
-the alarm no arc, as its figures give none; the alarm's path to its synchronizer is bounded by the
-constraints, timed by sign-off, make sensor_report and make check_views_alarm, and the synchronizer is
-back under a crossing entry. Mutant 25 is now caught at both periods.
+### The ECO and its cost
+
+The flag takes two spare registers and eleven spare gates of group 21, five spare buffers as the inputs'
+buffers (hsize[1:0], haddr[1:0] and hwdata[25] were unread in release 1.2) and six spare buffers to hold
+the new paths to the flow's 20 ps hold margin: 24 spares in six groups, all found by query. The two
+registers join scan chain 7 by a metal splice (115 to 117 registers), and take their clock from the
+nearest ungated fabric_clk leaf. The change is in metal and vias alone: sign-off's frozen check found no
+cell added, removed, moved or resized, fill included, and the ports, pins, pin order, outline and the M8
+and M9 power layers unchanged. It rerouted 48 nets, on M1 to M7 and their vias.
+
+| Figure | Run P, release 1.2 | Run R, release 1.3 |
+|---|---|---|
+| setup at SS, 1.111 / 1.000 ns | +170.0 / +59.0 ps | +171.5 / +60.5 ps |
+| worst hold, shift / func, FF | +9.5 / +11.3 ps | +9.6 / +11.2 ps |
+| power at the workload, 900 MHz / 1.0 GHz | 71.35 / 75.60 mW | 71.35 / 75.60 mW |
+| static IR, VDD / VSS, 900 MHz | 1.29% / 1.55% | 1.29% / 1.55% |
+| placed cells, standard-cell area | 51,232, 7,132.5 um2 | same cells, same places |
+| signal wire length | 672,861 um | 673,831 um |
+| whole spare groups | 30 | 24 |
+
+Each figure is sign-off's, from run P's and run R's reports. The new wires add 970 um (0.14%), and
+the rest moved by under 2 ps or 0.01 mW.
+
+Closed: the alarm-seen flag with its interface note, RTL and testbench patches, the ECO stage and its
+sign-off at both grades under the release bars, the new test (which fails on release 1.2's RTL, make
+eco-test-fails-on-1.2 in run R), coverage in CI, and CI's running time (12.0 min on 6 cores, against
+28.6 min, runs/ci_time.rst). Everything that release 1.2 closed stays closed.
 
 Open or estimated:
 
@@ -63,15 +84,23 @@ Open or estimated:
   specification's estimates, so the power, the IR drop and every path through a memory are estimates.
 - The IR analysis assumes a bump lattice (50 um pitch, a VDD and a VSS bump within 10 um of the inner
   corner) until the core's bump map exists.
-- The spare groups are placed after global placement, and repair then used more SLVT than in a layout
-  without them (9.2% against 5.8%). Placing them before global placement is not done.
-- The alarm's timer warning stays: with no arc, the timer names the sensor's alarm pin no start point of its
-  own (STA-1554) and times the bound from it as an inner pin. Sign-off's timing, make sensor_report and
-  make check_views_alarm all time the path.
-- The clock gates sit at the tree builder's last buffer level, each driving its register group, and were
-  not moved higher in the tree.
+- The sensor's view gives the alarm no arc, so sign-off's timing drops its bound (the timer names the pin no
+  start point of its own, STA-1554); make sensor_report and make check_views_alarm time it.
+- The clock gates sit at the tree builder's last buffer level and were not moved higher in the tree.
 - Two drawn mutants survive within the bars at both periods (Toliara-L1D specification, section
   Verification).
+- A hand-made fault of the ECO logic (the clear ignoring hready) passes the new test, because no case
+  writes 0 to SENSOR_STATUS behind a waiting core-domain access. The spare groups placed after global
+  placement and the SLVT that this cost (release 1.2) stay as they were, since release 1.3 keeps release
+  1.2's base layers.
+- After the ECO, 301 of the 7,010 registers have no whole spare group within 30 um (47.4 um at worst):
+  the groups that gave buffers still hold their logic cells.
+
+## Release 1.2
+
+Release 1.2 is commit f707e1c, signed off by run P at both grades under the release bars
+(runs/release_1_2.rst). It added the spare cells to the base layers, the sensor alarm's view and bound, and
+the forwarding test. Its layout is the base of release 1.3.
 
 ## Spare cells
 
@@ -105,38 +134,40 @@ dominate (runs/spares.rst). The die area and the floorplan's utilization are unc
 
 ## Rebuilding the releases
 
-Release 1.2, from a clean checkout of commit f707e1c with an empty build folder, on 15 cores:
+Release 1.3, from a clean checkout of commit 7ab5123 with an empty build folder, on 15 cores:
 
-| Command | What it does | Time in run P |
+| Command | What it does | Time in run R |
 |---|---|---|
-| `make signoff SIGNOFF_FLAGS=--release` | synthesis, floorplan to GDS with the spare groups, the sign-off of both grades one after the other under the release bars, then the own checks | 120 min (sign-off 56 and 58 min at 10 jobs) |
-| `make views check_views check_views_bad_inputs check_views_alarm check_views_alarm_bad_input` | the hand-off views into build/views, with the SDC of each grade, and their checks | 5.4 min |
+| `make signoff SIGNOFF_FLAGS=--release` | synthesis and release 1.2's layout to GDS, its DEF checked against run P's digest, the patched sources and their synthesis, the ECO stage, the sign-off of both ECO configurations side by side under the release bars, then the own checks on the ECO layout | see runs/release_1_3.rst |
+| `make views check_views check_views_bad_inputs check_views_alarm check_views_alarm_bad_input` | the hand-off views of the ECO layout into build/views, with the SDC of each grade, and their checks | see runs/release_1_3.rst |
+| `make eco-own-checks-bad-inputs`, `make eco-test-fails-on-1.2` | each own check failing on its bad input with the ECO's files, and the new test failing on release 1.2's RTL | see runs/release_1_3.rst |
 
-Release 1.1 (3140dfa, records in runs/release_1_1.rst) and release 1.0 (9428903, 900 MHz alone, records in
-runs/release.rst) stay buildable the same way: `make signoff SIGNOFF_FLAGS=--release`, then `make views` with
-the checks that each commit holds (`make views check_views check_views_bad_inputs check_views_alarm
-check_views_alarm_bad_input` for 1.1, `make views check_views check_views_bad_inputs` for 1.0). Their lock
-checks now read: `signoff lock` on a checkout of 3140dfa passes (0 of 2 locked files missing or changed),
-and on 9428903 fails for one reason alone, since it does not hold the 1.0 GHz grade's limits (1 of 2 locked
-files missing). Release 1.1 has no forwarding test, and its sensor view still launches the alarm from clk_out.
-For the spares' cost, make gds on a clean checkout of 3140dfa built release 1.1's layout again and gave run
-M's cells, area and overflow; release 1.0 was not rebuilt for release 1.2.
+Release 1.2 (f707e1c, runs/release_1_2.rst), release 1.1 (3140dfa, runs/release_1_1.rst) and release 1.0
+(9428903, 900 MHz alone, runs/release.rst) stay buildable from their own commits the same way: `make signoff
+SIGNOFF_FLAGS=--release`, then `make views` with the checks that each commit holds (as above for 1.2 and
+1.1, `make views check_views check_views_bad_inputs` for 1.0). On this tree, `make signoff-base` signs off
+release 1.2's layout again with its own configurations. Their lock checks now read: `signoff lock` on a
+checkout of f707e1c or of 3140dfa passes (0 of 2 locked files missing or changed), and on 9428903 fails for
+one reason alone, since it does not hold the 1.0 GHz grade's limits (1 of 2 locked files missing). Release
+1.2 reads SENSOR_STATUS[25] as 0. Release 1.1 has no forwarding test, and its sensor view still launches the
+alarm from clk_out.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sources and testbench with mutants, the testbench at 1.000 ns, the trace check, the flow through placement with its checks, equivalence of the placed netlist and a faulty copy that must fail it, the early constraint check |
+| `make ci` | the test command, its steps side by side: model tests, sources and testbench with coverage and mutants, the testbench at 1.000 ns, the ECO's patched sources and testbench, the trace check, the flow through placement with its checks, equivalence of the placed netlist and a faulty copy that must fail it, the early constraint check |
 | `make gds` | synthesis, floorplan, placement, clock tree and routing into build/flow |
-| `make signoff` | `make gds`, the whole sign-off under each grade's configuration, then the own checks (about 100 minutes); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | `make gds`, the alarm-seen ECO on it, the whole sign-off of the ECO layout under each grade's configuration, then the own checks; `SIGNOFF_FLAGS=--release` applies the release bars; `make signoff-base` signs off release 1.2's layout instead |
+| `make eco-alarm-seen` | the ECO stage on release 1.2's routed layout, written as 6_alarm_seen with its netlist, GDS, scan chains and table of used spares; `make eco-picture` draws it with the used spares marked |
 | `make sensor_report` | the sensor interface's slack at each corner from the last sign-off run, into build/reports |
-| `make own-checks` | scan shift through every chain, X after reset, SLVT share, IR at the sensor's pins and the spare cells; `make own-checks-bad-inputs` shows each of them failing on a bad input |
-| `make spare-cells` | the spare groups of the routed layout (or `SPARE_DEF=...`) against the plan: mix, count, reach, ties and places |
+| `make own-checks` | scan shift through every chain, X after reset, SLVT share, IR at the sensor's pins and the spare cells, on release 1.2's layout; `make eco-own-checks` on the ECO's; `make own-checks-bad-inputs` and `make eco-own-checks-bad-inputs` show each of them failing on a bad input |
+| `make spare-cells` | the spare groups of the routed layout (or `SPARE_DEF=...`) against the plan: mix, count, reach, ties and places; with `SPARE_USED=...`, the spares that a fix used apart from the rest |
 | `make spare_pictures` | the placed and the routed layout with each spare group marked, into build/flow |
 | `make leakage` | typical-corner leakage of the routed netlist (or `LEAKAGE_NETLIST=...`), in all and of the spares |
-| `make views` | the hand-off views of the routed block into build/views (GDS, abstract LEF, Liberty per corner, netlist, SPEF, an SDC per grade); `make check_views` and `make check_views_alarm` check them |
+| `make views` | the hand-off views of the ECO layout into build/views (GDS, abstract LEF, Liberty per corner, netlist, SPEF, an SDC per grade); `make check_views` and `make check_views_alarm` check them |
 | `make path_report` | the worst paths of the last sign-off run, inner and by port group, into build/reports |
-| `make eco` | the ECO stage: hold and slew repaired on the routed database, written as 6_eco with its GDS; the spares stay in place |
+| `make eco` | the repair ECO: hold and slew repaired on the routed database with new buffers, written as 6_eco with its GDS (not part of release 1.3) |
 | `make model` | the Murphi models of the L2 messages and of the pipeline (needs Debian's rumur; outside CI) |
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in tools/,
@@ -153,7 +184,8 @@ from where they are installed.
 | model/ | Python reference model, trace check and Murphi models |
 | constraints/ | SDC by mode |
 | flow/ | layout settings and scripts |
-| signoff/ | sign-off configuration of each grade, their common settings and locked limits |
+| signoff/ | sign-off configuration of each grade for release 1.2's layout and for the ECO's, their common settings and locked limits |
+| eco/ | the alarm-seen ECO: RTL, testbench and design-file patches, the ECO stage, its make include and the digest of its start layout |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | run table, run records and recorded sign-off figures |
 | scripts/, tests/ | own checks and their test inputs |
