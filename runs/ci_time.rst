@@ -124,5 +124,7 @@ Not checked
   (``make ci CI_STEPS="reset-x ci-model"`` with the patched AHB registers): make ci ended with exit 2,
   and the model tests still ran to their end. A failure of the function checks or the layout in a full
   run was not tried.
-- The ECO configuration has no CI step yet. Its step can join CI_STEPS and wait for ci-function-1ghz, so
-  that it shares the function cores.
+- The ECO configuration's design and bench joined CI as the step ci-eco, after ci-function-1ghz on the
+  function cores. On 1d79bdd, .ci/run with that step passed in 569 s (9.5 min) with ``CI_CORES=8``, on a
+  fresh clone with an empty HOME, while the release run of version 1.3 ran its views and reports beside it.
+  Its steps were not timed one by one.

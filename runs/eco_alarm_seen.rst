@@ -83,6 +83,23 @@ moved or resized, fill included. A first try that held the changed nets to M2 to
 not keep M5 to M7 out (the detailed router still used them), and with the detailed router's own top layer
 at M4 it marked every older wire above M4 (432,635 markers), so the change routes on the flow's layers.
 
+Layers
+------
+
+A frozen check with every layer listed, run on run R's layout from a copy of the 900 MHz configuration
+(build/layers.toml, not committed), gives the layers that the change uses. Each count is the nets with a
+wire or via changed on that layer:
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ==========
+M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7     V7 to M9
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ==========
+45     45     48     46     46     30     30     23     23     9      9      5      5      0
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ==========
+
+So the fix needs new masks for M1 to M7 and V1 to V6. M7 carries five nets, four of them from an input
+buffer near the west edge to group 21 (up to 50 um away) and the fifth a hold buffer's output on the scan
+chain. Most of the other nets stay on M1 to M4.
+
 .. image:: toliara_l1d_alarm_seen.png
 
 The routed layout of run R with every spare group in red and the 24 spares that the fix used in blue.

@@ -24,7 +24,7 @@ signoff/toliara_l1d_eco.toml at 1.111 ns and signoff/toliara_l1d_1ghz_eco.toml a
 SIGNOFF PASS with every check passed, the frozen check among them, and nothing pending. The own checks passed
 on the ECO layout, and the hand-off views were written from it and passed their checks. All figures below come
 from run R unless a row says otherwise. runs/release_1_3.rst gives the release run and runs/eco_alarm_seen.rst
-the ECO.
+the ECO. The commits after 7ab5123 hold records and documents only.
 
 | Target (requirements) | Limit | 900 MHz | 1.0 GHz | Source |
 |---|---|---|---|---|
@@ -45,7 +45,7 @@ the ECO.
 | Router, DRC, LVS | clean | DRC and LVS pass | same layout | release sign-off, run R |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | release sign-off, run R |
 | Mutants | 26 of 30, 14 of 20 in control | 96.7% and 95.0% caught | 96.7% and 95.0% caught | release sign-off, run R |
-| Sensor alarm to its synchronizer | within one fabric_clk period, 2.222 ns | see runs/release_1_3.rst | see runs/release_1_3.rst | `make sensor_report`, run R |
+| Sensor alarm to its synchronizer | within one fabric_clk period, 2.222 ns | +2.02 ns at SS | +2.02 ns at SS | `make sensor_report`, run R; `make check_views_alarm` on its views |
 
 Power at the workload is 71.35 mW (memories 62.3 mW) at 900 MHz and 75.6 mW (memories 65.6 mW) at 1.0 GHz,
 both estimates (see below).
@@ -76,7 +76,8 @@ the rest moved by under 2 ps or 0.01 mW.
 Closed: the alarm-seen flag with its interface note, RTL and testbench patches, the ECO stage and its
 sign-off at both grades under the release bars, the new test (which fails on release 1.2's RTL, make
 eco-test-fails-on-1.2 in run R), coverage in CI, and CI's running time (12.0 min on 6 cores, against
-28.6 min, runs/ci_time.rst). Everything that release 1.2 closed stays closed.
+28.6 min, runs/ci_time.rst; with the ECO's bench added, 9.5 min on 8 cores for 1d79bdd). Everything that
+release 1.2 closed stays closed.
 
 Open or estimated:
 
@@ -84,15 +85,16 @@ Open or estimated:
   specification's estimates, so the power, the IR drop and every path through a memory are estimates.
 - The IR analysis assumes a bump lattice (50 um pitch, a VDD and a VSS bump within 10 um of the inner
   corner) until the core's bump map exists.
-- The sensor's view gives the alarm no arc, so sign-off's timing drops its bound (the timer names the pin no
-  start point of its own, STA-1554); make sensor_report and make check_views_alarm time it.
+- The sensor's view gives the alarm no arc, so the timer warns that its pin is no start point of its own
+  (STA-1554) and times the bound from it as an inner pin; make sensor_report and make check_views_alarm
+  time the path against the bound.
 - The clock gates sit at the tree builder's last buffer level and were not moved higher in the tree.
 - Two drawn mutants survive within the bars at both periods (Toliara-L1D specification, section
   Verification).
 - A hand-made fault of the ECO logic (the clear ignoring hready) passes the new test, because no case
-  writes 0 to SENSOR_STATUS behind a waiting core-domain access. The spare groups placed after global
-  placement and the SLVT that this cost (release 1.2) stay as they were, since release 1.3 keeps release
-  1.2's base layers.
+  writes 0 to SENSOR_STATUS behind a waiting core-domain access (runs/eco_alarm_seen.rst).
+- The spare groups placed after global placement and the SLVT that this cost (release 1.2) stay as they
+  were, since release 1.3 keeps release 1.2's base layers.
 - After the ECO, 301 of the 7,010 registers have no whole spare group within 30 um (47.4 um at worst):
   the groups that gave buffers still hold their logic cells.
 
@@ -138,9 +140,9 @@ Release 1.3, from a clean checkout of commit 7ab5123 with an empty build folder,
 
 | Command | What it does | Time in run R |
 |---|---|---|
-| `make signoff SIGNOFF_FLAGS=--release` | synthesis and release 1.2's layout to GDS, its DEF checked against run P's digest, the patched sources and their synthesis, the ECO stage, the sign-off of both ECO configurations side by side under the release bars, then the own checks on the ECO layout | see runs/release_1_3.rst |
-| `make views check_views check_views_bad_inputs check_views_alarm check_views_alarm_bad_input` | the hand-off views of the ECO layout into build/views, with the SDC of each grade, and their checks | see runs/release_1_3.rst |
-| `make eco-own-checks-bad-inputs`, `make eco-test-fails-on-1.2` | each own check failing on its bad input with the ECO's files, and the new test failing on release 1.2's RTL | see runs/release_1_3.rst |
+| `make signoff SIGNOFF_FLAGS=--release` | synthesis and release 1.2's layout to GDS, its DEF checked against run P's digest, the patched sources and their synthesis, the ECO stage, the sign-off of both ECO configurations side by side under the release bars, then the own checks on the ECO layout | 47.6 min (sign-off 42 min, both grades at 7 jobs each) |
+| `make views check_views check_views_bad_inputs check_views_alarm check_views_alarm_bad_input` | the hand-off views of the ECO layout into build/views, with the SDC of each grade, and their checks | 4.0 min |
+| `make eco-own-checks-bad-inputs`, `make eco-test-fails-on-1.2` | each own check failing on its bad input with the ECO's files, and the new test failing on release 1.2's RTL | 42 s and 97 s |
 
 Release 1.2 (f707e1c, runs/release_1_2.rst), release 1.1 (3140dfa, runs/release_1_1.rst) and release 1.0
 (9428903, 900 MHz alone, runs/release.rst) stay buildable from their own commits the same way: `make signoff
