@@ -25,17 +25,17 @@ release bars, and ran the own checks on the ECO layout. The rebuilt netlist and 
 byte for byte run P's, and the ECO's DEF and netlist byte for byte run Q's. The views, the bad inputs and
 the test on release 1.2's RTL ran beside the sensor reports.
 
-=======================================  ==========
+=======================================  ===========
 Step                                     Time
-=======================================  ==========
-synthesis, layout, ECO, own checks      about 5 min
-sign-off of both grades, -j 7 each,      42 min
-side by side
+=======================================  ===========
+synthesis, layout, ECO and own checks    about 5 min
+sign-off of both grades side by side,    42 min
+7 jobs each
 make signoff in all                      47.6 min
 views and their checks                   4.0 min
 own checks' bad inputs                   42 s
 new test on release 1.2's RTL            97 s
-=======================================  ==========
+=======================================  ===========
 
 Verdicts
 --------
