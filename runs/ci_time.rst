@@ -127,4 +127,5 @@ Not checked
 - The ECO configuration's design and bench joined CI as the step ci-eco, after ci-function-1ghz on the
   function cores. On 1d79bdd, .ci/run with that step passed in 569 s (9.5 min) with ``CI_CORES=8``, on a
   fresh clone with an empty HOME, while the release run of version 1.3 ran its views and reports beside it.
+  On f3381cf, with CI's default of all 15 cores and no other job running, it passed in 465 s (7.8 min).
   Its steps were not timed one by one.

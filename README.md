@@ -76,7 +76,7 @@ the rest moved by under 2 ps or 0.01 mW.
 Closed: the alarm-seen flag with its interface note, RTL and testbench patches, the ECO stage and its
 sign-off at both grades under the release bars, the new test (which fails on release 1.2's RTL, make
 eco-test-fails-on-1.2 in run R), coverage in CI, and CI's running time (12.0 min on 6 cores, against
-28.6 min, runs/ci_time.rst; with the ECO's bench added, 9.5 min on 8 cores for 1d79bdd). Everything that
+28.6 min, runs/ci_time.rst; with the ECO's bench added, 7.8 min on the machine's 15 cores for f3381cf). Everything that
 release 1.2 closed stays closed.
 
 Open or estimated:
