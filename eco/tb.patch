@@ -266,7 +266,7 @@ diff -ruN a/tb/toliara_l1d_tb.sv b/tb/toliara_l1d_tb.sv
        fail($sformatf("SENSOR_STATUS reads %h %s, expected code %0d, arrived, alarm %0d", value, when, code, alarm));
      end
      if (ts_alarm != alarm) begin
-@@ -2911,6 +3071,493 @@
+@@ -2911,6 +3071,506 @@
      expect_sensor(10'd100, 1'b0, "after ahb_hresetn, at code 100, threshold 48");
    endtask
  
@@ -503,6 +503,19 @@ diff -ruN a/tb/toliara_l1d_tb.sv b/tb/toliara_l1d_tb.sv
 +                sized_request(1'b0, REG_SENSOR_STATUS, 32'd0)});
 +    if (alarm_results[2].rdata != alarm_status) begin
 +      fail($sformatf("SENSOR_STATUS reads %h right behind a clear that waited behind a core-domain read",
++                     alarm_results[2].rdata));
++    end
++
++    // a write of 0 behind a core-domain read: its address phase waits with hready low while hwdata[25]
++    // is 1, and only the cycle that takes the transfer may count
++    alarm_set("before a write of 0 behind a core-domain read");
++    ahb_decoy = 1'b1;
++    ahb_burst('{sized_request(1'b0, REG_LOAD_REPLAYS, 32'd0),
++                sized_request(1'b1, REG_SENSOR_STATUS, 32'd0),
++                sized_request(1'b0, REG_SENSOR_STATUS, 32'd0)});
++    ahb_decoy = 1'b0;
++    if (alarm_results[2].rdata != (alarm_status | ALARM_SEEN)) begin
++      fail($sformatf("SENSOR_STATUS reads %h after a write of 0 that waited behind a core-domain read",
 +                     alarm_results[2].rdata));
 +    end
 +  endtask
@@ -760,7 +773,7 @@ diff -ruN a/tb/toliara_l1d_tb.sv b/tb/toliara_l1d_tb.sv
    // FORWARDING
    // Every store-buffer entry forwards every bit of its lanes to both pipes, once as 1
    // over a 0 in the array and once as 0 over a 1. The entries are held in the buffer by
-@@ -3955,6 +4602,10 @@
+@@ -3955,6 +4615,10 @@
            watchdog_cycles = cycle + 8000;
            run_forwarding();
          end

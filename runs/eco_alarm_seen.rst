@@ -187,9 +187,15 @@ still on their ties, and the ECO layout with an unused spare of group 21 lifted 
 Weaknesses and what was not checked
 -----------------------------------
 
-- A hand-made fault in which the clear ignores hready passes the new test. It would clear the flag on a
-  write of 0 to SENSOR_STATUS that waits behind a core-domain access, and no case writes 0 there. Of 17
-  such faults of the ECO logic, the other 16 fail the test. The faults are not part of sign-off's mutants.
+- Of 17 hand-made faults of the ECO logic (not part of sign-off's mutants), the testbench of release 1.3
+  caught 16. The one that passed makes the clear ignore hready: it clears the flag on a write of 0 to
+  SENSOR_STATUS whose address phase waits behind a core-domain access while hwdata[25] is 1, and no case
+  wrote 0 there. After the release the test gained that case (a write of 0 behind a read of
+  LOAD_REPLAYS, with hwdata[25] held at 1 in the idle data cycles). In a scratch simulation of
+  ``+test=alarm_seen`` the fault then failed on it (``SENSOR_STATUS reads 000102bc after a write of 0
+  that waited behind a core-domain read``) and the patched RTL passed. Run S ran sign-off's design,
+  bench, gatesim, coverage and mutants checks of both ECO configurations with the extended testbench on
+  run R's ECO layout; the figures of release 1.3 above come from the testbench of 7ab5123.
 - The status_write register has no reset: a clear that it carries out of reset meets a flag that reset
   has already cleared. reset-x and the bench's reset cases pass.
 - Lanes of misaligned transfers and hsize[1:0] = 3 are not defined by the interface note, and the bench

@@ -94,7 +94,8 @@ whole sign-off of the ECO, at 1.111 ns only, with the testbench not yet patched:
 inputs without a buffer and on the bench, and passed the frozen check and every layout and timing check.
 Q signed off both grades with --record on the ECO stage of c5aa1dd and the testbench patch of 0977d07, and R
 is release 1.3 from a fresh clone; the ECO stage wrote the same DEF in both (runs/eco_alarm_seen.rst,
-runs/release_1_3.rst).
+runs/release_1_3.rst). Run S, after the release, ran only the design, bench, gatesim, coverage and mutants
+checks of both ECO configurations on run R's layout, with the testbench's added case: all passed.
 
 Records: release_1_3 (run R, release 1.3), eco_alarm_seen (runs Q0, Q and R, the ECO), ci_time (runs CI1 to
 CI4, the running time of make ci), release_1_2 (run P, release 1.2), spares (runs N0 and N, the spare cells), release_1_1 (run M, release 1.1), grade_1ghz (runs K to L4 at 1.000 ns), release (run K, release 1.0), closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first

@@ -77,7 +77,10 @@ Closed: the alarm-seen flag with its interface note, RTL and testbench patches, 
 sign-off at both grades under the release bars, the new test (which fails on release 1.2's RTL, make
 eco-test-fails-on-1.2 in run R), coverage in CI, and CI's running time (12.0 min on 6 cores, against
 28.6 min, runs/ci_time.rst; with the ECO's bench added, 7.8 min on the machine's 15 cores for f3381cf). Everything that
-release 1.2 closed stays closed.
+release 1.2 closed stays closed. After the release, the ECO's testbench gained a case for the one
+hand-made fault of the ECO logic that release 1.3's test let pass (the clear ignoring hready); run S
+passed sign-off's design, bench, gatesim, coverage and mutants checks of both ECO configurations with it
+on run R's layout (runs/eco_alarm_seen.rst). The release figures above come from 7ab5123's testbench.
 
 Open or estimated:
 
@@ -91,8 +94,6 @@ Open or estimated:
 - The clock gates sit at the tree builder's last buffer level and were not moved higher in the tree.
 - Two drawn mutants survive within the bars at both periods (Toliara-L1D specification, section
   Verification).
-- A hand-made fault of the ECO logic (the clear ignoring hready) passes the new test, because no case
-  writes 0 to SENSOR_STATUS behind a waiting core-domain access (runs/eco_alarm_seen.rst).
 - The spare groups placed after global placement and the SLVT that this cost (release 1.2) stay as they
   were, since release 1.3 keeps release 1.2's base layers.
 - After the ECO, 301 of the 7,010 registers have no whole spare group within 30 um (47.4 um at worst):
