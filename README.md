@@ -24,7 +24,7 @@ signoff/toliara_l1d_eco.toml at 1.111 ns and signoff/toliara_l1d_1ghz_eco.toml a
 SIGNOFF PASS with every check passed, the frozen check among them, and nothing pending. The own checks passed
 on the ECO layout, and the hand-off views were written from it and passed their checks. All figures below come
 from run R unless a row says otherwise. runs/release_1_3.rst gives the release run and runs/eco_alarm_seen.rst
-the ECO. The commits after 7ab5123 hold records and documents only.
+the ECO. The commits after 7ab5123 hold records and documents, and one added case of the ECO's testbench (below).
 
 | Target (requirements) | Limit | 900 MHz | 1.0 GHz | Source |
 |---|---|---|---|---|
