@@ -159,9 +159,6 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 # The last violations are mended on the routed database by this stage (make eco), which writes 6_eco.*.
 include $(PROJECT)/flow/eco.mk
 
-# The alarm-seen flag of release 1.3, made in metal on release 1.2's routed layout (make eco-alarm-seen)
-include $(PROJECT)/eco/alarm_seen.mk
-
 routed_picture: $(FLOW_DIR)/toliara_l1d_routed.png
 
 $(FLOW_DIR)/toliara_l1d_routed.png: $(RESULTS)/6_final.def
@@ -186,7 +183,7 @@ $(SENSOR_VIEWS): $(addprefix $(PROJECT)/macros/,make_tsens_lef.py make_tsens_lib
 # at the fast one, in the mode named (make path_report REPORT_MODE=shift), at the period of CORE_PERIOD (make
 # path_report CORE_PERIOD=1111 for the 900 MHz grade). The router cannot read the sign-off
 # database, so plain OpenROAD reads it.
-REPORT_RUN ?= $(PROJECT)/build/signoff/toliara_l1d_eco
+REPORT_RUN ?= $(PROJECT)/build/signoff/toliara_l1d
 REPORT_DIR = $(PROJECT)/build/reports
 REPORT_MODE ?= func
 
@@ -239,23 +236,17 @@ leakage:
 	grep -e '^LEAKAGE' -e '^Total' -e '^Macro' -e '^Sequential' -e '^Combinational' -e '^Clock' $(REPORT_DIR)/leakage.rpt
 
 # SIGN-OFF
-# Release 1.3: release 1.2's layout rebuilt from these sources, the alarm-seen ECO on it, then the sign-off
-# command on the ECO's layout under each speed grade's configuration, the two side by side, then the
-# project's own checks on that layout, which read each run's IR results. Outside CI. Both grades must pass.
-# make signoff-base signs off release 1.2's layout instead, where the 1.0 GHz grade may stay open on the
-# items that tb/pending lists, except under the release bars.
-SIGNOFF_GRADES ?= toliara_l1d_eco toliara_l1d_1ghz_eco
+# The layout built from these sources, then the sign-off command on it under each speed grade's configuration,
+# the two side by side, then the project's own checks on that layout, which read each run's IR results.
+# Outside CI. Both grades must pass.
+SIGNOFF_GRADES ?= toliara_l1d toliara_l1d_1ghz
 SIGNOFF_CORES ?= 7
 # make signoff SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS ?= $(ALARM_CHECKS)
 
-.PHONY: signoff signoff-base signoff-grades
-signoff: eco-alarm-seen eco-synth sensor_views
-	$(MAKE) --no-print-directory signoff-grades $(SIGNOFF_CHECKS)
-
-signoff-base: gds sensor_views
-	$(MAKE) --no-print-directory signoff-grades SIGNOFF_GRADES="toliara_l1d toliara_l1d_1ghz" SIGNOFF_CHECKS=
+.PHONY: signoff signoff-grades
+signoff: gds sensor_views
+	$(MAKE) --no-print-directory signoff-grades
 
 signoff-grades:
 	@mkdir -p $(PROJECT)/build/signoff
@@ -273,7 +264,6 @@ signoff-grades:
 	  echo "verdict $$name $$verdict"; \
 	  case "$$name $$verdict $(SIGNOFF_FLAGS)" in \
 	    *" PASS "*) ;; \
-	    "toliara_l1d_1ghz OPEN ") ;; \
 	    *) failed="$$failed $$name:$$verdict";; \
 	  esac; \
 	done; \

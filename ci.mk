@@ -18,7 +18,7 @@ CI_LAYOUT_CORES = $(shell echo $$(( $(CI_CORES) > 1 ? $(CI_CORES) / 2 : 1 )))
 # STEPS
 # Every step runs beside the others, and a failing step stops only those that wait for it. A step of another
 # configuration joins CI_STEPS.
-CI_STEPS = ci-model ci-function ci-function-1ghz ci-eco ci-trace reset-x ci-layout
+CI_STEPS = ci-model ci-function ci-function-1ghz ci-trace reset-x ci-layout
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_CORES) --output-sync=target --keep-going ci-steps

@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=latency",
       "+test=resets",
-      "+test=sensor+forwarding",
+      "+test=sensor+forwarding+alarm_seen",
       "+test=review",
       "+test=random +seed=1",
       "+test=random +seed=2",

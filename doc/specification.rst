@@ -883,10 +883,10 @@ RTL status
 ==========
 
 The RTL is frozen at commit 41285d8, with STB_ENTRIES = 21 and L2_CREDITS = 4.
-Later changes to it are ECOs. The first is release 1.3's alarm-seen flag
-(SENSOR_STATUS[25]): rtl/ keeps release 1.2's AHB-Lite registers, and the
-change stands as a patch in eco/ with the testbench's, made in metal from
-the spare cells on release 1.2's routed layout. The outline is fixed with it:
+Release 1.3's alarm-seen flag (SENSOR_STATUS[25]) was made as a metal-only
+ECO on release 1.2's routed layout, with its RTL and testbench changes as
+patches (commit 7ab5123). Release 1.4 takes new base layers, so rtl/ and tb/
+now hold the flag and its tests directly. The outline stays fixed:
 
 =====================  ==========================================================
 Item                   Frozen value

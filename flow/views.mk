@@ -2,8 +2,7 @@ PROJECT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 VIEWS_RESULTS ?= $(or $(RESULTS),$(PROJECT)/build/flow/results/asap7/toliara_l1d/base)
 VIEWS_DIR ?= $(PROJECT)/build/views
-# Release 1.3's layout: release 1.2's with the alarm-seen ECO
-VIEWS_STEM ?= 6_alarm_seen
+VIEWS_STEM ?= 6_final
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_SDC = $(VIEWS_DIR)/toliara_l1d.sdc
 VIEWS_SDC_1GHZ = $(VIEWS_DIR)/toliara_l1d_1ghz.sdc
@@ -24,7 +23,7 @@ VIEWS_LAYOUT = $(VIEWS_RESULTS)/$(VIEWS_STEM).gds $(VIEWS_RESULTS)/$(VIEWS_STEM)
 # Sign-off extracts every corner afresh. Its parasitics replace the flow's only where they are newer than the
 # routed database, so that an older sign-off run never meets a newer layout. The recipes choose again when
 # they run, since the flow may have rebuilt the layout meanwhile.
-VIEWS_PARASITICS ?= $(PROJECT)/build/signoff/toliara_l1d_eco/parasitics
+VIEWS_PARASITICS ?= $(PROJECT)/build/signoff/toliara_l1d/parasitics
 views_signoff_spef = $(shell test $(VIEWS_PARASITICS)/$(1).spef -nt $(VIEWS_RESULTS)/$(VIEWS_STEM).odb \
   && echo $(VIEWS_PARASITICS)/$(1).spef)
 views_spef = $(or $(call views_signoff_spef,$(call views_upper,$(1))),$(VIEWS_RESULTS)/$(VIEWS_STEM).spef)

@@ -82,6 +82,10 @@ hand-made fault of the ECO logic that release 1.3's test let pass (the clear ign
 passed sign-off's design, bench, gatesim, coverage and mutants checks of both ECO configurations with it
 on run R's layout (runs/eco_alarm_seen.rst). The release figures above come from 7ab5123's testbench.
 
+After release 1.3, rtl/ and tb/ hold the alarm-seen flag and release 1.3's testbench (with the added case)
+directly, and main's build no longer applies the ECO's patches: `make signoff` on main builds and signs off
+a new layout from these sources. Release 1.3 and its ECO are rebuilt from commit 7ab5123 as below.
+
 Open or estimated:
 
 - The memories' timing rests on their typical-only views with a 10% derate, and their power on the
@@ -148,8 +152,7 @@ Release 1.3, from a clean checkout of commit 7ab5123 with an empty build folder,
 Release 1.2 (f707e1c, runs/release_1_2.rst), release 1.1 (3140dfa, runs/release_1_1.rst) and release 1.0
 (9428903, 900 MHz alone, runs/release.rst) stay buildable from their own commits the same way: `make signoff
 SIGNOFF_FLAGS=--release`, then `make views` with the checks that each commit holds (as above for 1.2 and
-1.1, `make views check_views check_views_bad_inputs` for 1.0). On this tree, `make signoff-base` signs off
-release 1.2's layout again with its own configurations. Their lock checks now read: `signoff lock` on a
+1.1, `make views check_views check_views_bad_inputs` for 1.0). Their lock checks now read: `signoff lock` on a
 checkout of f707e1c or of 3140dfa passes (0 of 2 locked files missing or changed), and on 9428903 fails for
 one reason alone, since it does not hold the 1.0 GHz grade's limits (1 of 2 locked files missing). Release
 1.2 reads SENSOR_STATUS[25] as 0. Release 1.1 has no forwarding test, and its sensor view still launches the
@@ -159,16 +162,15 @@ alarm from clk_out.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, its steps side by side: model tests, sources and testbench with coverage and mutants, the testbench at 1.000 ns, the ECO's patched sources and testbench, the trace check, the flow through placement with its checks, equivalence of the placed netlist and a faulty copy that must fail it, the early constraint check |
+| `make ci` | the test command, its steps side by side: model tests, sources and testbench with coverage and mutants, the testbench at 1.000 ns, the trace check, the flow through placement with its checks, equivalence of the placed netlist and a faulty copy that must fail it, the early constraint check |
 | `make gds` | synthesis, floorplan, placement, clock tree and routing into build/flow |
-| `make signoff` | `make gds`, the alarm-seen ECO on it, the whole sign-off of the ECO layout under each grade's configuration, then the own checks; `SIGNOFF_FLAGS=--release` applies the release bars; `make signoff-base` signs off release 1.2's layout instead |
-| `make eco-alarm-seen` | the ECO stage on release 1.2's routed layout, written as 6_alarm_seen with its netlist, GDS, scan chains and table of used spares; `make eco-picture` draws it with the used spares marked |
+| `make signoff` | `make gds`, the whole sign-off of the layout under each grade's configuration side by side, then the own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make sensor_report` | the sensor interface's slack at each corner from the last sign-off run, into build/reports |
-| `make own-checks` | scan shift through every chain, X after reset, SLVT share, IR at the sensor's pins and the spare cells, on release 1.2's layout; `make eco-own-checks` on the ECO's; `make own-checks-bad-inputs` and `make eco-own-checks-bad-inputs` show each of them failing on a bad input |
+| `make own-checks` | scan shift through every chain, X after reset, SLVT share, IR at the sensor's pins and the spare cells, on the routed layout; `make own-checks-bad-inputs` shows each of them failing on a bad input |
 | `make spare-cells` | the spare groups of the routed layout (or `SPARE_DEF=...`) against the plan: mix, count, reach, ties and places; with `SPARE_USED=...`, the spares that a fix used apart from the rest |
 | `make spare_pictures` | the placed and the routed layout with each spare group marked, into build/flow |
 | `make leakage` | typical-corner leakage of the routed netlist (or `LEAKAGE_NETLIST=...`), in all and of the spares |
-| `make views` | the hand-off views of the ECO layout into build/views (GDS, abstract LEF, Liberty per corner, netlist, SPEF, an SDC per grade); `make check_views` and `make check_views_alarm` check them |
+| `make views` | the hand-off views of the routed layout into build/views (GDS, abstract LEF, Liberty per corner, netlist, SPEF, an SDC per grade); `make check_views` and `make check_views_alarm` check them |
 | `make path_report` | the worst paths of the last sign-off run, inner and by port group, into build/reports |
 | `make eco` | the repair ECO: hold and slew repaired on the routed database with new buffers, written as 6_eco with its GDS (not part of release 1.3) |
 | `make model` | the Murphi models of the L2 messages and of the pipeline (needs Debian's rumur; outside CI) |
@@ -187,8 +189,7 @@ from where they are installed.
 | model/ | Python reference model, trace check and Murphi models |
 | constraints/ | SDC by mode |
 | flow/ | layout settings and scripts |
-| signoff/ | sign-off configuration of each grade for release 1.2's layout and for the ECO's, their common settings and locked limits |
-| eco/ | the alarm-seen ECO: RTL, testbench and design-file patches, the ECO stage, its make include and the digest of its start layout |
+| signoff/ | sign-off configuration of each grade, their common settings and locked limits |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | run table, run records and recorded sign-off figures |
 | scripts/, tests/ | own checks and their test inputs |
