@@ -105,16 +105,18 @@ Stage  Cycle  Work
 R      0      Request sampled into flops beside the notch-edge pins.
 A      1      CAM search of the registered VA on the pipe's own search port,
               with the match lines registered beside the pipe's tag copy.
-              Bank arbitration, tag and data macro addresses, store-buffer
-              word compare.
+              Bank arbitration and every replay decision by bank, tag macro
+              addresses, store-buffer word compare. The bank's row and the
+              loads that won it are registered beside each way cluster.
 T      2      Tag vectors AND-OR the registered match lines into four way
-              hits. Bank select inside each way cluster, way select to one
-              word, store-buffer index compare and data select, miss-queue
-              and fill compares.
-F      3      Byte-wise priority of the younger store-buffer entry, the
-              draining head, the fill register and the array, then byte
-              rotate by VA[2:0], size and sign extension, into the response
-              flops beside the pins.
+              hits. The hit way's data macro of the load's bank is enabled
+              and clocked at the end of T. Store-buffer index compare and
+              data select, miss-queue and fill compares.
+F      3      The hit way's word, selected by the registered way hits and
+              bank, then byte-wise priority of the younger store-buffer
+              entry, the draining head, the fill register and the array,
+              byte rotate by VA[2:0], size and sign extension, into the
+              response flops beside the pins.
 =====  =====  ===============================================================
 
 The CAM search sits in A, one cycle ahead of the tag read. This splits the
@@ -129,7 +131,9 @@ is allocated in that cycle.
 
 A data bank has one user a cycle, in this order: fill-beat write, store-buffer
 write, store lookup, pipe 0, pipe 1. Two loads on one bank and one row share
-the read. The tag write port serves, in order, the fill's tag write, an L2
+the read. The bank is arbitrated in A, and the macros are used one edge later,
+at the end of T, for reads and writes alike (see Data read and write
+schedule). The tag write port serves, in order, the fill's tag write, an L2
 invalidate, the victim clear of a new miss, a TLB sweep and a flush. Sweeps and
 flushes therefore never make a load replay. An L2 invalidate waits in its
 holding register while a fill writes its tag. The replay causes and their
@@ -137,6 +141,56 @@ priority are given in the port interface, section Replay causes.
 
 Two hitting loads a cycle on different banks move 16 bytes a cycle, which is
 14.4 GB/s at 1.111 ns and 16.0 GB/s at 1.000 ns.
+
+Data read and write schedule
+----------------------------
+
+Up to release 1.3 a load clocked the four data macros of its bank at the end
+of A, one a way, and T kept the word of the hit way. Three of the four words
+were thrown away, and at the workload eight data macros ran every cycle.
+From release 1.4 a load reads only the macro of its hit way, one cycle later.
+
+- The row of each bank and the loads that won it in A are registered beside
+  each way cluster. In T the way hits of each pipe, with the registered bank,
+  enable that macro's clock gate, and the macro is clocked at the end of T.
+  Two loads on one bank and one row enable the union of their hit ways. A load
+  with no way hit, or one that lost its bank in A, enables no macro. The store
+  lookup reads the old word of its hit way in the same way.
+- Every data write lands one edge later than up to release 1.3: at the end of
+  the cycle after it won its bank in A. That is the T edge of the loads that it
+  made replay, so no macro is ever read and written at one edge, and the
+  replay rule of A covers exactly the loads that would collide.
+- Fill beats are registered from the pins, win the four banks of the victim
+  way in the next cycle, move into a second beat register at its end, and are
+  written from there one cycle later, two cycles after the beat was on the
+  pins. The two beats of a line arrive back to back, so both registers are
+  needed. The write's row goes through the cluster's row register.
+- The tag vector is still written at the end of the cycle in which the second
+  beat wins the banks, one edge before that beat's data are written. A load
+  that reads the new tag is in A one cycle later at the earliest and reads its
+  data one edge after the second beat's data are written.
+- A drain write wins its bank in A and lands one edge later. Its entry is
+  released at the end of the winning cycle. A load or lookup whose data read
+  comes before the write compares with the entry in T while it is still held
+  and forwards from it, and one whose data read falls at the write's edge lost
+  its bank in A.
+- The fill register's bypass compares the first beat register in T, as up to
+  release 1.3, so which loads hit from the fill register, and with which data,
+  does not change.
+
+==========  ===========================  ====================================
+Edge        Tag macros                   Data macros
+==========  ===========================  ====================================
+end of A    read by the loads in A       written by the writes that won their
+                                         banks in the cycle before
+end of T    (none of this load's)        read at the hit way by the loads in
+                                         T that kept their bank
+==========  ===========================  ====================================
+
+What the ports show does not change: which loads hit, replay and with which
+cause, the bank order, the latency of 4 cycles, two hitting loads a cycle, and
+every rule of the Toliara-L1D port interface, section Ordering. The reference
+model and its trace checker model the ports only, so they are unchanged.
 
 Store pipe and store buffer
 ===========================
@@ -174,9 +228,11 @@ miss or a write fault replays it. All other stores are committed.
   from at most the head and one younger entry for its word.
 - A draining entry reads its PPN, sends an L2 write with the merged byte mask
   when a credit is free, and writes the whole word into its way if it still
-  has one. The L2 write may go first. The L1 write and the release of the
-  entry happen in the same cycle, so a later lookup forwards from the entry
-  until its word is in the array.
+  has one. The L2 write may go first. The entry is released in the cycle in
+  which its L1 write wins the bank, and the word lands in the array at the
+  end of the next cycle. Every lookup or load whose data read comes earlier
+  forwards from the entry, and one whose read falls at that edge has lost its
+  bank (Data read and write schedule).
 - ``st_req_ready`` is high when the free entries, less the stores accepted in
   that cycle or in A or T, number at least 2.
 
@@ -243,11 +299,12 @@ Misses, fills and invalidates
   no-allocate. Its fill ends the miss but is neither installed nor forwarded,
   because the store may already have drained and the fill's bytes are older
   than it.
-- Fill beats are registered and written one cycle later into the four banks
-  of the victim way. The tag vector (the one-hot TLB index) is written into
-  both copies with the second beat, unless the miss was marked no-allocate
-  (also by an L2 invalidate of its set and way, or by the eviction of its TLB
-  entry).
+- Fill beats are registered, win the four banks of the victim way in the
+  next cycle, and are written at the end of the cycle after that from a
+  second beat register. The tag vector (the one-hot TLB index) is written
+  into both copies in the cycle in which the second beat wins the banks,
+  unless the miss was marked no-allocate (also by an L2 invalidate of its set
+  and way, or by the eviction of its TLB entry).
 - A miss entry stays two cycles after its fill's tag write, so loads that
   read the old tag replay with line miss instead of allocating a duplicate.
 - ``l2_inv`` writes a zero vector into both tag copies at its set and way,
@@ -324,7 +381,9 @@ Each memory's clock pins sit behind a clock gate in its wrapper, enabled by
 the access (read and write pins apart on the register files). The Liberty
 views charge 1.35 pJ on every clock edge whether the macro is enabled or not,
 which made 66 of the 105 mW of the first routed block (run G). Gated, the data
-macros run half the workload's cycles and the PPN macro almost none.
+macros ran half the workload's cycles and the PPN macro almost none. From
+release 1.4 a load clocks only its hit way's data macro, so at the workload two
+data macros run a cycle instead of eight (Power).
 
 Clocks, resets and crossings
 ============================
@@ -654,6 +713,18 @@ Power
   the grid is sized for 80 mW (114 mA, 3.3 W/mm2 over the L). The tag macros
   (6.8 W/mm2), the CAM and both muxes surround the sensor.
 
+Release 1.3 drew 71.35 mW at the workload at 900 MHz and 75.60 mW at 1.0 GHz
+(sign-off of run R), of which the memories took 62.3 and 65.6 mW. Of the
+memories' share, 29.9 mW are the fixed per-instance estimates of the
+specification's limits. The rest is the clock-pin energy of the memory views,
+1.35 pJ an edge, about 2.4 mW for a pin clocked every cycle at 900 MHz. With
+each load clocking the four data macros of its bank, eight data macros ran a
+cycle (about 19 mW), the four tag macros about 10 mW, and the standard cells
+about 9 mW. Reading the hit way alone clocks two data macros a cycle, which
+should save about 14 mW at 900 MHz. The goals of release 1.4 are 60.6 mW at
+900 MHz and 64.3 mW at 1.0 GHz, 15% below release 1.3, as goals of the
+project's own sign-off configurations.
+
 In a hierarchy the drops of the levels add. This block's 2.5% is its share.
 It is measured from ideal sources at the feed points on M9 down to the cell
 pins. The drop from the bumps through the core's M8 and M9 mesh to those
@@ -677,19 +748,23 @@ Stage     Total  Path (ps)
 ========  =====  ==============================================================
 A, CAM    455    clock-to-Q 80, fan-out of a VPN bit to 32 entries 95, XNOR
                  45, 53-input AND 110, match driver and wire 100, setup 25
-A, array  625    flop to a macro address up to 150 um away, with
-                 arbitration, 350 to 570, macro setup with derate 55
-T         610    macro clock-to-out 218 + 10% = 240, AND-OR of 32 match
-                 lines 150, way-hit fan-out to 64 bits 95, way select 100,
-                 setup 25
-F         400    clock-to-Q, bypass, rotate, sign select, fan-out to 56 bits,
-                 setup
+A, array  595    flop to the row and enable registers beside a cluster up
+                 to 150 um away, with arbitration, 350 to 570, setup 25. The
+                 macro address then starts from those registers in T.
+T         580    tag clock-to-out 218 + 10% = 240, AND-OR of 32 match
+                 lines 150, way hit with the registered bank to the clock-gate
+                 enables of the clusters, up to 150 um (pipe 1's tag copy to
+                 way 0) 150, clock-gate setup with derate 40
+F         790    data clock-to-out 240, wire from the farthest cluster to the
+                 mux at C 100, cluster select by flops 50, bypass, rotate,
+                 sign select, fan-out to 56 bits and setup 400
 ========  =====  ==============================================================
 
-SLVT is allowed in the CAM. In T the data side (bank select 40, wire to C 60)
-arrives before the way hits. The store-buffer word compare is in A, and the
-index compare, which starts from the registered match lines, and the data
-select finish in T.
+SLVT is allowed in the CAM. The budget of F is 1,030 ps at 1.111 ns and about
+924 ps at 1.000 ns, so the 1.0 GHz grade has about 130 ps in F. Up to
+release 1.3, T held the way select (610 ps) and F 400 ps. The store-buffer
+word compare is in A, and the index compare, which starts from the registered
+match lines, and the data select finish in T.
 
 Port budgets
 ------------

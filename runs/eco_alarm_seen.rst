@@ -138,7 +138,7 @@ hold slack, functional, FF              +11.3 ps            +11.2 ps            
 port skew, fabric_clk, SS               --                  20.1 ps             20.1 ps
 power at the workload                   71.35 mW            71.35 mW            75.60 mW
 static IR, VDD / VSS                    1.29% / 1.55%       1.29% / 1.55%       1.39% / 1.63%
-placed cells, standard-cell area        51,232, 7,132.5     51,232, 7,132.5     same
+placed cells, cell_area_um2             51,232, 7,132.5     51,232, 7,132.5     same
 signal wire length                      672,861 um          673,831 um          same
 coverage, lines and branches            100%, 100%          100%, 100%          100%, 100%
 mutants caught, all and control         96.7%, 95.0%        96.7%, 95.0%        96.7%, 95.0%

@@ -36,7 +36,7 @@ standard cells (slvt-share count)  50,284          50,298          51,232
 spare cells and ties               --              --              570 and 60
 SLVT share                         6.1%            5.8%            9.2%
 design area, macros included       14,093.5 um2    14,098.3 um2    14,221.9 um2
-standard-cell area                 7,136.6 um2     7,141.4 um2     7,265.1 um2
+standard-cell area (flow)          7,136.6 um2     7,141.4 um2     7,265.1 um2
 utilization of the core            49.03%          49.05%          49.48%
 flow setup slack at 1.000 ns, SS   +66.7 ps        +56.4 ps        +58.7 ps
 flow hold slack, FF                +17.1 ps        +15.2 ps        +13.1 ps
@@ -47,7 +47,9 @@ leakage at TT, spares alone        --              --              0.77 uW
 leakage at TT, with the memories   3.038 mW        3.036 mW        3.063 mW
 =================================  ==============  ==============  ==============
 
-Areas, utilization, slack and overflow are the flow's final report. Cells and SLVT share are make slvt-share
+Areas, utilization, slack and overflow are the flow's final report. Its standard-cell area is the design
+area less the macros' and differs from sign-off's cell_area_um2, which reads 7,132.5 um2 for run P's
+layout (runs/release_1_2.rst); the records from release 1.4 on give sign-off's figure and name it. Cells and SLVT share are make slvt-share
 on each 6_final.v. Leakage is make leakage on each netlist, which reads the typical corner's Liberty with
 no activity (leakage needs none). The spares and ties take 81.4 um2 (the sum of their masters' sizes).
 

@@ -11,3 +11,9 @@ vars = { CORE_PERIOD = "1111" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/toliara_l1d_shift.sdc"]
+
+# POWER GOAL
+# Release 1.4 reads only the hit way's data macro: 15% below release 1.3's 71.35 mW at the workload.
+[[goal]]
+figure = "power_mw"
+max = 60.6
