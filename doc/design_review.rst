@@ -9,7 +9,9 @@ reported faults with their failing case. A second review of the fixed plan
 gave R1 to R5, and the message model later found I1. A read of the signed-off
 block's constraints, flow, views and records gave C1 to C4, and a read of
 release 1.0 gave D1 to D3, a read of release 1.1 gave D4 and D5, and a read
-of release 1.2 gave D6 and D7. The spare-cell plan had a review of its own,
+of release 1.2 gave D6 and D7, and a read of release 1.3 gave D8 and D9. The
+plan of release 1.4 (the hit-way data read) had a review of its own, from the
+requirements and that plan alone, which gave P1 and P2. The spare-cell plan had a review of its own,
 from the requirements and that plan alone, which gave S1 to S5. Every fix
 below is part of the Toliara-L1D specification.
 
@@ -334,6 +336,49 @@ result. A check marked planned has not been run.
        is left out or given other inputs.
      - runs CI2 (12.0 min on 6 cores) and CI4 (13.9 min on 4 cores), with
        the placed layout byte for byte run P's (record of runs CI1 to CI4)
+   * - P1
+     - Load L is in A in cycle k and wins bank 2 while beat 0 of a fill to
+       way 3 is on the pins. In k+1 L hits way 3 and clocks macro (way 3,
+       bank 2) at the end of k+1, the edge at which the registered beat
+       writes way 3 in all four banks: a read and a write at one edge of a
+       single-port macro, so L returns wrong data or the beat is lost. A
+       store lookup in T and a drain write collide the same way.
+     - serious
+     - Every data write lands one edge later, at the T edge of the loads
+       that it made replay in A. The fill path holds a second beat
+       register, the write's row goes through the cluster's row register,
+       and the tag write stays with the second beat. The replay rule of A
+       then covers every collision, and the ports show no change.
+     - hit-way bench runs fill_collision (loads at -3 to +3 cycles of each
+       beat, every bank and way, both pipes), store_collision and install
+       (loads 0 to 6 cycles after the second beat); the same runs fail on a
+       copy whose writes land at the old edge (make
+       hitway-bench-bad-input); the locked testbench
+   * - P2
+     - The plan locked the released testbench unchanged and also added the
+       alarm-seen test to it, which one bench cannot do.
+     - moderate
+     - The locked testbench is release 1.3's, with the alarm-seen test and
+       its monitor already in it. The tests of the hit-way read stand in a
+       bench of their own beside it.
+     - signoff lock on ef3b7bb; the hit-way bench under sign-off's
+       coverage and mutants checks, in CI
+   * - D8
+     - The README had grown to 15.7 kB with the history of four releases,
+       the ECO's cost and the spare tables, against a short README.
+     - minor
+     - The README opens with the design, the picture and the targets table
+       of the current release. Release history, the ECO's cost and the spare
+       tables stand in the run records, to which it points.
+     - README of release 1.4
+   * - D9
+     - Release 1.2's standard-cell area read 7,132.5 um2 in the ECO's
+       record and 7,265.1 um2 in the README's spare table.
+     - minor
+     - The two are different measures: sign-off's cell_area_um2 and the
+       flow's design area less the macros. Each table now names its measure,
+       and the records from release 1.4 on give sign-off's.
+     - records of the spares and of the ECO
    * - S1
      - A fix that needs a new gated register in the miss queue taps a leaf
        net of the tree nearby. Every miss-queue entry and stage register is

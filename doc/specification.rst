@@ -52,7 +52,8 @@ Unit                   Plan    Synthesis  Contents
                                           per load pipe, shared write port,
                                           AND-OR hit per pipe
 ``l1d_data``           4,500   3,198      16 data macros in four way
-                                          clusters, bank arbitration, bank
+                                          clusters, bank arbitration, row,
+                                          enable and write registers, bank
                                           select per pipe in each cluster
 ``l1d_load_pipe`` x 2  6,000   1,679 and  request register, stage control,
                                1,539      replay causes, way select, byte
@@ -105,18 +106,19 @@ Stage  Cycle  Work
 R      0      Request sampled into flops beside the notch-edge pins.
 A      1      CAM search of the registered VA on the pipe's own search port,
               with the match lines registered beside the pipe's tag copy.
-              Bank arbitration and every replay decision by bank, tag macro
-              addresses, store-buffer word compare. The bank's row and the
-              loads that won it are registered beside each way cluster.
+              Tag macro read. Bank arbitration, with each bank's row and
+              the banks each pipe won registered beside the way clusters.
+              Store-buffer word compare.
 T      2      Tag vectors AND-OR the registered match lines into four way
-              hits. The hit way's data macro of the load's bank is enabled
-              and clocked at the end of T. Store-buffer index compare and
-              data select, miss-queue and fill compares.
-F      3      The hit way's word, selected by the registered way hits and
-              bank, then byte-wise priority of the younger store-buffer
-              entry, the draining head, the fill register and the array,
-              byte rotate by VA[2:0], size and sign extension, into the
-              response flops beside the pins.
+              hits, which enable the data macro of the hit way in the won
+              bank. That macro is read at the end of the cycle.
+              Store-buffer index compare and data select, miss-queue and
+              fill compares.
+F      3      Bank select inside each way cluster and way select by the
+              registered way hits. Byte-wise priority of the younger
+              store-buffer entry, the draining head, the fill register and
+              the array, then byte rotate by VA[2:0], size and sign
+              extension, into the response flops beside the pins.
 =====  =====  ===============================================================
 
 The CAM search sits in A, one cycle ahead of the tag read. This splits the
@@ -129,68 +131,132 @@ cycle and break the rule that a store accepted in the same cycle is not seen.
 To keep T short, the word compare runs in A, with a bypass for the entry that
 is allocated in that cycle.
 
-A data bank has one user a cycle, in this order: fill-beat write, store-buffer
-write, store lookup, pipe 0, pipe 1. Two loads on one bank and one row share
-the read. The bank is arbitrated in A, and the macros are used one edge later,
-at the end of T, for reads and writes alike (see Data read and write
-schedule). The tag write port serves, in order, the fill's tag write, an L2
-invalidate, the victim clear of a new miss, a TLB sweep and a flush. Sweeps and
-flushes therefore never make a load replay. An L2 invalidate waits in its
-holding register while a fill writes its tag. The replay causes and their
-priority are given in the port interface, section Replay causes.
+A data bank has one user a cycle in stage A, in this order: fill-beat write,
+store-buffer write, store lookup, pipe 0, pipe 1. Two loads on one bank and one
+row share the bank. The macro accesses follow one edge later, as described
+under Hit-way read below. The tag write port serves, in order, the fill's tag
+write, an L2 invalidate, the victim clear of a new miss, a TLB sweep and a
+flush. Sweeps and flushes therefore never make a load replay. An L2 invalidate
+waits in its holding register while a fill writes its tag. The replay causes
+and their priority are given in the port interface, section Replay causes.
 
 Two hitting loads a cycle on different banks move 16 bytes a cycle, which is
 14.4 GB/s at 1.111 ns and 16.0 GB/s at 1.000 ns.
 
-Data read and write schedule
-----------------------------
+Hit-way read
+------------
 
-Up to release 1.3 a load clocked the four data macros of its bank at the end
-of A, one a way, and T kept the word of the hit way. Three of the four words
-were thrown away, and at the workload eight data macros ran every cycle.
-From release 1.4 a load reads only the macro of its hit way, one cycle later.
+A load reads only the data macro of its hit way. Release 1.3 and earlier
+clocked all four macros of the load's bank at the end of stage A and chose the
+way in T, so three of every four words read were thrown away. The bank is
+still arbitrated in stage A, with the same order and the same replay
+decisions, but no data macro is clocked at the end of A. The row of each bank
+and the banks that each pipe won are registered beside the way clusters
+instead.
 
-- The row of each bank and the loads that won it in A are registered beside
-  each way cluster. In T the way hits of each pipe, with the registered bank,
-  enable that macro's clock gate, and the macro is clocked at the end of T.
-  Two loads on one bank and one row enable the union of their hit ways. A load
-  with no way hit, or one that lost its bank in A, enables no macro. The store
-  lookup reads the old word of its hit way in the same way.
-- Every data write lands one edge later than up to release 1.3: at the end of
-  the cycle after it won its bank in A. That is the T edge of the loads that it
-  made replay, so no macro is ever read and written at one edge, and the
-  replay rule of A covers exactly the loads that would collide.
-- Fill beats are registered from the pins, win the four banks of the victim
-  way in the next cycle, move into a second beat register at its end, and are
-  written from there one cycle later, two cycles after the beat was on the
-  pins. The two beats of a line arrive back to back, so both registers are
-  needed. The write's row goes through the cluster's row register.
-- The tag vector is still written at the end of the cycle in which the second
-  beat wins the banks, one edge before that beat's data are written. A load
-  that reads the new tag is in A one cycle later at the earliest and reads its
-  data one edge after the second beat's data are written.
-- A drain write wins its bank in A and lands one edge later. Its entry is
-  released at the end of the winning cycle. A load or lookup whose data read
-  comes before the write compares with the entry in T while it is still held
-  and forwards from it, and one whose data read falls at the write's edge lost
-  its bank in A.
-- The fill register's bypass compares the first beat register in T, as up to
-  release 1.3, so which loads hit from the fill register, and with which data,
-  does not change.
+- In stage T each way hit is ANDed with the pipe's registered bank and
+  enables the macro of that way and bank through the clock gate in its
+  wrapper. The macro is read at the end of T at the registered row.
+- Two loads on one bank and one row enable the union of their hit ways. A
+  load that hit no way, or that lost its bank, enables no macro.
+- The store lookup in pipe 1's slot reads the old word of its hit way in the
+  same way.
+- In stage F each cluster selects each pipe's bank, and each pipe selects its
+  hit way by the way hits registered at the end of T. Both selects are AND-OR
+  gates driven by one-hot flops.
 
-==========  ===========================  ====================================
-Edge        Tag macros                   Data macros
-==========  ===========================  ====================================
-end of A    read by the loads in A       written by the writes that won their
-                                         banks in the cycle before
-end of T    (none of this load's)        read at the hit way by the loads in
-                                         T that kept their bank
-==========  ===========================  ====================================
+Every write into the data arrays lands at the end of the cycle after the one
+in which it takes its bank in stage A, one edge later than in release 1.3.
+That edge is the stage-T edge of the loads that lost the bank to the write,
+and these loads read nothing, so no macro is read and written at one edge.
+The replay rule of stage A therefore stays as it was. A load also sees the
+same array contents as before, because every write that took its bank before
+the load's stage A has landed by the load's read, and no later write has.
+
+The table gives the schedule for a load in stage A in cycle k, a fill whose
+beat 0 is on the pins in cycle p, and a drain write granted in cycle w. An
+edge is named by the cycle that it ends.
+
+=================================  ===========  ==============  ===============
+Access                             Bank taken   Data macro      Tag macro
+=================================  ===========  ==============  ===============
+load or store lookup               k            read at k+1     read at k
+fill beat 0, on the pins in p      p+1          written at p+2
+fill beat 1, on the pins in p+1    p+2          written at p+3  written at p+2
+drain                              w            written at w+1
+=================================  ===========  ==============  ===============
+
+We worked through each case as follows.
+
+- Fill beats. Loads in stage A in cycles p+1 and p+2 lose their bank to the
+  beats and read nothing at the edges of the writes. A load in A in cycle p
+  reads at the end of p+1, before beat 0 lands. The fill bypass still
+  compares the fill register with the loads in stage T, so the loads that
+  take bytes from the fill register, and the bytes they take, are as before.
+- Tag write. The tag vector is still written with beat 1 in the fill
+  register, at the end of p+2. A load that reads the new tag is in stage A in
+  p+3 or later and reads its data at the end of p+4 or later, after beat 1 has
+  landed. The load in A in p+2 reads the tag at the edge that writes it, but
+  it has lost its bank to beat 1.
+- Drain. The entry is released at the end of w at the earliest, or later if
+  its L2 write is still waiting, and its word lands at the end of w+1. A load
+  or lookup in stage A in cycle k < w is in stage T no later than w, while the
+  entry is still held, and forwards from it. Its read at the end of k+1 sees
+  the old word. One in A in w loses the bank if it reads the drained word.
+  One in A in k > w reads at the end of k+1, after the word has landed. No
+  write to a load's macro can land between its tag read and its data read,
+  since such a write would have taken the load's bank.
+- Store lookup. It is treated as a load and forwards from the draining head
+  only. A lookup that loses its bank to a fill beat or a drain is retried as
+  before.
+- L2 invalidate, victim clear and TLB sweep. These write tags only. Way
+  records still see a clear one cycle late, so a drain granted in the cycle
+  after the clear now lands two edges after it, in a line that is invalid.
+  The first beat of a new fill of that set and way lands no earlier than five
+  edges after that (read sent four cycles after the allocation at the
+  earliest, beat 0 on the pins one cycle after the read).
+- Core reset. The write enables, the banks won and the bank selects are
+  reset at the first edge with core_rst_n low, so no data macro is clocked at
+  a later edge of the reset, except through the test enable of its clock
+  gate. A write that took its bank in the cycle before still lands at that
+  first edge. The tags are cleared after the reset, so the contents of the
+  data arrays do not matter.
+
+=====================  =======  ===========  ================================
+Register               Flops    Loaded       Content
+=====================  =======  ===========  ================================
+bank row               4 x 7    end of A     drain row, else the winning
+                                             read's row
+fill beat and row      256 + 7  end of A     the beat in the fill register
+drain word             64       end of A     the granted drain's word
+write enables, each    4 x 5    every cycle  fill into the way, drain into
+cluster                                      each bank
+banks won, each        4 x 8    every cycle  banks won in A by pipe 0 and
+cluster                                      pipe 1, for T
+bank selects, each     4 x 8    every cycle  the same bits a cycle later,
+cluster                                      for F
+way hits, each pipe    2 x 4    end of T     the four way hits, for F
+=====================  =======  ===========  ================================
+
+A fill beat has a row register of its own because a drain into another way
+may take one of the beat's banks in the same cycle. The cluster registers are
+copied into each cluster, so that every enable and select comes from a flop
+beside its macros. The flops that held each pipe's selected word for F (2 x
+64), the stage-T bank selects (2 x 4) and the way-hit flag and way number (2 x
+3) are gone, which leaves 305 flops more than release 1.3. ``make synth``
+counts 7,317 registers and 39,803 cells, against 7,012 and 38,537 for
+release 1.3's RTL with the same script.
+
+The stage-A enable rule reads the bank alone, so a misaligned load or one
+without read permission that hits a way still reads its macro. This costs
+power only, and keeps the fault conditions off the enable path.
 
 What the ports show does not change: which loads hit, replay and with which
 cause, the bank order, the latency of 4 cycles, two hitting loads a cycle, and
 every rule of the Toliara-L1D port interface, section Ordering. The reference
-model and its trace checker model the ports only, so they are unchanged.
+model and its trace checker model the ports alone, so they are unchanged. The
+pipeline model and a testbench of its own check this read (section
+Verification).
 
 Store pipe and store buffer
 ===========================
@@ -229,10 +295,10 @@ miss or a write fault replays it. All other stores are committed.
 - A draining entry reads its PPN, sends an L2 write with the merged byte mask
   when a credit is free, and writes the whole word into its way if it still
   has one. The L2 write may go first. The entry is released in the cycle in
-  which its L1 write wins the bank, and the word lands in the array at the
-  end of the next cycle. Every lookup or load whose data read comes earlier
-  forwards from the entry, and one whose read falls at that edge has lost its
-  bank (Data read and write schedule).
+  which its L1 write takes its bank, or later while the L2 write waits, and
+  the word lands in the array at the end of the next cycle. Every load or
+  lookup that reads the array before that edge is in stage T while the entry
+  is held, so it forwards from the entry (section Hit-way read).
 - ``st_req_ready`` is high when the free entries, less the stores accepted in
   that cycle or in A or T, number at least 2.
 
@@ -299,12 +365,13 @@ Misses, fills and invalidates
   no-allocate. Its fill ends the miss but is neither installed nor forwarded,
   because the store may already have drained and the fill's bytes are older
   than it.
-- Fill beats are registered, win the four banks of the victim way in the
-  next cycle, and are written at the end of the cycle after that from a
-  second beat register. The tag vector (the one-hot TLB index) is written
-  into both copies in the cycle in which the second beat wins the banks,
-  unless the miss was marked no-allocate (also by an L2 invalidate of its set
-  and way, or by the eviction of its TLB entry).
+- Fill beats are registered, take all four banks in the next cycle, and are
+  written into the four banks of the victim way at the end of the cycle after
+  that, from a second beat register. The tag vector (the one-hot TLB index) is
+  written into both copies in the cycle in which the second beat takes the
+  banks, one edge before that beat's data land, unless the miss was marked
+  no-allocate (also by an L2 invalidate of its set and way, or by the eviction
+  of its TLB entry).
 - A miss entry stays two cycles after its fill's tag write, so loads that
   read the old tag replay with line miss instead of allocating a duplicate.
 - ``l2_inv`` writes a zero vector into both tag copies at its set and way,
@@ -380,10 +447,13 @@ relies on it. Pins are on M4 along the west edge of each macro and need about
 Each memory's clock pins sit behind a clock gate in its wrapper, enabled by
 the access (read and write pins apart on the register files). The Liberty
 views charge 1.35 pJ on every clock edge whether the macro is enabled or not,
-which made 66 of the 105 mW of the first routed block (run G). Gated, the data
-macros ran half the workload's cycles and the PPN macro almost none. From
-release 1.4 a load clocks only its hit way's data macro, so at the workload two
-data macros run a cycle instead of eight (Power).
+which made 66 of the 105 mW of the first routed block (run G). Gated, the PPN
+macro runs almost never. In release 1.3 a load clocked the four macros of its
+bank, so at the workload's two loads a cycle each data macro ran half the
+cycles. Since release 1.4 a load clocks only its hit way's macro (section
+Hit-way read), two data macros a cycle instead of eight. We expect this to
+save about 14 mW at the workload at 900 MHz, which no layout of this RTL has
+measured yet.
 
 Clocks, resets and crossings
 ============================
@@ -741,30 +811,37 @@ Stage budgets
 -------------
 
 A core_clk stage has 1,111 - 30 = 1,081 ps, and the 5% derate leaves
-1,081 / 1.05, about 1,030 ps of path.
+1,081 / 1.05, about 1,030 ps of path. At 1.000 ns the same gives about 924 ps.
 
 ========  =====  ==============================================================
 Stage     Total  Path (ps)
 ========  =====  ==============================================================
 A, CAM    455    clock-to-Q 80, fan-out of a VPN bit to 32 entries 95, XNOR
                  45, 53-input AND 110, match driver and wire 100, setup 25
-A, array  595    flop to the row and enable registers beside a cluster up
-                 to 150 um away, with arbitration, 350 to 570, setup 25. The
-                 macro address then starts from those registers in T.
-T         580    tag clock-to-out 218 + 10% = 240, AND-OR of 32 match
-                 lines 150, way hit with the registered bank to the clock-gate
-                 enables of the clusters, up to 150 um (pipe 1's tag copy to
-                 way 0) 150, clock-gate setup with derate 40
-F         790    data clock-to-out 240, wire from the farthest cluster to the
-                 mux at C 100, cluster select by flops 50, bypass, rotate,
-                 sign select, fan-out to 56 bits and setup 400
+A, array  595    flop to the row and enable registers beside a cluster up to
+                 150 um away, with arbitration, 350 to 570, setup 25
+T         595    tag macro clock-to-out 218 + 10% = 240, AND-OR of 32 match
+                 lines 150, way hit with the won bank to the data macros'
+                 clock gates and chip enables up to 150 um away (pipe 1's
+                 tag copy to way 0) 150, macro setup with derate 55
+F         790    data macro clock-to-out 240, bank select in the cluster by
+                 flops 50, wire from the farthest cluster to C 100, then way
+                 select, bypass, rotate, sign select, fan-out to 56 bits and
+                 setup 400
 ========  =====  ==============================================================
 
-SLVT is allowed in the CAM. The budget of F is 1,030 ps at 1.111 ns and about
-924 ps at 1.000 ns, so the 1.0 GHz grade has about 130 ps in F. Up to
-release 1.3, T held the way select (610 ps) and F 400 ps. The store-buffer
-word compare is in A, and the index compare, which starts from the registered
-match lines, and the data select finish in T.
+SLVT is allowed in the CAM. F is the longest stage since release 1.4, and it
+leaves about 130 ps at 1.000 ns. The macro address, row and write data come
+from flops in T, so they have the whole cycle. The store-buffer word compare
+is in A, and the index compare, which starts from the registered match lines,
+and the data select finish in T.
+
+The synthesis of ``make synth``, with ideal clocks and wires estimated from
+fan-out, at 1.000 ns, gives these slacks on the new paths: +157 ps from a
+data macro to the response flops, +125 ps from the way-hit flops to the
+response flops, +244 ps to a data macro's clock gate and +120 ps into the
+row and enable registers. Release 1.3's RTL gave +51 ps into a data macro's
+address in the same synthesis. These are estimates before any layout.
 
 Port budgets
 ------------
@@ -961,7 +1038,9 @@ The RTL is frozen at commit 41285d8, with STB_ENTRIES = 21 and L2_CREDITS = 4.
 Release 1.3's alarm-seen flag (SENSOR_STATUS[25]) was made as a metal-only
 ECO on release 1.2's routed layout, with its RTL and testbench changes as
 patches (commit 7ab5123). Release 1.4 takes new base layers, so rtl/ and tb/
-now hold the flag and its tests directly. The outline stays fixed:
+now hold the flag and its tests directly. Release 1.4 also reads only the hit
+way's data macro (section Hit-way read), with no change at the ports. The
+outline stays fixed:
 
 =====================  ==========================================================
 Item                   Frozen value

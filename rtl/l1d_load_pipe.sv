@@ -44,7 +44,7 @@ module l1d_load_pipe #(
   output logic [31:0]      tag_match,
   input  logic [3:0]       way_hit,
 
-  // DATA ARRAYS
+  // DATA ARRAYS, STAGES A TO F
   output logic             data_read_valid,
   output logic [8:0]       data_read_word,
   output logic             data_lookup,
@@ -262,21 +262,9 @@ module l1d_load_pipe #(
 
   assign older_mask = forward_old_mask | {8{t_fill_hit}};
 
-  // STAGE T: WAY SELECT
-  logic [63:0] array_data;
-  logic        t_way_hit;
-  logic [1:0]  t_way;
+  // STAGE T: CLEARS IN FLIGHT
   logic [3:0]  t_clear;
 
-  always_comb begin
-    array_data = '0;
-    for (int way = 0; way < 4; way++) begin
-      array_data = array_data | ({64{way_hit[way]}} & way_word[way]);
-    end
-  end
-
-  assign t_way_hit = |way_hit;
-  assign t_way = {way_hit[3] || way_hit[2], way_hit[3] || way_hit[1]};
   assign t_clear = (clear_valid && clear_set == t_va[11:6] && (!clear_by_index || clear_index == t_index)) ? clear_ways : 4'd0;
 
   // STAGE T: LANE SELECTS FOR STAGE F
@@ -299,14 +287,12 @@ module l1d_load_pipe #(
   logic        f_misaligned;
   logic        f_tlb_miss;
   logic        f_no_permission;
-  logic        f_way_hit;
-  logic [1:0]  f_way;
+  logic [3:0]  f_hits;
   logic        f_bank_lost;
   logic        f_fill_hit;
   logic [7:0]  f_shift;
   logic [7:0]  f_keep;
   logic [7:0]  f_sign_lane;
-  logic [63:0] f_array_data;
   logic [63:0] f_younger_data;
   logic [7:0]  f_younger_mask;
   logic [63:0] f_older_data;
@@ -331,11 +317,9 @@ module l1d_load_pipe #(
     f_misaligned    <= t_misaligned;
     f_tlb_miss      <= t_valid && !tlb_hit;
     f_no_permission <= t_valid && !search_read_ok;
-    f_way_hit       <= t_way_hit;
-    f_way           <= t_way;
+    f_hits          <= way_hit;
     f_bank_lost     <= bank_lost;
     f_fill_hit      <= t_fill_hit;
-    f_array_data    <= array_data;
     f_younger_data  <= forward_data;
     f_younger_mask  <= forward_mask;
     f_older_data    <= older_data;
@@ -352,6 +336,23 @@ module l1d_load_pipe #(
       f_lookup <= t_lookup;
     end
   end
+
+  // STAGE F: WAY SELECT
+  // Only the hit way's macro is read, at the end of stage T, so its word is selected here by the way
+  // hits registered at that edge.
+  logic [63:0] array_data;
+  logic        f_way_hit;
+  logic [1:0]  f_way;
+
+  always_comb begin
+    array_data = '0;
+    for (int way = 0; way < 4; way++) begin
+      array_data = array_data | ({64{f_hits[way]}} & way_word[way]);
+    end
+  end
+
+  assign f_way_hit = |f_hits;
+  assign f_way = {f_hits[3] || f_hits[2], f_hits[3] || f_hits[1]};
 
   // STAGE F: OUTCOME
   logic       array_hit;
@@ -396,7 +397,7 @@ module l1d_load_pipe #(
       end else if (f_older_mask[lane]) begin
         merged[8*lane +: 8] = f_older_data[8*lane +: 8];
       end else begin
-        merged[8*lane +: 8] = f_array_data[8*lane +: 8];
+        merged[8*lane +: 8] = array_data[8*lane +: 8];
       end
     end
   end

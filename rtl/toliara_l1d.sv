@@ -365,6 +365,7 @@ module toliara_l1d #(
     .drain_word   (drain_l1_word),
     .drain_data   (drain_l1_data),
     .drain_grant  (drain_l1_grant),
+    .way_hit      (way_hit),
     .bank_lost    (bank_lost),
     .way_word     (way_word)
   );

@@ -115,3 +115,28 @@ own-checks-bad-inputs:
 	fi; \
 	if [ -n "$$passed" ]; then echo "passed on a bad input:$$passed"; exit 1; fi; \
 	echo "every own check failed on its bad input"
+
+# HIT-WAY BENCH ON A FAULTY DESIGN
+# The hit-way bench must fail on a copy of the RTL whose data writes land at the old edge. Its runs execute
+# under sign-off's coverage check, where the locked testbench runs too, so the runs of this bench are judged
+# from their own logs.
+HITWAY_BAD_DIR = $(PROJECT)/build/hitway_bad
+
+.PHONY: hitway-bench-bad-input
+hitway-bench-bad-input:
+	rm -rf $(HITWAY_BAD_DIR)
+	mkdir -p $(HITWAY_BAD_DIR)/rtl
+	patch -s -o $(HITWAY_BAD_DIR)/rtl/l1d_data.sv $(PROJECT)/rtl/l1d_data.sv $(PROJECT)/tests/cases/hitway_bad_collision.patch
+	sed 's|"rtl/l1d_data.sv"|"build/hitway_bad/rtl/l1d_data.sv"|' $(PROJECT)/design.json > $(HITWAY_BAD_DIR)/design.json
+	sed 's|^design = .*|design = "build/hitway_bad/design.json"|' $(PROJECT)/signoff/toliara_l1d.toml > $(HITWAY_BAD_DIR)/config.toml
+	-cd $(PROJECT) && signoff run build/hitway_bad/config.toml --only design,coverage --out build/hitway_bad/run \
+	  -j $(or $(CI_CORES),4) > $(HITWAY_BAD_DIR)/run.log 2>&1
+	@logs=$(HITWAY_BAD_DIR)/run/coverage/line1; \
+	test -f "$$logs/test=fill_collision,seed=1.log" || { echo "no run of the hit-way bench in $$logs"; exit 1; }; \
+	failed=0; \
+	for log in $$logs/test=*.log; do \
+	  tail -1 $$log | grep -q '^BENCH PASS' || { failed=$$((failed + 1)); \
+	    echo "fails: $$(basename $$log): $$(grep -m1 -e ERROR -e 'BENCH FAIL' $$log)"; }; \
+	done; \
+	echo "hit-way bench on the faulty design: $$failed runs failed"; \
+	test $$failed -gt 0

@@ -103,3 +103,13 @@ reason = "sensor code held for 16 sensor clock cycles, loaded by fabric_clk afte
 scheme = "synchroniser"
 from = ["u_tsens/alarm"]
 reason = "asynchronous alarm level of the sensor, into the two-flop synchronizer u_sensor_if.u_alarm_sync on fabric_clk"
+
+# HIT-WAY BENCH
+# The cases of the hit-way data read, beside the locked testbench: loads around each fill beat on every bank
+# and way, store lookups and drains on the hit way's macro, and loads right after a line is installed.
+[[extra_bench]]
+top = "l1d_hitway_tb"
+files = ["tb/l1d_bench_pkg.sv", "tests/bench/l1d_hitway_tb.sv"]
+plusargs = ["+test=fill_collision +seed=1", "+test=fill_collision +seed=2", "+test=install +seed=1",
+  "+test=install +seed=2", "+test=store_collision +seed=1", "+test=store_collision +seed=2", "+test=random +seed=1",
+  "+test=random +seed=2", "+test=random +seed=3", "+test=random +seed=4", "+test=random +seed=5"]

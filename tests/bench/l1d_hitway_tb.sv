@@ -1,0 +1,2068 @@
+`timescale 1ns/1ps
+
+module l1d_hitway_tb;
+
+  import l1d_bench_pkg::bench_random;
+  import l1d_bench_pkg::initial_word;
+  import l1d_bench_pkg::extract_load;
+  import l1d_bench_pkg::merge_bytes;
+  import l1d_bench_pkg::aligned;
+
+  localparam int PIPES      = 2;
+  localparam int LATENCY    = 4;
+  localparam int CREDITS    = 4;
+  localparam int MAX_ERRORS = 20;
+  localparam longint NEVER  = 64'sh3FFF_FFFF_FFFF_FFFF;
+
+  localparam logic [15:0] ASID = 16'h0031;
+
+  // CLOCKS
+  logic core_clk   = 1'b0;
+  logic fabric_clk = 1'b0;
+  real  period_ns  = 1.111;
+
+  initial begin
+    int period_ps;
+
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    forever begin
+      #((period_ps - period_ps / 2) / 1000.0);
+      core_clk = 1'b1;
+      #((period_ps / 2) / 1000.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // Fabric edges sit 0.3 ns off the core grid, so the two never meet
+  initial begin
+    #0.3;
+    forever begin
+      fabric_clk = 1'b1;
+      #1.111;
+      fabric_clk = 1'b0;
+      #1.111;
+    end
+  end
+
+  // DESIGN
+  logic         core_rst_n  = 1'b0;
+  logic         ahb_hresetn = 1'b0;
+  logic [7:0]   scan_out;
+
+  logic         load_valid  [PIPES] = '{default: 1'b0};
+  logic [47:0]  load_va     [PIPES] = '{default: '0};
+  logic [1:0]   load_size   [PIPES] = '{default: '0};
+  logic         load_signed [PIPES] = '{default: 1'b0};
+  logic         load_ready  [PIPES];
+  logic         resp_valid  [PIPES];
+  logic         resp_hit    [PIPES];
+  logic         resp_replay [PIPES];
+  logic [1:0]   resp_cause  [PIPES];
+  logic [63:0]  resp_data   [PIPES];
+
+  logic         st_req_valid = 1'b0;
+  logic [47:0]  st_req_va    = '0;
+  logic [63:0]  st_req_data  = '0;
+  logic [7:0]   st_req_be    = '0;
+  logic         st_req_ready;
+  logic         st_resp_valid;
+  logic         st_resp_replay;
+  logic [1:0]   st_resp_cause;
+  logic         st_sb_empty;
+
+  logic         tlbf_valid = 1'b0;
+  logic [35:0]  tlbf_vpn   = '0;
+  logic [29:0]  tlbf_ppn   = '0;
+  logic [15:0]  tlbf_attr  = '0;
+  logic         tlbf_ready;
+
+  logic         l2_req_valid;
+  logic         l2_req_write;
+  logic [41:0]  l2_req_pa;
+  logic [1:0]   l2_req_way;
+  logic [2:0]   l2_req_id;
+  logic [63:0]  l2_req_data;
+  logic [7:0]   l2_req_be;
+  logic         l2_req_credit = 1'b0;
+  logic         l2_store_ack  = 1'b0;
+  logic         l2_fill_valid = 1'b0;
+  logic [2:0]   l2_fill_id    = '0;
+  logic         l2_fill_beat  = 1'b0;
+  logic [255:0] l2_fill_data  = '0;
+  logic         l2_inv_ready;
+
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         ts_alarm;
+
+  toliara_l1d dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .fabric_clk      (fabric_clk),
+    .ahb_hresetn     (ahb_hresetn),
+    .scan_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (8'd0),
+    .scan_out        (scan_out),
+    .ld0_req_valid   (load_valid[0]),
+    .ld0_req_va      (load_va[0]),
+    .ld0_req_size    (load_size[0]),
+    .ld0_req_signed  (load_signed[0]),
+    .ld0_req_ready   (load_ready[0]),
+    .ld0_resp_valid  (resp_valid[0]),
+    .ld0_resp_hit    (resp_hit[0]),
+    .ld0_resp_replay (resp_replay[0]),
+    .ld0_resp_cause  (resp_cause[0]),
+    .ld0_resp_data   (resp_data[0]),
+    .ld1_req_valid   (load_valid[1]),
+    .ld1_req_va      (load_va[1]),
+    .ld1_req_size    (load_size[1]),
+    .ld1_req_signed  (load_signed[1]),
+    .ld1_req_ready   (load_ready[1]),
+    .ld1_resp_valid  (resp_valid[1]),
+    .ld1_resp_hit    (resp_hit[1]),
+    .ld1_resp_replay (resp_replay[1]),
+    .ld1_resp_cause  (resp_cause[1]),
+    .ld1_resp_data   (resp_data[1]),
+    .st_req_valid    (st_req_valid),
+    .st_req_va       (st_req_va),
+    .st_req_data     (st_req_data),
+    .st_req_be       (st_req_be),
+    .st_req_ready    (st_req_ready),
+    .st_resp_valid   (st_resp_valid),
+    .st_resp_replay  (st_resp_replay),
+    .st_resp_cause   (st_resp_cause),
+    .st_sb_empty     (st_sb_empty),
+    .ctx_asid        (ASID),
+    .tlbf_valid      (tlbf_valid),
+    .tlbf_op         (2'd0),
+    .tlbf_vpn        (tlbf_vpn),
+    .tlbf_asid       (ASID),
+    .tlbf_global     (1'b0),
+    .tlbf_ppn        (tlbf_ppn),
+    .tlbf_attr       (tlbf_attr),
+    .tlbf_ready      (tlbf_ready),
+    .l2_req_valid    (l2_req_valid),
+    .l2_req_write    (l2_req_write),
+    .l2_req_pa       (l2_req_pa),
+    .l2_req_way      (l2_req_way),
+    .l2_req_id       (l2_req_id),
+    .l2_req_data     (l2_req_data),
+    .l2_req_be       (l2_req_be),
+    .l2_req_credit   (l2_req_credit),
+    .l2_store_ack    (l2_store_ack),
+    .l2_fill_valid   (l2_fill_valid),
+    .l2_fill_id      (l2_fill_id),
+    .l2_fill_beat    (l2_fill_beat),
+    .l2_fill_data    (l2_fill_data),
+    .l2_inv_valid    (1'b0),
+    .l2_inv_set      (6'd0),
+    .l2_inv_way      (2'd0),
+    .l2_inv_ready    (l2_inv_ready),
+    .ahb_hsel        (1'b0),
+    .ahb_haddr       (32'd0),
+    .ahb_htrans      (2'd0),
+    .ahb_hwrite      (1'b0),
+    .ahb_hsize       (3'd2),
+    .ahb_hburst      (3'd0),
+    .ahb_hprot       (4'b0011),
+    .ahb_hmastlock   (1'b0),
+    .ahb_hready      (ahb_hreadyout),
+    .ahb_hwdata      (32'd0),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata),
+    .ts_alarm        (ts_alarm)
+  );
+
+  // RUN STATE
+  string       test_name = "fill_collision";
+  int          seed      = 1;
+  longint      cycle     = 0;                  // core_clk cycle, counted at its falling edge
+  longint      watchdog  = 20000;
+  int          errors    = 0;
+  bit          running   = 1'b0;               // block out of reset and its tags cleared
+  bit          verbose   = 1'b0;
+  bench_random stimulus;
+  bench_random l2_random;
+  bench_random idle_random;
+
+  function automatic void finish_run();
+    $display("CASE cycles=%0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish(0);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+    if (errors == MAX_ERRORS) begin
+      $display("ERROR limit of %0d reached", MAX_ERRORS);
+      finish_run();
+    end
+  endfunction
+
+  // PAGES
+  typedef struct {
+    logic [35:0] vpn;
+    logic [29:0] ppn;
+    logic        readable;
+    logic        writable;
+  } mapping_t;
+
+  mapping_t maps[$];
+  int       page_of_vpn[logic [35:0]];
+  int       pages_to_map[$];
+
+  function automatic int new_page(logic readable = 1'b1, logic writable = 1'b1);
+    mapping_t mapping;
+    int       index;
+
+    index            = maps.size();
+    mapping.vpn      = 36'h0_0004_2000 + 36'(index) * 36'h11;
+    mapping.ppn      = 30'h0018_0000 + 30'(index) * 30'h25;
+    mapping.readable = readable;
+    mapping.writable = writable;
+    maps.push_back(mapping);
+    page_of_vpn[mapping.vpn] = index;
+    return index;
+  endfunction
+
+  function automatic logic [47:0] address(int page, int set, int word, int offset = 0);
+    return {maps[page].vpn, 6'(set), 3'(word), 3'(offset)};
+  endfunction
+
+  function automatic logic [35:0] line_at(int page, int set);
+    return {maps[page].ppn, 6'(set)};
+  endfunction
+
+  function automatic int page_at(logic [47:0] va);
+    return page_of_vpn.exists(va[47:12]) ? page_of_vpn[va[47:12]] : -1;
+  endfunction
+
+  function automatic logic [41:0] physical(int page, logic [47:0] va);
+    return {maps[page].ppn, va[11:0]};
+  endfunction
+
+  // MEMORIES
+  // l2_memory is what the L2 holds, reference what every load must see
+  logic [63:0] l2_memory [logic [38:0]];
+  logic [63:0] reference [logic [38:0]];
+
+  function automatic logic [63:0] l2_word(logic [38:0] word);
+    return l2_memory.exists(word) ? l2_memory[word] : initial_word(word);
+  endfunction
+
+  function automatic logic [63:0] reference_word(logic [38:0] word);
+    return reference.exists(word) ? reference[word] : initial_word(word);
+  endfunction
+
+  // LINE MODEL
+  // Each copy of a line that a read installs, with the acceptance cycles in
+  // which a load is sure to find it. A window marks a set whose lines are all
+  // unsure, from a line miss that may have allocated a miss there until the
+  // read shows which way it took.
+  typedef struct {
+    logic [35:0] line;
+    int          way;
+    bit          certain;                      // false when the fill may have been no-allocate
+    longint      pending;                      // read seen
+    longint      since;                        // first acceptance sure to find it
+    longint      leaves;                       // first acceptance that may miss it
+    longint      gone;                         // first acceptance sure to miss it
+  } copy_t;
+
+  typedef struct {
+    logic [35:0] line;
+    longint      start;
+    longint      stop;
+  } window_t;
+
+  copy_t   copies  [64][$];
+  window_t windows [int];
+  int      set_windows [64][$];
+  int      next_window = 0;
+
+  typedef enum int {RESIDENT, ABSENT, UNSURE} view_t;
+
+  function automatic int copy_way(logic [35:0] line, longint at);
+    int set = int'(line[5:0]);
+
+    foreach (copies[set][i]) begin
+      if (copies[set][i].line == line && copies[set][i].certain
+          && copies[set][i].since <= at && at < copies[set][i].leaves) begin
+        return copies[set][i].way;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit set_window(int set, longint at);
+    foreach (set_windows[set][i]) begin
+      if (windows[set_windows[set][i]].start <= at && at <= windows[set_windows[set][i]].stop) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic view_t line_view(logic [35:0] line, longint at);
+    int set = int'(line[5:0]);
+
+    if (set_window(set, at)) begin
+      return UNSURE;
+    end
+    foreach (copies[set][i]) begin
+      if (copies[set][i].line == line && copies[set][i].pending <= at && at < copies[set][i].gone) begin
+        return (copies[set][i].certain && copies[set][i].since <= at && at < copies[set][i].leaves)
+               ? RESIDENT : UNSURE;
+      end
+    end
+    return ABSENT;
+  endfunction
+
+  function automatic void open_window(logic [35:0] line, longint start);
+    int set = int'(line[5:0]);
+
+    windows[next_window] = '{line, start, NEVER};
+    set_windows[set].push_back(next_window);
+    next_window++;
+  endfunction
+
+  // The read shows the way: the copy there is gone, and the set is settled.
+  // The victim was cleared at allocation, before the read, so its copy turns
+  // unsure a few cycles ahead of it.
+  function automatic void line_read(logic [35:0] line, int way, longint at);
+    int set = int'(line[5:0]);
+
+    foreach (set_windows[set][i]) begin
+      int id = set_windows[set][i];
+      if (windows[id].line == line && windows[id].stop == NEVER && windows[id].start <= at) begin
+        windows[id].stop = at + 1;
+      end
+    end
+    foreach (copies[set][i]) begin
+      if ((copies[set][i].way == way || copies[set][i].line == line) && copies[set][i].gone == NEVER) begin
+        if (copies[set][i].line == line && copies[set][i].certain && copies[set][i].since != NEVER
+            && !set_window(set, at - 8)) begin
+          fail($sformatf("L2 read for line %h, which is installed in way %0d", line, copies[set][i].way));
+        end
+        copies[set][i].leaves = copies[set][i].leaves < at - 3 ? copies[set][i].leaves : at - 3;
+        copies[set][i].gone   = at + 2;
+      end
+    end
+    copies[set].push_back('{line, way, 1'b0, at, NEVER, NEVER, NEVER});
+  endfunction
+
+  function automatic void line_filled(logic [35:0] line, int way, bit certain, longint last_beat);
+    int set = int'(line[5:0]);
+
+    foreach (copies[set][i]) begin
+      if (copies[set][i].line == line && copies[set][i].way == way && copies[set][i].gone == NEVER) begin
+        copies[set][i].certain = certain;
+        copies[set][i].since   = last_beat + 2;
+      end
+    end
+  endfunction
+
+  function automatic void prune_lines();
+    for (int set = 0; set < 64; set++) begin
+      for (int i = copies[set].size() - 1; i >= 0; i--) begin
+        if (copies[set][i].gone < cycle - 64) begin
+          copies[set].delete(i);
+        end
+      end
+      for (int i = set_windows[set].size() - 1; i >= 0; i--) begin
+        if (windows[set_windows[set][i]].stop < cycle - 64) begin
+          windows.delete(set_windows[set][i]);
+          set_windows[set].delete(i);
+        end
+      end
+    end
+  endfunction
+
+  // STORE RECORDS
+  typedef struct {
+    logic [38:0] word;
+    logic [7:0]  be;
+    logic [63:0] data;
+    longint      accepted;
+    bit          answered;
+    bit          replayed;
+    longint      gone;                         // st_sb_empty seen high after it
+  } store_note_t;
+
+  store_note_t store_notes[$];
+  longint      write_cycles[logic [38:0]];     // last L2 write of each word
+
+  // A store still in the buffer may supply the whole word, so a load may hit
+  // with its line absent or its bank lost; which bytes it covers is not told
+  function automatic bit store_covered(logic [38:0] word, longint at);
+    foreach (store_notes[i]) begin
+      if (store_notes[i].word == word && store_notes[i].accepted < at
+          && !store_notes[i].replayed && store_notes[i].gone > at) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit store_on_bank(logic [1:0] bank, longint at);
+    foreach (store_notes[i]) begin
+      if (store_notes[i].word[1:0] == bank && store_notes[i].accepted <= at + 1
+          && !store_notes[i].replayed && store_notes[i].gone > at) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // L2 MODEL
+  typedef struct {
+    logic [2:0]        id;
+    logic [35:0]       line;
+    logic [1:0]        way;
+    logic [1:0][255:0] beat;
+    longint            requested;
+    longint            due;                    // NEVER while the test holds it
+    longint            first_beat;
+    int                episode;
+  } read_t;
+
+  typedef struct {
+    longint      first_beat;
+    longint      last_beat;
+    logic [35:0] line;
+    int          way;
+    bit          certain;
+  } fill_note_t;
+
+  read_t      reads[$];
+  read_t      fill_now;
+  bit         second_beat = 1'b0;
+  bit         hold_fills  = 1'b0;
+  int         fill_delay_min = 2;
+  int         fill_delay_max = 12;
+  int         beat_kind[longint];              // 1 beat of a sure fill, 2 of one that may be no-allocate
+  fill_note_t fill_notes[$];
+  fill_note_t episode_fill[int];
+
+  longint     credit_due[$];                   // NEVER while held
+  bit         hold_credits = 1'b0;
+  int         credit_delay_min = 1;
+  int         credit_delay_max = 6;
+  int         credits_out = 0;
+  longint     ack_due[$];
+  int         l2_reads  = 0;
+  int         l2_writes = 0;
+
+  function automatic bit read_open(logic [35:0] line);
+    foreach (reads[i]) begin
+      if (reads[i].line == line) begin
+        return 1'b1;
+      end
+    end
+    return second_beat && fill_now.line == line;
+  endfunction
+
+  function automatic longint last_fill_of(logic [35:0] line);
+    for (int i = fill_notes.size() - 1; i >= 0; i--) begin
+      if (fill_notes[i].line == line) begin
+        return fill_notes[i].last_beat;
+      end
+    end
+    return -NEVER;
+  endfunction
+
+  function automatic void take_l2_request();
+    logic [38:0] word;
+    read_t       read;
+
+    if (!l2_req_valid) begin
+      if (l2_req_write || l2_req_pa != 0 || l2_req_way != 0 || l2_req_id != 0 || l2_req_data != 0 || l2_req_be != 0) begin
+        fail("L2 request fields not 0 while l2_req_valid is low");
+      end
+      return;
+    end
+    if (credits_out >= CREDITS) begin
+      fail($sformatf("L2 request for %h without a credit", l2_req_pa));
+    end
+    credits_out++;
+    credit_due.push_back(hold_credits ? NEVER : cycle + l2_random.between(credit_delay_min, credit_delay_max));
+
+    if (!l2_req_write) begin
+      l2_reads++;
+      if (l2_req_pa[5:0] != 0 || l2_req_be != 0 || l2_req_data != 0) begin
+        fail($sformatf("L2 read pa=%h be=%h data=%h", l2_req_pa, l2_req_be, l2_req_data));
+      end
+      foreach (reads[i]) begin
+        if (reads[i].id == l2_req_id || reads[i].line == l2_req_pa[41:6]
+            || (reads[i].line[5:0] == l2_req_pa[11:6] && reads[i].way == l2_req_way)) begin
+          fail($sformatf("L2 read id=%0d pa=%h way=%0d meets outstanding read id=%0d line=%h way=%0d",
+                         l2_req_id, l2_req_pa, l2_req_way, reads[i].id, reads[i].line, reads[i].way));
+        end
+      end
+      if (second_beat && (fill_now.id == l2_req_id || fill_now.line == l2_req_pa[41:6])) begin
+        fail($sformatf("L2 read id=%0d pa=%h while beat 1 of id %0d is still due", l2_req_id, l2_req_pa,
+                       fill_now.id));
+      end
+      read.id        = l2_req_id;
+      read.line      = l2_req_pa[41:6];
+      read.way       = l2_req_way;
+      read.requested = cycle;
+      read.due       = hold_fills ? NEVER : cycle + l2_random.between(fill_delay_min, fill_delay_max);
+      read.episode   = -1;
+      for (int b = 0; b < 2; b++) begin
+        for (int k = 0; k < 4; k++) begin
+          read.beat[b][64*k +: 64] = l2_word({read.line, 1'(b), 2'(k)});
+        end
+      end
+      reads.push_back(read);
+      if (verbose) begin
+        $display("TRACE %0d L2 read id=%0d line=%h way=%0d", cycle, read.id, read.line, read.way);
+      end
+      line_read(read.line, int'(read.way), cycle);
+    end else begin
+      l2_writes++;
+      word = l2_req_pa[41:3];
+      if (l2_req_pa[2:0] != 0 || l2_req_way != 0 || l2_req_id != 0 || l2_req_be == 0) begin
+        fail($sformatf("L2 write pa=%h way=%0d id=%0d be=%h", l2_req_pa, l2_req_way, l2_req_id, l2_req_be));
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (!l2_req_be[k] && l2_req_data[8*k +: 8] != 8'd0) begin
+          fail($sformatf("L2 write data %h has bytes outside be %h", l2_req_data, l2_req_be));
+          break;
+        end
+      end
+      if (verbose) begin
+        $display("TRACE %0d L2 write word=%h be=%h", cycle, word, l2_req_be);
+      end
+      l2_memory[word]   = merge_bytes(l2_word(word), l2_req_data, l2_req_be);
+      write_cycles[word] = cycle;
+      ack_due.push_back(cycle + l2_random.between(1, 5));
+    end
+  endfunction
+
+  function automatic void release_credits(int count);
+    foreach (credit_due[i]) begin
+      if (count > 0 && credit_due[i] == NEVER) begin
+        credit_due[i] = cycle + 1;
+        count--;
+      end
+    end
+  endfunction
+
+  // A store that lands for the line from its read to beat 0 may make the fill no-allocate
+  function automatic bit fill_uncertain(read_t read);
+    foreach (store_notes[i]) begin
+      if (store_notes[i].word[38:3] == read.line && !store_notes[i].replayed
+          && store_notes[i].accepted >= read.requested - 6 && store_notes[i].accepted <= cycle) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void drive_l2();
+    l2_req_credit = 1'b0;
+    l2_store_ack  = 1'b0;
+    l2_fill_valid = 1'b0;
+    l2_fill_id    = 3'(idle_random.next());
+    l2_fill_beat  = 1'(idle_random.next());
+    l2_fill_data  = {4{idle_random.next()}};
+
+    // credits
+    foreach (credit_due[i]) begin
+      if (credit_due[i] <= cycle) begin
+        credit_due.delete(i);
+        l2_req_credit = 1'b1;
+        credits_out--;
+        break;
+      end
+    end
+
+    // acknowledgements
+    foreach (ack_due[i]) begin
+      if (ack_due[i] <= cycle) begin
+        ack_due.delete(i);
+        l2_store_ack = 1'b1;
+        break;
+      end
+    end
+
+    // fill beats
+    if (second_beat) begin
+      bit certain = !fill_uncertain(fill_now);
+
+      l2_fill_valid     = 1'b1;
+      l2_fill_id        = fill_now.id;
+      l2_fill_beat      = 1'b1;
+      l2_fill_data      = fill_now.beat[1];
+      second_beat       = 1'b0;
+      beat_kind[cycle]  = certain ? 1 : 2;
+      if (!certain) begin
+        beat_kind[cycle - 1] = 2;
+      end
+      line_filled(fill_now.line, int'(fill_now.way), certain, cycle);
+      if (verbose) begin
+        $display("TRACE %0d L2 fill done id=%0d line=%h way=%0d certain=%0d", cycle, fill_now.id, fill_now.line,
+                 fill_now.way, certain);
+      end
+      fill_notes.push_back('{fill_now.first_beat, cycle, fill_now.line, int'(fill_now.way), certain});
+      if (fill_notes.size() > 64) begin
+        void'(fill_notes.pop_front());
+      end
+      if (fill_now.episode >= 0) begin
+        episode_fill[fill_now.episode] = fill_notes[$];
+      end
+    end else begin
+      foreach (reads[i]) begin
+        if (reads[i].due <= cycle) begin
+          fill_now            = reads[i];
+          fill_now.first_beat = cycle;
+          reads.delete(i);
+          l2_fill_valid    = 1'b1;
+          l2_fill_id       = fill_now.id;
+          l2_fill_beat     = 1'b0;
+          l2_fill_data     = fill_now.beat[0];
+          second_beat      = 1'b1;
+          beat_kind[cycle] = 1;
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // Beat 0 of the held read of a line goes out in cycle at, or as soon after as the link is free
+  function automatic bit schedule_fill(logic [35:0] line, longint at, int episode);
+    foreach (reads[i]) begin
+      if (reads[i].line == line) begin
+        reads[i].due     = at;
+        reads[i].episode = episode;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int read_way(logic [35:0] line);
+    foreach (reads[i]) begin
+      if (reads[i].line == line) begin
+        return int'(reads[i].way);
+      end
+    end
+    return -1;
+  endfunction
+
+  // TLB FILLS
+  int     tlb_page = -1;
+  longint tlb_accepted = -1;
+
+  function automatic void drive_tlb();
+    tlbf_valid = 1'b0;
+    tlbf_vpn   = 36'(idle_random.next());
+    tlbf_ppn   = 30'(idle_random.next());
+    tlbf_attr  = 16'(idle_random.next());
+    if (tlb_accepted >= 0) begin
+      if (tlbf_ready && cycle > tlb_accepted) begin
+        tlb_accepted = -1;
+        void'(pages_to_map.pop_front());
+      end
+      return;
+    end
+    if (pages_to_map.size() > 0) begin
+      tlb_page   = pages_to_map[0];
+      tlbf_valid = 1'b1;
+      tlbf_vpn   = maps[tlb_page].vpn;
+      tlbf_ppn   = maps[tlb_page].ppn;
+      tlbf_attr  = {14'd0, maps[tlb_page].writable, maps[tlb_page].readable};
+      if (tlbf_ready) begin
+        tlb_accepted = cycle;
+      end
+    end
+  endfunction
+
+  // LOADS
+  typedef enum int {
+    PROBE_NONE,
+    PROBE_FILL,                                // resident line in the fill's way, around the beats
+    PROBE_INSTALL,                             // the line being filled, after its second beat
+    PROBE_READBACK,                            // filled or stored words, read back
+    PROBE_DRAIN,                               // same way and bank as a draining store
+    PROBE_ROW,                                 // same row as a store lookup, other way
+    PROBE_OTHER,                               // other bank, must hit
+    PROBE_STORED                               // the stored word around its acceptance
+  } probe_t;
+
+  typedef struct {
+    logic [47:0] va;
+    logic [1:0]  size;
+    logic        signed_load;
+    longint      target;                       // first cycle to offer it
+    probe_t      probe;
+    int          episode;
+    bit          pair;                         // shares bank and row with the other pipe
+    int          tag;
+  } load_t;
+
+  typedef struct {
+    load_t       request;
+    longint      accepted;
+    int          page;
+    logic [41:0] pa;
+  } flight_t;
+
+  typedef struct {
+    int          pipe;
+    load_t       request;
+    longint      accepted;
+    logic        hit;
+    logic [1:0]  cause;
+    logic [63:0] data;
+    view_t       view;
+    int          way;                          // way of the line when it was sure
+  } result_t;
+
+  load_t   load_queue  [PIPES][$];
+  flight_t load_flights[PIPES][$];
+  result_t results[int];
+  result_t probe_log[$];
+  int      next_tag = 1;
+  logic [47:0] ld0_va_at [longint];
+  logic [1:0]  ld0_size_at [longint];
+  int      loads_answered = 0;
+  int      load_hits = 0;
+  int      causes[4] = '{default: 0};
+  int      must_conflicts = 0;
+  int      strict_hits = 0;
+
+  function automatic int queue_load(int pipe, logic [47:0] va, logic [1:0] size, logic signed_load,
+                                    longint target, probe_t probe = PROBE_NONE, int episode = -1,
+                                    bit pair = 1'b0);
+    load_queue[pipe].push_back('{va, size, signed_load, target, probe, episode, pair, next_tag});
+    next_tag++;
+    return next_tag - 1;
+  endfunction
+
+  function automatic void drive_loads();
+    for (int p = 0; p < PIPES; p++) begin
+      if (load_queue[p].size() > 0 && load_queue[p][0].target <= cycle) begin
+        load_t   request = load_queue[p][0];
+        flight_t flight;
+
+        load_valid[p]  = 1'b1;
+        load_va[p]     = request.va;
+        load_size[p]   = request.size;
+        load_signed[p] = request.signed_load;
+        if (load_ready[p]) begin
+          flight.request  = request;
+          flight.accepted = cycle;
+          flight.page     = page_at(request.va);
+          flight.pa       = flight.page >= 0 ? physical(flight.page, request.va) : '0;
+          load_flights[p].push_back(flight);
+          void'(load_queue[p].pop_front());
+          if (p == 0) begin
+            ld0_va_at[cycle]   = request.va;
+            ld0_size_at[cycle] = request.size;
+          end
+        end
+      end else begin
+        load_valid[p]  = 1'b0;
+        load_va[p]     = 48'(idle_random.next());
+        load_size[p]   = 2'(idle_random.next());
+        load_signed[p] = 1'(idle_random.next());
+      end
+    end
+  endfunction
+
+  // Bank taken in the load's A cycle: 2 surely, 1 perhaps, 0 not. A load
+  // accepted in cycle n is in A in n+1, and a beat on the pins in cycle m is
+  // registered and written into all four banks in m+1, so the loads accepted
+  // in the cycles of the two beats replay.
+  function automatic int bank_taken(int pipe, logic [47:0] va, longint at);
+    if (beat_kind.exists(at) && beat_kind[at] == 1) begin
+      return 2;
+    end
+    if (pipe == 1 && ld0_va_at.exists(at) && ld0_va_at[at][4:3] == va[4:3]
+        && ld0_va_at[at][11:5] != va[11:5]) begin
+      return 2;
+    end
+    if (beat_kind.exists(at) || store_on_bank(va[4:3], at)) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_load(int pipe, flight_t flight);
+    load_t       request = flight.request;
+    longint      at = flight.accepted;
+    logic        hit = resp_hit[pipe];
+    logic [1:0]  cause = resp_cause[pipe];
+    logic [63:0] data = resp_data[pipe];
+    string       what;
+    result_t     result;
+    view_t       view;
+    int          taken;
+    bit          covered;
+    bit          ok;
+
+    what = $sformatf("ld%0d va=%h size=%0d accepted in %0d", pipe, request.va, request.size, at);
+    if (request.probe != PROBE_NONE) begin
+      what = {what, " ", request.probe.name()};
+    end
+    if (request.episode >= 0 && episode_fill.exists(request.episode)) begin
+      what = {what, $sformatf(" (A cycle %0d, beats in %0d and %0d)", at + 1,
+                              episode_fill[request.episode].first_beat, episode_fill[request.episode].last_beat)};
+    end
+    if (pipe == 1 && ld0_va_at.exists(at)) begin
+      what = {what, $sformatf(" beside ld0 va=%h size=%0d", ld0_va_at[at], ld0_size_at[at])};
+    end
+    loads_answered++;
+    if (hit == resp_replay[pipe]) begin
+      fail($sformatf("%s: hit=%0d replay=%0d", what, hit, resp_replay[pipe]));
+      return;
+    end
+    if (hit) begin
+      load_hits++;
+    end else begin
+      causes[cause]++;
+    end
+    if (hit && cause != 0) begin
+      fail($sformatf("%s: hit with cause %0d", what, cause));
+    end
+    if (!hit && data != 0) begin
+      fail($sformatf("%s: replay with data %h", what, data));
+    end
+
+    view  = ABSENT;
+    taken = 0;
+    if (!aligned(request.va, request.size)) begin
+      ok = !hit && cause == 3;
+    end else if (flight.page < 0) begin
+      ok = !hit && cause == 0;
+    end else if (!maps[flight.page].readable) begin
+      ok = !hit && cause == 3;
+    end else begin
+      view    = line_view(flight.pa[41:6], at);
+      taken   = bank_taken(pipe, request.va, at);
+      covered = store_covered(flight.pa[41:3], at);
+      if (hit) begin
+        ok = view == UNSURE || covered || (view == RESIDENT && taken != 2);
+      end else if (cause == 1) begin
+        ok = view != RESIDENT;
+      end else if (cause == 2) begin
+        ok = view != RESIDENT || taken != 0;
+      end else begin
+        ok = 1'b0;
+      end
+      if (view == RESIDENT && taken == 0 && !covered) begin
+        strict_hits++;
+      end
+      if (view == RESIDENT && taken == 2 && !covered) begin
+        must_conflicts++;
+      end
+    end
+    if (!ok) begin
+      fail($sformatf("%s: got %s cause %0d, line %s, bank %s%s", what, hit ? "hit" : "replay", cause,
+                     view.name(), taken == 2 ? "taken" : taken == 1 ? "perhaps taken" : "free",
+                     taken == 2 ? " (interface: the load must replay with conflict)" :
+                     view == RESIDENT && taken == 0 ? " (interface: the load must hit)" : ""));
+    end
+    if (hit) begin
+      logic [63:0] expected;
+
+      expected = extract_load(reference_word(flight.pa[41:3]), request.va[2:0], request.size, request.signed_load);
+      if (data !== expected) begin
+        fail($sformatf("%s: data %h, expected %h (word %h of pa %h)", what, data, expected,
+                       reference_word(flight.pa[41:3]), flight.pa));
+      end
+    end
+
+    // A line miss may have allocated a miss whose victim is not known until its read
+    if (!hit && cause == 1 && !read_open(flight.pa[41:6]) && last_fill_of(flight.pa[41:6]) < at - 1) begin
+      open_window(flight.pa[41:6], at + 1);
+    end
+
+    result = '{pipe, request, at, hit, cause, data, view, copy_way(flight.pa[41:6], at)};
+    results[request.tag] = result;
+    if (request.probe != PROBE_NONE) begin
+      probe_log.push_back(result);
+    end
+  endfunction
+
+  function automatic void take_load_responses();
+    for (int p = 0; p < PIPES; p++) begin
+      bit due = load_flights[p].size() > 0 && load_flights[p][0].accepted + LATENCY == cycle;
+
+      if (resp_valid[p] && due) begin
+        check_load(p, load_flights[p].pop_front());
+      end else if (resp_valid[p]) begin
+        fail($sformatf("ld%0d response with no load accepted 4 cycles before", p));
+      end else if (due) begin
+        fail($sformatf("ld%0d load va=%h accepted in %0d got no response in %0d", p,
+                       load_flights[p][0].request.va, load_flights[p][0].accepted, cycle));
+        void'(load_flights[p].pop_front());
+      end else if (resp_hit[p] || resp_replay[p] || resp_cause[p] != 0 || resp_data[p] != 0) begin
+        fail($sformatf("ld%0d response fields not 0 while resp_valid is low", p));
+      end
+    end
+  endfunction
+
+  // STORES
+  typedef struct {
+    logic [47:0] va;
+    logic [63:0] data;
+    logic [7:0]  be;
+    longint      target;
+    longint      accepted;
+    int          tag;
+  } store_t;
+
+  store_t store_queue[$];
+  store_t store_flights[$];
+  longint store_accepted_at[int];
+  int     stores_taken = 0;
+  longint ready_low[$];                        // cycles with ld1_req_ready low
+
+  function automatic int queue_store(logic [47:0] va, logic [63:0] data, logic [7:0] be, longint target);
+    store_queue.push_back('{va, data, be, target, -1, next_tag});
+    next_tag++;
+    return next_tag - 1;
+  endfunction
+
+  function automatic void drive_store();
+    if (store_queue.size() > 0 && store_queue[0].target <= cycle) begin
+      st_req_valid = 1'b1;
+      st_req_va    = store_queue[0].va;
+      st_req_data  = store_queue[0].data;
+      st_req_be    = store_queue[0].be;
+      if (st_req_ready) begin
+        int          page = page_at(st_req_va);
+        logic [41:0] pa = page >= 0 ? physical(page, st_req_va) : '0;
+
+        store_queue[0].accepted = cycle;
+        store_flights.push_back(store_queue[0]);
+        store_accepted_at[store_queue[0].tag] = cycle;
+        store_notes.push_back('{pa[41:3], st_req_be, st_req_data, cycle, 1'b0, 1'b0, NEVER});
+        if (verbose) begin
+          $display("TRACE %0d store line=%h word=%h be=%h", cycle, pa[41:6], pa[41:3], st_req_be);
+        end
+        void'(store_queue.pop_front());
+      end
+    end else begin
+      st_req_valid = 1'b0;
+      st_req_va    = 48'(idle_random.next());
+      st_req_data  = idle_random.next();
+      st_req_be    = 8'(idle_random.next());
+    end
+  endfunction
+
+  function automatic void take_store_response();
+    store_t store;
+    int     page;
+    bit     replay_expected;
+    bit     due = store_flights.size() > 0 && store_flights[0].accepted + LATENCY == cycle;
+
+    if (!st_resp_valid && !due) begin
+      return;
+    end
+    if (!(st_resp_valid && due)) begin
+      fail($sformatf("store response %0d, store due %0d", st_resp_valid, due));
+      if (due) begin
+        void'(store_flights.pop_front());
+      end
+      return;
+    end
+
+    store           = store_flights.pop_front();
+    page            = page_at(store.va);
+    replay_expected = store.be == 0 || page < 0 || !maps[page].writable;
+    if (st_resp_replay != replay_expected || (!st_resp_replay && st_resp_cause != 0)) begin
+      fail($sformatf("store va=%h be=%h accepted in %0d: replay %0d cause %0d", store.va, store.be,
+                     store.accepted, st_resp_replay, st_resp_cause));
+    end
+    foreach (store_notes[i]) begin
+      if (store_notes[i].accepted == store.accepted) begin
+        store_notes[i].answered = 1'b1;
+        store_notes[i].replayed = st_resp_replay;
+        if (!st_resp_replay) begin
+          reference[store_notes[i].word] = merge_bytes(reference_word(store_notes[i].word),
+                                                       store_notes[i].data, store_notes[i].be);
+          stores_taken++;
+        end
+      end
+    end
+  endfunction
+
+  // st_sb_empty high in cycle c clears every store accepted before c
+  function automatic void note_store_empty();
+    if (!st_sb_empty) begin
+      return;
+    end
+    for (int i = store_notes.size() - 1; i >= 0; i--) begin
+      if (store_notes[i].accepted < cycle && store_notes[i].gone == NEVER) begin
+        store_notes[i].gone = cycle;
+      end
+      if (store_notes[i].gone < cycle - 64 && store_notes[i].answered) begin
+        store_notes.delete(i);
+      end
+    end
+  endfunction
+
+  // Records that no load in flight can still need
+  function automatic void prune_history();
+    int     old_tags[$];
+    longint old_cycles[$];
+
+    prune_lines();
+    foreach (results[tag]) begin
+      if (tag < next_tag - 4096) begin
+        old_tags.push_back(tag);
+      end
+    end
+    foreach (old_tags[i]) begin
+      results.delete(old_tags[i]);
+    end
+    foreach (ld0_va_at[c]) begin
+      if (c < cycle - 16) begin
+        old_cycles.push_back(c);
+      end
+    end
+    foreach (old_cycles[i]) begin
+      ld0_va_at.delete(old_cycles[i]);
+      ld0_size_at.delete(old_cycles[i]);
+    end
+    old_cycles.delete();
+    foreach (beat_kind[c]) begin
+      if (c < cycle - 64) begin
+        old_cycles.push_back(c);
+      end
+    end
+    foreach (old_cycles[i]) begin
+      beat_kind.delete(old_cycles[i]);
+    end
+  endfunction
+
+  // CYCLE STEP
+  // At each falling edge the outputs of the cycle are read and the inputs
+  // that its closing rising edge samples are set.
+  always @(negedge core_clk) begin
+    step();
+  end
+
+  function automatic void step();
+    cycle++;
+    if (cycle > watchdog) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles (loads queued %0d %0d, stores %0d, reads %0d, credits out %0d)",
+                     test_name, watchdog, load_queue[0].size(), load_queue[1].size(), store_queue.size(),
+                     reads.size(), credits_out));
+      finish_run();
+    end
+    if (!running) begin
+      return;
+    end
+
+    take_load_responses();
+    take_store_response();
+    note_store_empty();
+    if (!load_ready[1]) begin
+      if (store_notes.size() == 0 || store_notes[$].accepted < cycle - 64) begin
+        fail("ld1_req_ready low with no store accepted in the last 64 cycles");
+      end
+      ready_low.push_back(cycle);
+      if (ready_low.size() > 256) begin
+        void'(ready_low.pop_front());
+      end
+    end
+    if (!load_ready[0]) begin
+      fail("ld0_req_ready low out of reset");
+    end
+    take_l2_request();
+    drive_l2();
+    drive_tlb();
+    drive_loads();
+    drive_store();
+    if (cycle % 128 == 0) begin
+      prune_history();
+    end
+  endfunction
+
+  // COMMON TASKS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // The cycle whose inputs the next falling edge sets
+  function automatic longint next_cycle();
+    return cycle + 1;
+  endfunction
+
+  task automatic start_block();
+    core_rst_n  = 1'b0;
+    ahb_hresetn = 1'b0;
+    repeat (8) @(negedge core_clk);
+    ahb_hresetn = 1'b1;
+    core_rst_n  = 1'b1;
+    repeat (100) begin
+      @(negedge core_clk);
+      if (load_ready[0]) begin
+        break;
+      end
+    end
+    if (!load_ready[0]) begin
+      fail("ld0_req_ready still low 100 cycles after reset");
+    end
+    running = 1'b1;
+    @(posedge core_clk);
+  endtask
+
+  task automatic map_pages(int list[$]);
+    foreach (list[i]) begin
+      pages_to_map.push_back(list[i]);
+    end
+    while (pages_to_map.size() > 0) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_load(int tag, output result_t result);
+    while (!results.exists(tag)) begin
+      @(posedge core_clk);
+    end
+    result = results[tag];
+    results.delete(tag);
+  endtask
+
+  task automatic wait_loads_done();
+    while (load_queue[0].size() > 0 || load_queue[1].size() > 0
+           || load_flights[0].size() > 0 || load_flights[1].size() > 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_reads_done();
+    while (reads.size() > 0 || second_beat) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(3);
+  endtask
+
+  // Stores drained, acknowledged and every credit home
+  task automatic fence();
+    hold_credits = 1'b0;
+    release_credits(CREDITS);
+    wait_cycles(2);
+    while (store_queue.size() > 0 || store_flights.size() > 0 || !st_sb_empty || credits_out > 0) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(2);
+  endtask
+
+  // A line is loaded until it hits, with fills answered by the L2 on their own
+  task automatic load_until_hit(logic [47:0] va, int pipe = 0);
+    result_t result;
+    int      tag;
+
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      tag = queue_load(pipe, va, 2'd3, 1'b0, next_cycle());
+      wait_load(tag, result);
+      if (result.hit) begin
+        return;
+      end
+      wait_cycles(4);
+    end
+    fail($sformatf("load of %h did not hit in 40 attempts", va));
+  endtask
+
+  // Lines of one set are missed back to back, so that each takes its own way
+  task automatic install_set(int page_list[$], int set);
+    int tags[$];
+    result_t result;
+
+    foreach (page_list[i]) begin
+      tags.push_back(queue_load(0, address(page_list[i], set, i), 2'd3, 1'b0, next_cycle()));
+    end
+    foreach (tags[i]) begin
+      wait_load(tags[i], result);
+    end
+    wait_reads_done();
+    foreach (page_list[i]) begin
+      load_until_hit(address(page_list[i], set, 0));
+    end
+  endtask
+
+  function automatic int resident_page(int page_list[$], int set, int way);
+    foreach (page_list[i]) begin
+      if (copy_way(line_at(page_list[i], set), cycle) == way) begin
+        return page_list[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_ways(int page_list[$], int sets[$]);
+    foreach (sets[s]) begin
+      for (int w = 0; w < 4; w++) begin
+        if (resident_page(page_list, sets[s], w) < 0) begin
+          fail($sformatf("set %0d has no bench line in way %0d after four misses", sets[s], w));
+        end
+      end
+    end
+  endtask
+
+  // Every word of the given lines, two a cycle on different banks
+  task automatic read_back(int page_list[$], int sets[$]);
+    foreach (sets[s]) begin
+      foreach (page_list[i]) begin
+        for (int k = 0; k < 8; k += 2) begin
+          void'(queue_load(0, address(page_list[i], sets[s], k), 2'd3, 1'b0, next_cycle(), PROBE_READBACK));
+          void'(queue_load(1, address(page_list[i], sets[s], k + 1), 2'd3, 1'b0, next_cycle(), PROBE_READBACK));
+        end
+      end
+    end
+    wait_loads_done();
+  endtask
+
+  // RANDOM LOAD SHAPE
+  // Mostly whole words, which show every byte of a stale read
+  function automatic void shape(output logic [1:0] size, output logic [2:0] offset, output logic signed_load);
+    size        = stimulus.chance(70) ? 2'd3 : 2'(stimulus.below(3));
+    offset      = 3'(stimulus.below(8)) & ~3'((1 << size) - 1);
+    signed_load = stimulus.chance(30);
+  endfunction
+
+  // FILL EPISODES
+  int warm_pages[$];
+  int warm_sets[$]  = '{2, 3, 4, 5, 6, 7, 8, 9};
+  int fill_pages[$];
+  int fill_sets[$]  = '{40, 41, 42, 43, 44, 45, 46, 47};
+  int slot_count = 0;
+
+  task automatic warm_up(int fill_page_count);
+    int list[$];
+
+    for (int i = 0; i < 4; i++) begin
+      warm_pages.push_back(new_page());
+    end
+    for (int i = 0; i < fill_page_count; i++) begin
+      fill_pages.push_back(new_page());
+    end
+    list = warm_pages;
+    foreach (fill_pages[i]) begin
+      list.push_back(fill_pages[i]);
+    end
+    map_pages(list);
+    foreach (warm_sets[s]) begin
+      install_set(warm_pages, warm_sets[s]);
+    end
+    check_ways(warm_pages, warm_sets);
+  endtask
+
+  // Misses a new line of a fill set and holds its fill; returns the line's page and way
+  task automatic start_fill(int episode, output int page, output int set, output int way);
+    result_t result;
+    int      tag;
+
+    set  = fill_sets[episode % fill_sets.size()];
+    page = -1;
+    for (int i = 0; i < fill_pages.size(); i++) begin
+      int candidate = fill_pages[(episode / fill_sets.size() + i) % fill_pages.size()];
+      if (line_view(line_at(candidate, set), cycle) == ABSENT) begin
+        page = candidate;
+        break;
+      end
+    end
+    if (page < 0) begin
+      fail($sformatf("no absent line left in set %0d", set));
+      page = fill_pages[0];
+    end
+
+    way = -1;
+    for (int attempt = 0; attempt < 20 && way < 0; attempt++) begin
+      tag = queue_load(0, address(page, set, 0), 2'd3, 1'b0, next_cycle());
+      wait_load(tag, result);
+      repeat (16) begin
+        way = read_way(line_at(page, set));
+        if (way >= 0) begin
+          break;
+        end
+        @(posedge core_clk);
+      end
+    end
+    if (way < 0) begin
+      fail($sformatf("no L2 read for line %h", line_at(page, set)));
+    end
+  endtask
+
+  // FILL BEATS AGAINST LOADS ON THEIR WAY
+  // Loads hit lines of other sets in the fill's way. Cells are counted per
+  // beat, offset (the load's A cycle less the beat's arrival, -3 to +3), bank
+  // and way.
+  int fill_cells   [2][7][4][4];
+  int planned_cells[2][7][4][4];
+  int fill_pipes   [2][2][7];
+  int fill_pairs   [2][7];
+  int fill_outcome [2][7][3];                  // hit, conflict, other
+  int fill_episodes = 0;
+
+  function automatic int cell_cost(int t, int bank, int way);
+    int cost = 0;
+
+    cost += (t >= -3 && t <= 3) ? planned_cells[0][t + 3][bank][way] : 8;
+    cost += (t - 1 >= -3 && t - 1 <= 3) ? planned_cells[1][t + 2][bank][way] : 8;
+    return cost;
+  endfunction
+
+  function automatic void plan_cell(int t, int bank, int way);
+    if (t >= -3 && t <= 3) begin
+      planned_cells[0][t + 3][bank][way]++;
+    end
+    if (t - 1 >= -3 && t - 1 <= 3) begin
+      planned_cells[1][t + 2][bank][way]++;
+    end
+  endfunction
+
+  function automatic logic [47:0] way_address(int way, int bank, int set_index, output int set);
+    int page;
+
+    set  = warm_sets[set_index % warm_sets.size()];
+    page = resident_page(warm_pages, set, way);
+    if (page < 0) begin
+      fail($sformatf("no resident line in set %0d way %0d", set, way));
+      page = warm_pages[0];
+    end
+    return address(page, set, 4 * stimulus.below(2) + bank, 0);
+  endfunction
+
+  task automatic fill_episode(int episode);
+    int     page;
+    int     set;
+    int     way;
+    longint first_beat;
+
+    start_fill(episode, page, set, way);
+    if (way < 0) begin
+      return;
+    end
+    first_beat = next_cycle() + 6;
+    void'(schedule_fill(line_at(page, set), first_beat, episode));
+
+    // A cycles first_beat-3 to first_beat+4, accepted one cycle before
+    for (int t = -3; t <= 4; t++) begin
+      int         bank[2];
+      int         best;
+      int         row_set;
+      logic [47:0] va[2];
+      logic [1:0] size;
+      logic [2:0] offset;
+      logic       signed_load;
+      bit         pair;
+
+      pair = (episode + t) % 3 == 0;
+      for (int p = 0; p < 2; p++) begin
+        best = 1 << 30;
+        for (int j = 0; j < 4; j++) begin
+          int b = (j + episode + t + p) % 4;
+          if (p == 1 && b == bank[0]) begin
+            continue;
+          end
+          if (cell_cost(t, b, way) < best) begin
+            best    = cell_cost(t, b, way);
+            bank[p] = b;
+          end
+        end
+        if (p == 1 && pair) begin
+          bank[1] = bank[0];
+        end
+        plan_cell(t, bank[p], way);
+      end
+
+      va[0] = way_address(way, bank[0], slot_count, row_set);
+      slot_count++;
+      if (pair) begin
+        int other = resident_page(warm_pages, row_set, (way + stimulus.below(4)) % 4);
+        va[1] = {maps[other].vpn, va[0][11:3], 3'd0};
+      end else begin
+        va[1] = way_address(way, bank[1], slot_count, row_set);
+        slot_count++;
+      end
+      for (int p = 0; p < 2; p++) begin
+        shape(size, offset, signed_load);
+        void'(queue_load(p, {va[p][47:3], offset}, size, signed_load, first_beat + t - 1,
+                         PROBE_FILL, episode, pair));
+      end
+    end
+
+    wait_reads_done();
+    wait_loads_done();
+    fill_episodes++;
+
+    // Every word of the new line, where a lost beat shows
+    for (int k = 0; k < 8; k += 2) begin
+      void'(queue_load(0, address(page, set, k), 2'd3, 1'b0, next_cycle(), PROBE_READBACK, episode));
+      void'(queue_load(1, address(page, set, k + 1), 2'd3, 1'b0, next_cycle(), PROBE_READBACK, episode));
+    end
+    wait_loads_done();
+    count_fill_probes(episode, way);
+  endtask
+
+  function automatic void count_fill_probes(int episode, int way);
+    fill_note_t note;
+
+    if (!episode_fill.exists(episode)) begin
+      fail($sformatf("fill of episode %0d was not sent", episode));
+      return;
+    end
+    note = episode_fill[episode];
+    foreach (probe_log[i]) begin
+      result_t r = probe_log[i];
+      longint  a_cycle = r.accepted + 1;
+
+      if (r.request.episode != episode || r.request.probe != PROBE_FILL) begin
+        continue;
+      end
+      if (r.view != RESIDENT || r.way != way) begin
+        continue;
+      end
+      for (int beat = 0; beat < 2; beat++) begin
+        longint offset = a_cycle - (beat == 0 ? note.first_beat : note.last_beat);
+        if (offset >= -3 && offset <= 3) begin
+          fill_cells[beat][offset + 3][r.request.va[4:3]][way]++;
+          fill_pipes[r.pipe][beat][offset + 3]++;
+          if (r.request.pair) begin
+            fill_pairs[beat][offset + 3]++;
+          end
+          fill_outcome[beat][offset + 3][r.hit ? 0 : r.cause == 2 ? 1 : 2]++;
+        end
+      end
+    end
+    probe_log.delete();
+  endfunction
+
+  function automatic bit fill_covered();
+    for (int beat = 0; beat < 2; beat++) begin
+      for (int o = 0; o < 7; o++) begin
+        if (fill_pairs[beat][o] == 0 || fill_pipes[0][beat][o] == 0 || fill_pipes[1][beat][o] == 0) begin
+          return 1'b0;
+        end
+        for (int b = 0; b < 4; b++) begin
+          for (int w = 0; w < 4; w++) begin
+            if (fill_cells[beat][o][b][w] == 0) begin
+              return 1'b0;
+            end
+          end
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_fill_collision();
+    warm_up(6);
+    hold_fills = 1'b1;
+    for (int e = 0; e < 128 && !(fill_covered() && e >= 48); e++) begin
+      fill_episode(e);
+      if (e % 16 == 15) begin
+        read_back(warm_pages, warm_sets);
+      end
+    end
+    read_back(warm_pages, warm_sets);
+    report_fill();
+  endtask
+
+  function automatic void report_fill();
+    int missing = 0;
+
+    $display("CASE fill_collision episodes=%0d", fill_episodes);
+    for (int beat = 0; beat < 2; beat++) begin
+      for (int o = 0; o < 7; o++) begin
+        int cells = 0;
+        int loads = 0;
+
+        for (int b = 0; b < 4; b++) begin
+          for (int w = 0; w < 4; w++) begin
+            cells += fill_cells[beat][o][b][w] > 0;
+            loads += fill_cells[beat][o][b][w];
+          end
+        end
+        missing += 16 - cells;
+        $display("CASE fill beat=%0d offset=%0d loads=%0d bank_way_cells=%0d/16 ld0=%0d ld1=%0d pairs=%0d hit=%0d conflict=%0d other=%0d",
+                 beat, o - 3, loads, cells, fill_pipes[0][beat][o], fill_pipes[1][beat][o], fill_pairs[beat][o],
+                 fill_outcome[beat][o][0], fill_outcome[beat][o][1], fill_outcome[beat][o][2]);
+        if (fill_pipes[0][beat][o] == 0 || fill_pipes[1][beat][o] == 0 || fill_pairs[beat][o] == 0) begin
+          fail($sformatf("fill case beat %0d offset %0d not reached on both pipes and as a pair", beat, o - 3));
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        for (int w = 0; w < 4; w++) begin
+          $display("CASE fill collision beat=%0d bank=%0d way=%0d loads=%0d", beat, b, w, fill_cells[beat][3][b][w]);
+        end
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("fill case: %0d of 224 beat, offset, bank and way cells not reached", missing));
+    end
+    if (fill_outcome[0][4][0] != 0 || fill_outcome[0][5][0] != 0 || fill_outcome[1][3][0] != 0
+        || fill_outcome[1][4][0] != 0) begin
+      fail("fill case: a load in a beat's write cycle hit");
+    end
+  endfunction
+
+  // LOADS TO THE NEW LINE AFTER ITS SECOND BEAT
+  int install_counts [7][3];                   // per cycle after beat 1: hit, line miss, conflict
+  int install_pipes  [2][7];
+  int install_ways   [4] = '{default: 0};      // hits two cycles after beat 1, by way
+  int install_episodes = 0;
+
+  task automatic install_episode(int episode);
+    int     page;
+    int     set;
+    int     way;
+    longint first_beat;
+
+    start_fill(episode, page, set, way);
+    if (way < 0) begin
+      return;
+    end
+    first_beat = next_cycle() + 4;
+    void'(schedule_fill(line_at(page, set), first_beat, episode));
+    for (int k = 0; k <= 6; k++) begin
+      int word = (2 * k + episode) % 8;
+      void'(queue_load(episode % 2, address(page, set, word), 2'd3, 1'b0, first_beat + 1 + k,
+                       PROBE_INSTALL, episode));
+      void'(queue_load(1 - episode % 2, address(page, set, (word + 1) % 8), 2'd3, 1'b0, first_beat + 1 + k,
+                       PROBE_INSTALL, episode));
+    end
+    wait_reads_done();
+    wait_loads_done();
+    install_episodes++;
+    count_install_probes(episode, way);
+  endtask
+
+  function automatic void count_install_probes(int episode, int way);
+    fill_note_t note;
+
+    if (!episode_fill.exists(episode)) begin
+      fail($sformatf("fill of episode %0d was not sent", episode));
+      return;
+    end
+    note = episode_fill[episode];
+    foreach (probe_log[i]) begin
+      result_t r = probe_log[i];
+      longint  k = r.accepted - note.last_beat;
+
+      if (r.request.episode != episode || r.request.probe != PROBE_INSTALL || k < 0 || k > 6) begin
+        continue;
+      end
+      install_counts[k][r.hit ? 0 : r.cause == 1 ? 1 : 2]++;
+      install_pipes[r.pipe][k]++;
+      if (k == 2 && r.hit) begin
+        install_ways[way]++;
+      end
+      if (!r.hit && r.cause != 1 && r.cause != 2) begin
+        fail($sformatf("load %0d cycles after beat 1 replayed with cause %0d", k, r.cause));
+      end
+    end
+    probe_log.delete();
+  endfunction
+
+  function automatic bit install_covered();
+    for (int k = 0; k < 7; k++) begin
+      if (install_pipes[0][k] == 0 || install_pipes[1][k] == 0) begin
+        return 1'b0;
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      if (install_ways[w] == 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_install();
+    warm_up(6);
+    hold_fills = 1'b1;
+    for (int e = 0; e < 64 && !(install_covered() && e >= 16); e++) begin
+      install_episode(e);
+    end
+    read_back(warm_pages, warm_sets);
+    $display("CASE install episodes=%0d", install_episodes);
+    for (int k = 0; k < 7; k++) begin
+      $display("CASE install cycles_after_beat1=%0d hit=%0d line_miss=%0d conflict=%0d ld0=%0d ld1=%0d",
+               k, install_counts[k][0], install_counts[k][1], install_counts[k][2],
+               install_pipes[0][k], install_pipes[1][k]);
+      if (install_pipes[0][k] == 0 || install_pipes[1][k] == 0) begin
+        fail($sformatf("install case %0d cycles after beat 1 not reached on both pipes", k));
+      end
+      if (k >= 2 && install_counts[k][0] != install_pipes[0][k] + install_pipes[1][k]) begin
+        fail($sformatf("install case: a load %0d cycles after beat 1 did not hit", k));
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      $display("CASE install way=%0d hits_two_after=%0d", w, install_ways[w]);
+      if (install_ways[w] == 0) begin
+        fail($sformatf("install case: no fill of way %0d was loaded two cycles after beat 1", w));
+      end
+    end
+  endtask
+
+  // STORE LOOKUPS AND DRAIN WRITES AGAINST LOADS ON THEIR WAY AND BANK
+  int drain_cells  [4][7];                     // way, load A cycle less the drain's L2 write, -3 to +3
+  int drain_pipes  [2][7];
+  int drain_outcome[7][2];                     // hit, conflict
+  int lookup_cells [4][5];                     // way, ld0 A cycle less the lookup's ready-low cycle, -2 to +2
+  int lookup_rows  = 0;                        // ld0 hits in the lookup's A cycle on its row, other way
+  int lookup_drain [7] = '{default: 0};        // lookup cycle less the drain's L2 write, -3 to +3
+  int lookup_retries = 0;
+  int drain_slots  [13] = '{default: 0};       // same-bank conflicts off the lookup, -6 to +6 from the L2 write
+  int stored_before = 0;
+  int stored_after  = 0;
+  int store_episodes = 0;
+  int dummy_page = -1;
+
+  function automatic logic [7:0] partial_mask();
+    logic [7:0] be;
+
+    be = 8'(stimulus.next());
+    if (be == 8'hFF || be == 8'h00) begin
+      be = 8'h3C;
+    end
+    return be;
+  endfunction
+
+  task automatic store_episode(int episode);
+    int          way = episode % 4;
+    int          pipe = (episode / 4) % 2;
+    int          bank = (episode / 8) % 4;
+    int          shift = episode % 11 - 7;     // the second store's acceptance less the credit cycle
+    int          x_set;
+    int          z_set;
+    int          x_page;
+    int          z_page;
+    int          row_page;
+    logic [47:0] x_va;
+    logic [47:0] z_va;
+    longint      x_accepted;
+    longint      z_accepted;
+    longint      release_at;
+    longint      drain_write = -1;
+    longint      lookup = -1;
+    int          tag;
+    int          y_sets[$];
+
+    fence();
+
+    // Four stores to lines not in the L1 take every credit
+    hold_credits = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      void'(queue_store(address(dummy_page, 60 + i / 2, 4 * (i % 2) + bank), stimulus.next(), 8'hFF, next_cycle()));
+    end
+    while (credits_out < CREDITS) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(2);
+
+    // X: a full-word store to a resident word of (way, bank), checked by loads around it
+    x_set  = warm_sets[episode % warm_sets.size()];
+    z_set  = warm_sets[(episode + 1) % warm_sets.size()];
+    x_page = resident_page(warm_pages, x_set, way);
+    z_page = resident_page(warm_pages, z_set, way);
+    x_va   = address(x_page, x_set, 4 * stimulus.below(2) + bank);
+    z_va   = address(z_page, z_set, 4 * stimulus.below(2) + bank);
+    x_accepted = next_cycle() + 3;
+    tag = queue_store(x_va, stimulus.next(), 8'hFF, x_accepted);
+    for (int d = -2; d <= 3; d++) begin
+      void'(queue_load(0, x_va, 2'd3, 1'b0, x_accepted + d, PROBE_STORED, episode));
+    end
+    wait_loads_done();
+    if (store_accepted_at[tag] != x_accepted) begin
+      fail($sformatf("store X was accepted in %0d, not %0d", store_accepted_at[tag], x_accepted));
+    end
+    count_stored_probes(episode, store_accepted_at[tag]);
+    wait_cycles(4);
+
+    // Z: a partial store to the same way and bank, its lookup swept across X's drain
+    release_at = next_cycle() + 14;
+    z_accepted = release_at + shift;
+    tag = queue_store(z_va, stimulus.next(), partial_mask(), z_accepted);
+
+    for (int i = 0; i < warm_sets.size(); i++) begin
+      if (warm_sets[i] != x_set && warm_sets[i] != z_set) begin
+        y_sets.push_back(warm_sets[i]);
+      end
+    end
+    for (longint a = release_at - 12; a <= release_at + 8; a++) begin
+      int          slot;
+      int          y_set;
+      int          y_page;
+      logic [47:0] y_va;
+      int          other_bank;
+      int          o_set;
+      int          o_page;
+      probe_t      probe;
+
+      slot       = int'(a - release_at + 12);
+      y_set      = y_sets[slot % y_sets.size()];
+      y_page     = resident_page(warm_pages, y_set, way);
+      y_va       = address(y_page, y_set, 4 * (slot % 2) + bank);
+      other_bank = (bank + 1 + slot % 3) % 4;
+      o_set      = y_sets[(slot + 3) % y_sets.size()];
+      o_page     = warm_pages[slot % 4];
+      probe      = PROBE_DRAIN;
+
+      // In every other ld0 episode, ld0 reads Z's own row in another way while Z looks up
+      if (pipe == 0 && (episode / 8) % 2 == 1 && a > z_accepted && a <= z_accepted + 5) begin
+        row_page = resident_page(warm_pages, z_set, (way + 1 + slot % 3) % 4);
+        y_va     = {maps[row_page].vpn, z_va[11:0]};
+        probe    = PROBE_ROW;
+      end
+      void'(queue_load(pipe, y_va, 2'd3, 1'b0, a, probe, episode));
+      void'(queue_load(1 - pipe, address(o_page, o_set, 4 * (slot % 2) + other_bank), 2'd3, 1'b0, a,
+                       PROBE_OTHER, episode));
+    end
+
+    while (next_cycle() < release_at) begin
+      @(posedge core_clk);
+    end
+    release_credits(1);
+    while (load_queue[0].size() > 0 || load_queue[1].size() > 0) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(6);
+    fence();
+    wait_loads_done();
+
+    // The first L2 write of X's word after the credit, and Z's first lookup cycle
+    if (write_cycles.exists(word_address(x_va))) begin
+      drain_write = write_cycles[word_address(x_va)];
+    end
+    foreach (ready_low[i]) begin
+      if (ready_low[i] > store_accepted_at[tag] && lookup < 0) begin
+        lookup = ready_low[i];
+      end else if (lookup >= 0 && ready_low[i] > lookup && ready_low[i] <= lookup + 4) begin
+        lookup_retries++;
+      end
+    end
+    if (drain_write < release_at) begin
+      fail($sformatf("store X's L2 write not seen after the credit of cycle %0d", release_at));
+    end
+    if (lookup < 0) begin
+      fail("store Z borrowed no pipe 1 slot");
+    end
+    count_store_probes(episode, way, drain_write, lookup);
+
+    // Both words and the loads' lines, read from the array
+    load_until_hit(x_va, 1 - pipe);
+    load_until_hit(z_va, pipe);
+    foreach (y_sets[i]) begin
+      for (int k = 0; k < 8; k++) begin
+        void'(queue_load(k % 2, address(resident_page(warm_pages, y_sets[i], way), y_sets[i], k), 2'd3, 1'b0,
+                         next_cycle(), PROBE_READBACK, episode));
+      end
+    end
+    wait_loads_done();
+    store_episodes++;
+  endtask
+
+  function automatic logic [38:0] word_address(logic [47:0] va);
+    return physical(page_at(va), va) >> 3;
+  endfunction
+
+  function automatic void count_stored_probes(int episode, longint stored);
+    foreach (probe_log[i]) begin
+      result_t r = probe_log[i];
+      if (r.request.episode == episode && r.request.probe == PROBE_STORED && r.hit) begin
+        if (r.accepted <= stored) begin
+          stored_before++;
+        end else begin
+          stored_after++;
+        end
+      end
+    end
+    probe_log.delete();
+  endfunction
+
+  function automatic void count_store_probes(int episode, int way, longint drain_write, longint lookup);
+    if (verbose) begin
+      string lows = "";
+      foreach (ready_low[i]) begin
+        if (ready_low[i] >= drain_write - 12) begin
+          lows = {lows, $sformatf(" %0d", ready_low[i] - drain_write)};
+        end
+      end
+      $display("TRACE store episode %0d way %0d drain_write %0d lookup %0d (offset %0d) ready_low%s", episode, way,
+               drain_write, lookup, lookup - drain_write, lows);
+      foreach (probe_log[i]) begin
+        if (probe_log[i].request.episode == episode && probe_log[i].pipe == 0) begin
+          $display("TRACE   ld0 %s A-lookup %0d hit %0d view %s way %0d", probe_log[i].request.probe.name(),
+                   probe_log[i].accepted + 1 - lookup, probe_log[i].hit, probe_log[i].view.name(), probe_log[i].way);
+        end
+        if (probe_log[i].request.episode == episode && !probe_log[i].hit) begin
+          $display("TRACE   replay ld%0d %s A offset %0d cause %0d bank %0d", probe_log[i].pipe,
+                   probe_log[i].request.probe.name(), probe_log[i].accepted + 1 - drain_write, probe_log[i].cause,
+                   probe_log[i].request.va[4:3]);
+        end
+      end
+    end
+    if (lookup >= 0 && lookup - drain_write >= -3 && lookup - drain_write <= 3) begin
+      lookup_drain[lookup - drain_write + 3]++;
+    end
+    foreach (probe_log[i]) begin
+      result_t r = probe_log[i];
+      longint  a_cycle = r.accepted + 1;
+
+      if (r.request.episode != episode) begin
+        continue;
+      end
+      if (r.request.probe == PROBE_DRAIN && r.view == RESIDENT && r.way == way) begin
+        longint d = a_cycle - drain_write;
+        longint l = a_cycle - lookup;
+        if (d >= -3 && d <= 3) begin
+          drain_cells[way][d + 3]++;
+          drain_pipes[r.pipe][d + 3]++;
+          drain_outcome[d + 3][r.hit ? 0 : 1]++;
+        end
+        if (r.pipe == 0 && lookup >= 0 && l >= -2 && l <= 2) begin
+          lookup_cells[way][l + 2]++;
+        end
+        if (!r.hit && r.cause == 2 && !(r.pipe == 0 && l == 1) && d >= -6 && d <= 6) begin
+          drain_slots[d + 6]++;
+        end
+      end
+      if (r.request.probe == PROBE_ROW && r.hit && lookup >= 0 && a_cycle == lookup + 1) begin
+        lookup_rows++;
+      end
+    end
+    probe_log.delete();
+  endfunction
+
+  task automatic run_store_collision();
+    int list[$];
+
+    warm_up(0);
+    dummy_page = new_page();
+    list.push_back(dummy_page);
+    map_pages(list);
+    for (int e = 0; e < 44; e++) begin
+      store_episode(e);
+    end
+    fence();
+    read_back(warm_pages, warm_sets);
+    compare_memories();
+
+    $display("CASE store episodes=%0d stored_word_hits before=%0d after=%0d same_row_hits=%0d lookup_retries=%0d",
+             store_episodes, stored_before, stored_after, lookup_rows, lookup_retries);
+    for (int d = 0; d < 7; d++) begin
+      $display("CASE store drain offset=%0d ways=%0d/%0d/%0d/%0d ld0=%0d ld1=%0d hit=%0d conflict=%0d lookup_at_offset=%0d",
+               d - 3, drain_cells[0][d], drain_cells[1][d], drain_cells[2][d], drain_cells[3][d],
+               drain_pipes[0][d], drain_pipes[1][d], drain_outcome[d][0], drain_outcome[d][1], lookup_drain[d]);
+      for (int w = 0; w < 4; w++) begin
+        if (drain_cells[w][d] == 0) begin
+          fail($sformatf("store case: no load on way %0d at offset %0d from a drain", w, d - 3));
+        end
+      end
+      if (drain_pipes[0][d] == 0 || drain_pipes[1][d] == 0) begin
+        fail($sformatf("store case: drain offset %0d not reached on both pipes", d - 3));
+      end
+    end
+    for (int d = 0; d < 13; d++) begin
+      $display("CASE store drain_slot offset=%0d conflicts=%0d", d - 6, drain_slots[d]);
+    end
+    for (int l = 0; l < 5; l++) begin
+      $display("CASE store lookup offset=%0d ways=%0d/%0d/%0d/%0d", l - 2,
+               lookup_cells[0][l], lookup_cells[1][l], lookup_cells[2][l], lookup_cells[3][l]);
+      for (int w = 0; w < 4; w++) begin
+        if (lookup_cells[w][l] == 0) begin
+          fail($sformatf("store case: no ld0 load on way %0d at offset %0d from a lookup", w, l - 2));
+        end
+      end
+    end
+    for (int d = 1; d < 6; d++) begin
+      if (lookup_drain[d] == 0) begin
+        fail($sformatf("store case: no lookup at offset %0d from a drain write", d - 3));
+      end
+    end
+    if (stored_before == 0 || stored_after == 0 || lookup_rows == 0) begin
+      fail("store case: loads of the stored word before and after it, or same-row loads at a lookup, not reached");
+    end
+  endtask
+
+  // After a fence the L2 must hold what the loads see
+  task automatic compare_memories();
+    int compared = 0;
+
+    foreach (reference[word]) begin
+      compared++;
+      if (l2_word(word) !== reference[word]) begin
+        fail($sformatf("after the fence the L2 holds %h at word %h, the stores give %h",
+                       l2_word(word), word, reference[word]));
+      end
+    end
+    $display("CASE memory words_compared=%0d", compared);
+  endtask
+
+  // RANDOM MIX
+  int random_pages[$];
+  int random_sets[$] = '{16, 17, 18, 19, 20, 21, 22, 23};
+  int fault_page = -1;
+
+  // Four pages are hot in every set and a fifth evicts now and then
+  function automatic int random_page();
+    return random_pages[stimulus.chance(88) ? stimulus.below(4) : 4];
+  endfunction
+
+  function automatic logic [47:0] random_address();
+    int page = random_page();
+    int set  = random_sets[stimulus.below(random_sets.size())];
+    int roll = stimulus.below(100);
+
+    if (roll < 2) begin
+      return {36'h0_0FF0_0000 + 36'(stimulus.below(4)), 6'(set), 6'(stimulus.below(64))};
+    end
+    if (roll < 4) begin
+      page = fault_page;
+    end
+    return address(page, set, stimulus.below(8), stimulus.below(8));
+  endfunction
+
+  task automatic run_random(int length);
+    longint stop;
+    int     list[$];
+
+    for (int i = 0; i < 5; i++) begin
+      random_pages.push_back(new_page());
+    end
+    fault_page = new_page(1'b0, 1'b1);
+    list = random_pages;
+    list.push_back(fault_page);
+    map_pages(list);
+    fill_delay_min = 1;
+    fill_delay_max = 24;
+
+    stop = cycle + length;
+    while (cycle < stop) begin
+      @(posedge core_clk);
+      for (int p = 0; p < PIPES; p++) begin
+        if (load_queue[p].size() == 0 && stimulus.chance(60)) begin
+          logic [47:0] va = random_address();
+          logic [1:0]  size = 2'(stimulus.below(4));
+
+          if (stimulus.chance(95)) begin
+            va[2:0] = va[2:0] & ~3'((1 << size) - 1);
+          end
+          void'(queue_load(p, va, size, stimulus.chance(40), next_cycle()));
+        end
+      end
+      if (store_queue.size() == 0 && stimulus.chance(14)) begin
+        logic [47:0] va = address(random_page(), random_sets[stimulus.below(random_sets.size())], stimulus.below(8));
+        void'(queue_store(va, stimulus.next(), stimulus.chance(40) ? 8'hFF : 8'(stimulus.between(1, 255)),
+                          next_cycle()));
+      end
+      if (!hold_credits && stimulus.chance(1)) begin
+        hold_credits = 1'b1;
+      end else if (hold_credits && stimulus.chance(4)) begin
+        hold_credits = 1'b0;
+        release_credits(CREDITS);
+      end
+      if (stimulus.chance(2)) begin
+        credit_delay_max = stimulus.between(1, 16);
+      end
+    end
+    wait_loads_done();
+    fence();
+    wait_reads_done();
+    compare_memories();
+    read_back(random_pages, random_sets);
+    if (must_conflicts == 0 || causes[0] == 0 || causes[1] == 0 || causes[2] == 0 || causes[3] == 0 || l2_writes == 0) begin
+      fail("random mix: a replay cause, a fill-write conflict or a store drain never occurred");
+    end
+  endtask
+
+  // Counters are cleared here, because a netlist run starts the bench's
+  // variables at random values
+  function automatic void clear_counts();
+    foreach (fill_cells[i, j, k, l]) begin
+      fill_cells[i][j][k][l]    = 0;
+      planned_cells[i][j][k][l] = 0;
+    end
+    foreach (fill_pipes[i, j, k]) begin
+      fill_pipes[i][j][k] = 0;
+    end
+    foreach (fill_outcome[i, j, k]) begin
+      fill_outcome[i][j][k] = 0;
+    end
+    foreach (fill_pairs[i, j]) begin
+      fill_pairs[i][j] = 0;
+    end
+    foreach (install_counts[i, j]) begin
+      install_counts[i][j] = 0;
+    end
+    foreach (install_pipes[i, j]) begin
+      install_pipes[i][j] = 0;
+    end
+    foreach (drain_cells[i, j]) begin
+      drain_cells[i][j] = 0;
+    end
+    foreach (drain_pipes[i, j]) begin
+      drain_pipes[i][j] = 0;
+    end
+    foreach (drain_outcome[i, j]) begin
+      drain_outcome[i][j] = 0;
+    end
+    foreach (lookup_cells[i, j]) begin
+      lookup_cells[i][j] = 0;
+    end
+  endfunction
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose     = $test$plusargs("verbose");
+    stimulus    = new(seed, 11);
+    l2_random   = new(seed, 12);
+    idle_random = new(seed, 13);
+    $display("l1d_hitway_tb: test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
+
+    clear_counts();
+    start_block();
+    case (test_name)
+      "fill_collision": begin
+        watchdog = cycle + 60000;
+        run_fill_collision();
+      end
+      "install": begin
+        watchdog = cycle + 40000;
+        run_install();
+      end
+      "store_collision": begin
+        watchdog = cycle + 60000;
+        run_store_collision();
+      end
+      "random": begin
+        watchdog = cycle + 40000;
+        run_random(10000);
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    $display("CASE totals loads=%0d hits=%0d replays_by_cause=%0d/%0d/%0d/%0d strict_hits=%0d must_conflicts=%0d stores=%0d l2_reads=%0d l2_writes=%0d",
+             loads_answered, load_hits, causes[0], causes[1], causes[2], causes[3], strict_hits, must_conflicts,
+             stores_taken, l2_reads, l2_writes);
+    finish_run();
+  end
+
+endmodule
