@@ -1006,7 +1006,38 @@ random, seeds 1-7    constrained random loads, stores, TLB fills and
                      checked exactly at the end
 ===================  ==========================================================
 
-The bench has these limits:
+A second testbench (``l1d_hitway_tb``) covers the hit-way data read of
+release 1.4, beside the locked one, under sign-off's coverage and mutants
+checks. It drives the ports alone and keeps its own L2 and reference memory.
+Its runs count and require each case below, and check every load's data and
+every hit or replay against the port interface.
+
+===================  ==========================================================
+Run                  Content
+===================  ==========================================================
+fill_collision       loads on both pipes that hit resident lines of other sets
+                     in a fill's victim way, accepted from 3 cycles before to
+                     3 cycles after each beat, on every bank and way, with
+                     pairs on one bank and one row. The filled line is read
+                     back whole afterwards.
+store_collision      a store's drain released by one credit at a chosen cycle,
+                     a partial store to the same way and bank whose lookup is
+                     swept from 7 cycles before to 3 after it, and loads on
+                     that way and bank in every cycle
+install              loads to a new line 0 to 6 cycles after its second beat
+random, seeds 1-5    loads, stores and misses at random, 10,000 cycles
+===================  ==========================================================
+
+Loads accepted in either beat's arrival cycle must replay with conflict, and
+loads on resident lines in every other cycle must hit. The bench does not
+reach L2 invalidates, TLB operations in traffic, flushes, resets, AHB-Lite
+traffic or ASID changes, which the locked testbench covers. Its hit-or-replay
+rule is loose on banks that hold a store that may still be buffered and in
+sets with an unresolved miss, where data alone are checked. All eleven runs
+fail on a copy of the RTL whose data writes land at the old edge (make
+hitway-bench-bad-input).
+
+The locked testbench has these limits:
 
 - writes by another core happen only while the store buffer is empty,
 - store data sent to the L2 are checked through memory at fences, not write
