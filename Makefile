@@ -43,12 +43,14 @@ FLOORPLAN_INPUTS = $(addprefix $(PROJECT)/flow/,config.mk floorplan.tcl cut_rows
 PLACE_INPUTS = $(PROJECT)/flow/scan_stitch.tcl $(PROJECT)/flow/spares.tcl
 CTS_INPUTS = $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/post_cts.tcl $(PROJECT)/tools/tools.mk
 GRT_INPUTS = $(PROJECT)/flow/global_route.tcl
+VT_INPUTS = $(PROJECT)/flow/vt_recovery.tcl $(PROJECT)/flow/vt_recovery.mk
 FINAL_INPUTS = $(PROJECT)/flow/corner_timing.tcl $(PROJECT)/flow/layer_rc.tcl
 
 $(STAMPS)/floorplan.sum: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
 $(STAMPS)/place.sum: STAGE_INPUTS = $(PLACE_INPUTS)
 $(STAMPS)/cts.sum: STAGE_INPUTS = $(CTS_INPUTS)
 $(STAMPS)/grt.sum: STAGE_INPUTS = $(GRT_INPUTS)
+$(STAMPS)/vt.sum: STAGE_INPUTS = $(VT_INPUTS)
 $(STAMPS)/final.sum: STAGE_INPUTS = $(FINAL_INPUTS)
 
 .PHONY: stage_inputs
@@ -126,7 +128,7 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts grt route final gds routed_picture
+.PHONY: cts grt detail_route route final gds routed_picture
 
 $(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAMPS)/floorplan.sum $(STAMPS)/place.sum
 	rm -f $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
@@ -144,11 +146,16 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) grt
 
+detail_route: $(RESULTS)/5_3_fillcell.odb
+
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_4_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS) 5_3_fillcell
+
+# The routed database that finishing reads is the one after the Vt recovery stage.
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
-	$(ORFS) route
+include $(PROJECT)/flow/vt_recovery.mk
 
 final gds: $(RESULTS)/6_final.gds
 

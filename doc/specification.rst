@@ -584,17 +584,20 @@ TIELOx1         2           ties for the group's inputs
 
 - A group is 19 cells and 2 ties in three adjacent rows, 3.5 um
   across and 0.81 um high.
-- Groups stand on a 40 um grid over the core wherever a register lies within
-  26 um of a grid point. Where the control logic is dense, a second grid of
-  half that pitch adds a group at each point with at least 150 registers of
-  the load pipes, store buffer, miss queue, AHB-Lite registers or TLB within
-  10 um, unless a group is closer than 10 um. Any register still more than
-  26 um from every placed group then gets a group of its own.
+- The groups are planned on the floorplan's rows, before any standard cell
+  is placed. The core is cut into equal cells of at most 27 um a side (9 x 5
+  on this outline), and each cell that holds rows gets a group at the free
+  place nearest the middle of its row length. Groups stay out of macros,
+  halos, the notch and the soft blockages beside the memories' pins.
+- The rows are then walked in steps of 0.5 um along their middle lines,
+  outside fixed cells and hard blockages, which are all the places where a
+  register's centre can end up. A place still more than 29 um from every
+  group gets a group of its own.
 - Every register of the block has a full group within 30 um, centre to
-  centre. The 4 um between the placement bound and this figure covers
-  legalization and repair, which move registers after the groups are placed.
+  centre. The grid alone keeps every row place within about 20 um.
 - The count is between 1% and 2% of the block's standard cells, tap, tie,
-  fill and decap cells aside.
+  fill and decap cells aside. The grid of 39 groups gives about 1.4% at
+  51,000 cells.
 - Every input of a spare is tied to one of its group's two TIELO cells, the
   two taking alternate inputs, so that a metal change can lift any input
   from its tie. Outputs are left open. This holds for the flops' CLK, D, SE
@@ -602,9 +605,9 @@ TIELOx1         2           ties for the group's inputs
 - Names: ``spare_g<group>_<cell>_<index>`` for the cells,
   ``spare_g<group>_tie<n>`` for the ties and ``spare_g<group>_tie<n>_net``
   for their nets.
-- The groups are placed after global placement, once the chains are
-  stitched, and locked and kept from sizing, buffering and removal by every
-  later step. The placement stage lists each spare's place in
+- The groups are placed ahead of global placement and locked and kept from
+  sizing, buffering and removal by every later step, so that placement and
+  repair plan round them. The placement stage lists each spare's place in
   ``spare_cells.tsv`` beside the layout.
 
 Sign-off's structure and equivalence checks take the spares with no setting of
@@ -870,6 +873,14 @@ Vt policy
 Flops and clock buffers are LVT. SLVT is used only where timing needs it, at
 most 32% of cells, counted from the final netlist. RVT is used where slack
 allows. The flat trial synthesis has 21.7% LVT, 76.6% RVT and 1.7% SLVT cells.
+
+Repair picks SLVT for speed at every stage, and keeps it where routing has
+left slack. After detailed routing, a Vt recovery stage therefore swaps SLVT
+cells to their LVT twins, which have the same footprint and pins, so the
+routing stands. It takes the cells with the most setup slack first and stops
+where the extracted layout would fall below 20 ps of setup at the slow corner
+at either speed grade, below 5 ps of hold, or would gain a slew or
+capacitance miss.
 
 Verification
 ============

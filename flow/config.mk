@@ -53,23 +53,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
 
 # SPARE CELLS
-# Groups of spare cells for metal-only fixes go in once the chains are stitched, ahead of repair, and are
-# locked and kept from every later change. The mix, grid and reach are the specification's (section Spare
-# cells). A group is placed within 26 um of every register, so that the plan's 30 um still holds after
-# legalization and repair have moved the registers.
-export PRE_RESIZE_TCL = $(FLOW_SETTINGS)/spares.tcl
+# Groups of spare cells for metal-only fixes are planned on the floorplan's rows and placed ahead of global
+# placement, locked and kept from every later change, so that placement and repair work round them. The mix
+# and reach are the specification's (section Spare cells). The core is cut into cells of at most 27 um a
+# side with one group each, which puts every place in the rows within about 20 um of a group and the count
+# near the middle of the plan's 1 to 2% of the standard cells. A row place still over 29 um from every
+# group gets a group of its own; the 1 um to the plan's 30 um covers the half-micron steps of that search.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/spares.tcl
 export SPARE_PREFIX = spare_
 export SPARE_VT = L
 export SPARE_MIX = INVx1 INVx2 INVx4 BUFx2 BUFx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AND2x2 AOI21x1 OAI21x1 \
   AOI22x1 OAI22x1 XOR2x2 AO22x1 SDFHx1 SDFHx1 ICGx2
 export SPARE_TIE = TIELOx1_ASAP7_75t_L
 export SPARE_TIES = 2
-export SPARE_PITCH = 40
+export SPARE_PITCH = 27
 export SPARE_REACH = 30
-export SPARE_PLACE_REACH = 26
-export SPARE_DENSE_UNITS = u_load0 u_load1 u_store_buffer u_miss_queue u_ahb_regs u_tlb
-export SPARE_DENSE_RADIUS = 10
-export SPARE_DENSE_COUNT = 150
+export SPARE_PLACE_REACH = 29
 
 # ROUTE
 export MIN_ROUTING_LAYER = M2

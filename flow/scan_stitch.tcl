@@ -42,10 +42,11 @@ proc clock_roots {net depth} {
   return $clock_roots_seen($key)
 }
 
+# The spare flops are placed before global placement, and stay off the chains with their inputs on ties.
 set core_flops {}
 set fabric_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match $::env(SPARE_PREFIX)* [$inst getName]]} {
     continue
   }
   set roots [clock_roots [[$inst findITerm CLK] getNet] 0]

@@ -8,9 +8,6 @@ set micron [$block getDbUnitsPerMicron]
 
 set prefix $::env(SPARE_PREFIX)
 set pitch [expr {round($::env(SPARE_PITCH) * $micron)}]
-set dense_pitch [expr {$pitch / 2}]
-set dense_radius [expr {round($::env(SPARE_DENSE_RADIUS) * $micron)}]
-set dense_count $::env(SPARE_DENSE_COUNT)
 set reach [expr {round($::env(SPARE_PLACE_REACH) * $micron)}]
 set mix {}
 foreach cell $::env(SPARE_MIX) {
@@ -23,107 +20,41 @@ foreach cell $::env(SPARE_MIX) {
 set tie_master [$db findMaster $::env(SPARE_TIE)]
 set tie_count $::env(SPARE_TIES)
 
-# REGISTERS
-# Every register of the design, with those of the control units that the plan names for denser groups.
-set registers {}
-set control_registers {}
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  lappend registers $point
-  set name [string map {\\ {}} [$inst getName]]
-  foreach unit $::env(SPARE_DENSE_UNITS) {
-    if {[string match $unit.* $name]} {
-      lappend control_registers $point
-      break
-    }
-  }
-}
-
-proc count_within {points x y radius} {
-  set count 0
-  foreach point $points {
-    lassign $point px py
-    if {hypot($px - $x, $py - $y) <= $radius} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc nearest {centers x y} {
-  set best inf
-  foreach center $centers {
-    lassign $center cx cy
-    set best [expr {min($best, hypot($cx - $x, $cy - $y))}]
-  }
-  return $best
-}
-
-# GROUP CENTRES
-# A regular grid over the core, where registers lie within reach, then a grid of half the pitch where the
-# control registers are dense. Each grid point is the centre of its cell of the grid.
-set core [$block getCoreArea]
-set centers {}
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    if {[count_within $registers $x $y $reach] > 0} {
-      lappend centers [list $x $y]
-    }
-  }
-}
-set grid_groups [llength $centers]
-
-for {set y [expr {[$core yMin] + $dense_pitch / 2}]} {$y < [$core yMax]} {incr y $dense_pitch} {
-  for {set x [expr {[$core xMin] + $dense_pitch / 2}]} {$x < [$core xMax]} {incr x $dense_pitch} {
-    if {[nearest $centers $x $y] < $dense_pitch / 2} {
-      continue
-    }
-    if {[count_within $control_registers $x $y $dense_radius] >= $dense_count} {
-      lappend centers [list $x $y]
-    }
-  }
-}
-set dense_groups [expr {[llength $centers] - $grid_groups}]
-
-
 # FREE SPACE
-# A group takes three adjacent rows. Rows, fixed cells (taps, macros, the sensor) and every placement
-# blockage, soft ones too, bound the free intervals of each row; the placer's cells are not placed yet and
-# move round the groups.
+# No standard cell is placed yet, so the groups are planned on the floorplan's rows. Fixed cells (taps,
+# macros, the sensor) and hard blockages bound the places where a register can end up. A group also stays
+# out of the soft blockages, which hold room for the macros' hold buffers.
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$box yMax]]
 }
+set row_ys [lsort -integer [dict keys $rows]]
 set obstacles {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     continue
   }
   set box [$inst getBBox]
-  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
 }
 
-proc free_intervals {y} {
+proc free_intervals {y {soft 1}} {
   global rows obstacles free_cache
-  if {[dict exists $free_cache $y]} {
-    return [dict get $free_cache $y]
+  if {[dict exists $free_cache $y,$soft]} {
+    return [dict get $free_cache $y,$soft]
   }
   set free {}
   foreach segment [dict get $rows $y] {
     lassign $segment x0 x1 orient site top
     set cuts {}
     foreach box $obstacles {
-      lassign $box bx0 by0 bx1 by1
-      if {$by0 < $top && $by1 > $y && $bx0 < $x1 && $bx1 > $x0} {
+      lassign $box bx0 by0 bx1 by1 is_soft
+      if {$by0 < $top && $by1 > $y && $bx0 < $x1 && $bx1 > $x0 && ($soft || !$is_soft)} {
         lappend cuts [list $bx0 $bx1]
       }
     }
@@ -139,7 +70,7 @@ proc free_intervals {y} {
       lappend free [list $start $x1]
     }
   }
-  dict set free_cache $y $free
+  dict set free_cache $y,$soft $free
   return $free
 }
 set free_cache {}
@@ -156,6 +87,15 @@ proc intersect {first second} {
     }
   }
   return $result
+}
+
+proc nearest {centers x y} {
+  set best inf
+  foreach center $centers {
+    lassign $center cx cy
+    set best [expr {min($best, hypot($cx - $x, $cy - $y))}]
+  }
+  return $best
 }
 
 # GROUP CONTENT
@@ -186,10 +126,9 @@ for {set tie 0} {$tie < $tie_count} {incr tie} {
 set group_width [tcl::mathfunc::max {*}$row_widths]
 
 # PLACE
-# A group goes where its three rows have room nearest its centre, within a window of half a grid pitch up and
-# down, and its cells are locked there and kept from sizing and removal. The placed group's centre is
-# returned.
-set row_ys [lsort -integer [dict keys $rows]]
+# A group goes where its three rows have room nearest its target, within a window of half a grid pitch up
+# and down, and its cells are locked there and kept from sizing and removal. The placed group's centre, the
+# mean of its cells' centres as the spare-cell check takes it, is returned.
 set placed_file [open $::env(RESULTS_DIR)/spare_cells.tsv w]
 puts $placed_file "group\tinstance\tmaster\tx_um\ty_um\torient"
 set spare_count 0
@@ -235,6 +174,9 @@ proc place_group {cx cy} {
     lappend ties [odb::dbNet_create $block ${prefix}g${group}_tie${tie}_net]
   }
   set input 0
+  set sum_x 0.0
+  set sum_y 0.0
+  set cells 0
   for {set row 0} {$row < 3} {incr row} {
     set y [lindex $row_ys [expr {$r + $row}]]
     set orient [lindex [dict get $rows $y] 0 2]
@@ -263,38 +205,89 @@ proc place_group {cx cy} {
       $inst setDoNotTouch 1
       puts $placed_file [format "%d\t%s\t%s\t%.3f\t%.3f\t%s" $group [$inst getName] [$master getName] \
         [expr {double($cursor) / $micron}] [expr {double($y) / $micron}] $orient]
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr cells
       set cursor [expr {$cursor + $width}]
       incr spare_count
     }
-    lappend obstacles [list $x $y $cursor [expr {$y + 1}]]
-    dict unset free_cache $y
+    lappend obstacles [list $x $y $cursor [expr {$y + 1}] 0]
+    foreach soft {0 1} {
+      dict unset free_cache $y,$soft
+    }
   }
   foreach net $ties {
     $net setDoNotTouch 1
   }
   incr group
-  set y0 [lindex $row_ys $r]
-  return [list [expr {$x + $group_width / 2}] [expr {$y0 + 3 * ([lindex [dict get $rows $y0] 0 4] - $y0) / 2}]]
+  return [list [expr {$sum_x / $cells}] [expr {$sum_y / $cells}]]
+}
+
+# GRID
+# The core is cut into equal cells of at most one pitch a side. Each cell that holds rows gets a group,
+# aimed at the middle of the row length that it holds, so that a cell mostly covered by a macro still gets
+# its group beside the logic rather than at the macro's edge.
+set core [$block getCoreArea]
+set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+set lines [expr {int(ceil(double([$core dy]) / $pitch))}]
+set cell_width [expr {double([$core dx]) / $columns}]
+set cell_height [expr {double([$core dy]) / $lines}]
+set targets [dict create]
+foreach y $row_ys {
+  set middle [expr {$y + ([lindex [dict get $rows $y] 0 4] - $y) / 2.0}]
+  set line [expr {min($lines - 1, int(($middle - [$core yMin]) / $cell_height))}]
+  foreach interval [free_intervals $y 0] {
+    lassign $interval low high
+    for {set column 0} {$column < $columns} {incr column} {
+      set x0 [expr {max($low, [$core xMin] + $column * $cell_width)}]
+      set x1 [expr {min($high, [$core xMin] + ($column + 1) * $cell_width)}]
+      if {$x1 <= $x0} {
+        continue
+      }
+      set length [expr {$x1 - $x0}]
+      if {![dict exists $targets $column,$line]} {
+        dict set targets $column,$line {0.0 0.0 0.0}
+      }
+      lassign [dict get $targets $column,$line] total sum_x sum_y
+      dict set targets $column,$line [list [expr {$total + $length}] [expr {$sum_x + $length * ($x0 + $x1) / 2}] \
+        [expr {$sum_y + $length * $middle}]]
+    }
+  }
 }
 
 set placed {}
-foreach center $centers {
-  lappend placed [place_group {*}$center]
+foreach key [lsort -dictionary [dict keys $targets]] {
+  lassign [dict get $targets $key] total sum_x sum_y
+  lappend placed [place_group [expr {round($sum_x / $total)}] [expr {round($sum_y / $total)}]]
 }
+set grid_groups [llength $placed]
 
 # REACH
-# A register still out of reach of every placed group gets a group of its own.
-set reach_groups 0
-foreach point [lsort -integer -index 0 [lsort -integer -index 1 $registers]] {
-  lassign $point x y
-  if {[nearest $placed $x $y] > $reach} {
-    lappend placed [place_group $x $y]
-    incr reach_groups
+# A register's centre can end up anywhere along the middle line of a row, outside fixed cells and hard
+# blockages. Those lines are walked in steps of half a micron, and a place still out of reach of every
+# placed group gets a group of its own.
+set step [expr {$micron / 2}]
+set worst 0.0
+foreach y $row_ys {
+  set middle [expr {$y + ([lindex [dict get $rows $y] 0 4] - $y) / 2}]
+  foreach interval [free_intervals $y 0] {
+    lassign $interval low high
+    for {set x $low} {$x <= $high} {incr x $step} {
+      set distance [nearest $placed $x $middle]
+      if {$distance > $reach} {
+        lappend placed [place_group $x $middle]
+        set distance [nearest $placed $x $middle]
+      }
+      set worst [expr {max($worst, $distance)}]
+    }
   }
 }
+set reach_groups [expr {[llength $placed] - $grid_groups}]
 close $placed_file
 
 # The new cells' supply pins join the rails here, since the flow's next global_connect comes after the tree.
 global_connect
 
-utl::info FLW 62 "Spare groups: $grid_groups on the grid, $dense_groups in control logic, $reach_groups for reach; $spare_count cells."
+utl::info FLW 62 [format "Spare groups: %d on a %d x %d grid, %d for reach; %d cells; every row place within\
+  %.1f um of a group." $grid_groups $columns $lines $reach_groups $spare_count [expr {$worst / $micron}]]

@@ -43,6 +43,8 @@ P      2026-12-21 14:18  f707e1c          release       0      0      +9.5   96 
 Q0     2026-12-21 18:24  1b4f107 + edits  ECO sign-off  0      0      +9.5   --     0    14,222  51,232
 Q      2026-12-21 19:42  c5aa1dd + edits  ECO sign-off  0      0      +9.6   --     0    14,222  51,232
 R      2026-12-21 20:38  7ab5123          release       0      0      +9.6   --     0    14,222  51,232
+T0     2026-12-21 23:06  ef3b7bb          GDS           0      0      +13.9  78     0    14,127  50,604
+T      2026-12-21 23:23  ef3b7bb + edits  sign-off      0      0      +9.3   51     0    14,199  51,073
 =====  ================  ===============  ============  =====  =====  =====  =====  ===  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
@@ -97,7 +99,14 @@ is release 1.3 from a fresh clone; the ECO stage wrote the same DEF in both (run
 runs/release_1_3.rst). Run S, after the release, ran only the design, bench, gatesim, coverage and mutants
 checks of both ECO configurations on run R's layout, with the testbench's added case: all passed.
 
-Records: release_1_3 (run R, release 1.3), eco_alarm_seen (runs Q0, Q and R, the ECO), ci_time (runs CI1 to
+Runs T0 and T are built from ef3b7bb's RTL, with the alarm-seen flag in the AHB-Lite registers. T0 is that
+commit's flow, which places the spare groups after global placement. T places them before it and adds the
+Vt recovery stage after routing (runs/power_recovery.rst). T0's hold is the flow's at the fast corner. T's
+timing and hold columns are those of sign-off's timing checks at 1.000 ns (setup +31.1 ps at SS, and
++142.1 ps at 1.111 ns), and its other checks were not run.
+
+Records: power_recovery (runs T0 and T, the spares before placement, Vt recovery and clock gates),
+release_1_3 (run R, release 1.3), eco_alarm_seen (runs Q0, Q and R, the ECO), ci_time (runs CI1 to
 CI4, the running time of make ci), release_1_2 (run P, release 1.2), spares (runs N0 and N, the spare cells), release_1_1 (run M, release 1.1), grade_1ghz (runs K to L4 at 1.000 ns), release (run K, release 1.0), closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
 (run E through the whole sign-off, and runs F to F3, which mend its port and shift-mode failures). Run E
 is run B rebuilt from the floorplan once the tag shift of run D was taken back; its global routing matched
