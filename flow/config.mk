@@ -41,6 +41,10 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SETTINGS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+# The macros are placed by macros.tcl. The stock macro placer still runs after it and, once it judges the
+# wiring dense, fences every fixed macro with a soft blockage of its halo, 10 um by default, which this
+# floorplan does not plan for and which leaves the spare groups no room. It gets no halo.
+export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SETTINGS)/feed_points.tcl
 
