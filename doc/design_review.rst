@@ -349,11 +349,13 @@ result. A check marked planned has not been run.
        register, the write's row goes through the cluster's row register,
        and the tag write stays with the second beat. The replay rule of A
        then covers every collision, and the ports show no change.
-     - hit-way bench runs fill_collision (loads at -3 to +3 cycles of each
-       beat, every bank and way, both pipes), store_collision and install
-       (loads 0 to 6 cycles after the second beat); the same runs fail on a
-       copy whose writes land at the old edge (make
-       hitway-bench-bad-input); the locked testbench
+     - FIX_WRITE_AT_T_EDGE, FIX_LOOKUP_AT_T_EDGE and
+       FIX_SECOND_BEAT_REGISTER (pipeline model); hit-way bench runs
+       fill_collision (loads at -3 to +3 cycles of each beat, every bank and
+       way, both pipes), lookup_fill, store_collision and install (loads 0
+       to 6 cycles after the second beat), which fail on a copy whose writes
+       land at the old edge (make hitway-bench-bad-input); the locked
+       testbench
    * - P2
      - The plan locked the released testbench unchanged and also added the
        alarm-seen test to it, which one bench cannot do.

@@ -900,17 +900,30 @@ both run outside continuous integration.
   2 store-buffer entries, 2 credits), the L2 channels, and an L2 that keeps
   memory and a record of the line in each L1 way.
 - The pipeline model steps one clock per rule through the TLB sequencer, the
-  tags, load pipe 0, the store pipe and its lookup slot, the store buffer, one
-  miss entry and ``l2_inv``, with 2 TLB entries, 2 pages, one set of 2 ways
-  and 2 store entries.
+  tags, one bank of the data array with release 1.4's hit-way read, load pipe
+  0, the store pipe and its lookup slot, the store buffer, one miss entry with
+  its two fill beats, and ``l2_inv``. It has 2 TLB entries, 2 pages, one set of
+  2 ways with 2 rows of 2 bytes, a second set that only takes fills into the
+  same macros, and 2 store entries. A run has three requests, of which one may
+  be a TLB fill.
 
 They check one copy of a line, one TLB entry per VPN and per PPN, load data,
-the meaning of ``st_sb_empty``, credit conservation, and progress to idle.
-Each design review fix is a switch in its model. A model must pass with all
-fixes in and give a counterexample with each fix turned off. Each row is one
-run with 4 threads, and every run gave the expected result. For a run with a
-fix turned off the table gives the fault found. Each finding in the table has
-a case in the review run of the testbench.
+the meaning of ``st_sb_empty``, credit conservation, and progress to idle. The
+pipeline model also checks that no data macro is read and written at one
+edge, that a filled line holds both beats, and that a line holds the latest
+store to every word that no store in flight still holds. Each design review
+fix is a switch in its model. A model must pass with all fixes in and give a
+counterexample with each fix turned off. Each row is one run with 4 threads,
+and every run gave the expected result. The message rows are from the run
+before the pipeline model took in the data path, and the pipeline rows from
+one later run of ``make model``, in which the message model gave the same
+results. For a run with a fix turned off the table gives the fault found. Each
+finding before P1 has a case in the review run of the testbench. Each P1 run
+has its case in the hit-way testbench: FIX_WRITE_AT_T_EDGE in fill_collision,
+FIX_LOOKUP_AT_T_EDGE in lookup_fill, and FIX_SECOND_BEAT_REGISTER in
+fill_collision and install, which read the filled line back whole.
+FIX_FORWARD_DRAINING, run again with the delayed drain write, is case O1 of
+the review run.
 
 ========================  =======  =========  =====  ==========================
 Run                       Finding  States     Time   Result
@@ -932,17 +945,28 @@ FIX_L2_LINE_ORDER         O2       1,622      0.0 s  L2 serves a read before
                                                      the older write
 FIX_INV_NO_ALLOCATE       I1       1,231      0.0 s  fill installs a line the
                                                      L2 invalidated
-pipeline, all fixes       all      257,834    41 s   pass
-FIX_EVICT_DRAIN           O3, L2   4,222      0.1 s  TLB entry rewritten while
-                                                     a store holds it
-FIX_SLOT_PRIORITY         O5       52,407     0.8 s  whole-word write without
+pipeline, all fixes       all      335,972    65 s   pass
+FIX_EVICT_DRAIN           O3, L2   6,874      0.1 s  a miss allocated after the
+                                                     check installs a tag for
+                                                     the rewritten TLB entry
+FIX_SLOT_PRIORITY         O5       251,955    6.5 s  whole-word write without
                                                      the old word
-FIX_BOTH_SEARCHES         R2       43,627     0.7 s  two entries with one PPN
-FIX_LOOKUP_KILL           R4       62,722     1.0 s  drain writes the other
+FIX_BOTH_SEARCHES         R2       46,646     1.0 s  two entries with one PPN
+FIX_LOOKUP_KILL           R4       308,240    9.0 s  drain writes the other
                                                      page's line
+FIX_WRITE_AT_T_EDGE       P1       114,239    2.7 s  a fill beat of another set
+                                                     lands at a load's T edge
+FIX_LOOKUP_AT_T_EDGE      P1       106,710    2.3 s  beat 1 lands as a lookup
+                                                     reads at its A edge
+FIX_SECOND_BEAT_REGISTER  P1       6,327      0.1 s  row 0 takes beat 1's
+                                                     words
+FIX_FORWARD_DRAINING      O1       176,358    5.5 s  lookup misses a draining
+                                                     entry's byte, and the
+                                                     line keeps a stale byte
 ========================  =======  =========  =====  ==========================
 
 I1 is the invalidate case that the message model added to the design review.
+P1 is the review case of release 1.4's hit-way read.
 Writing the models forced these decisions, each stated in its section above:
 
 - a store landing in an entry up to fill beat 0 marks the miss no-allocate,
@@ -957,6 +981,26 @@ Writing the models forced these decisions, each stated in its section above:
   priority on the tag port (Load pipeline), and the extent of ``index_busy``
   (TLB fill and sweep).
 
+The hit-way read of release 1.4 forced these:
+
+- every data-array write (fill beat, drain) lands at the end of the cycle
+  after its bank slot, the T edge of the loads that the slot made replay, and
+  a fill beat is therefore written two cycles after it is registered, from a
+  second beat register,
+- the store lookup reads only its hit way, at the end of T like a load,
+  because a read at the end of A would meet a write whose slot was in the
+  cycle before,
+- a drain's entry is still freed in its slot, because a load or lookup that
+  reads the array before the write lands is in T by the slot cycle and
+  forwards from the entry, and a drain with no way takes no slot,
+- the tag stays with beat 1's slot, so a load that reads the new tag reads
+  the data after beat 1 has landed, and the miss entry is held until then,
+- the fill bypass compares the first beat register only, so the loads that
+  hit by bypass or replay with line miss are those of release 1.3,
+- a load whose way is cleared at the edge of its tag read keeps its hit and
+  reads the old line at the end of T, while a lookup in that case drops its
+  hit.
+
 What the models leave out falls to the testbench.
 
 - The message model leaves out stores of a whole word, more than one word per
@@ -964,8 +1008,12 @@ What the models leave out falls to the testbench.
   write in flight, the PPN read, the TLB, the store ready rule, and more than
   one core reset in a run.
 - The pipeline model leaves out stage R, pipe 1 as a load pipe, the second tag
-  copy, the bank structure, ASIDs and global entries, the TLB invalidate
-  operations, the 32-cycle PPN search, data values, credits and the L2 side.
+  copy, three of the four banks, accesses to the second set other than its
+  misses, more than 2 rows and 2 bytes of a line, the miss of a load that
+  loses its bank, the one-cycle delay of way records after a tag clear, ASIDs
+  and global entries, the TLB invalidate operations, the 32-cycle PPN search,
+  a TLB fill in a run with three loads and stores, the credit count and writes
+  by other cores.
 - Neither model covers the livelock guard of R5, because its bounded-response
   check did not fit within five minutes.
 
@@ -1035,6 +1083,11 @@ store_collision      a store's drain released by one credit at a chosen cycle,
                      a partial store to the same way and bank whose lookup is
                      swept from 7 cycles before to 3 after it, and loads on
                      that way and bank in every cycle
+lookup_fill          a partial store to a resident line of another set, in the
+                     fill's victim way or in another way, whose lookup slot
+                     falls from 3 cycles before to 3 after each beat's bank
+                     slot, on every bank. The stored word and the filled line
+                     are read back after a fence.
 install              loads to a new line 0 to 6 cycles after its second beat
 random, seeds 1-5    loads, stores and misses at random, 10,000 cycles
 ===================  ==========================================================
@@ -1044,9 +1097,24 @@ loads on resident lines in every other cycle must hit. The bench does not
 reach L2 invalidates, TLB operations in traffic, flushes, resets, AHB-Lite
 traffic or ASID changes, which the locked testbench covers. Its hit-or-replay
 rule is loose on banks that hold a store that may still be buffered and in
-sets with an unresolved miss, where data alone are checked. All eleven runs
-fail on a copy of the RTL whose data writes land at the old edge (make
-hitway-bench-bad-input).
+sets with an unresolved miss, where data alone are checked.
+
+The lookup_fill run holds one fill at a time and sends one store per fill, so
+every ld1_req_ready low cycle in the episode is a slot of that store. A slot
+in cycle s puts the lookup in stage A in s+1, and a beat on the pins in cycle
+m takes its bank in m+1, so the slot's offset from the beat is s - m. The
+interface does not fix the delay from acceptance to the first slot, and the
+run takes it from the previous episode (4 cycles on this RTL). A slot at
+offset 0 from either beat must be followed by a retry slot, and any other
+slot must be the store's last. The run fails unless all 112 cells of beat,
+offset, bank and way case are reached, and it also requires that the stored
+word hits after the fence with the stored bytes over the old ones.
+
+On a copy of the RTL whose data writes land at the old edge (make
+hitway-bench-bad-input), ten of the twelve runs fail, lookup_fill among
+them. The two install runs pass there: their loads read only the new line,
+which the faulty copy writes earlier rather than later. The target judges
+the same runs on the project's RTL first, where all twelve must pass.
 
 The locked testbench has these limits:
 

@@ -18,7 +18,11 @@ MODEL_RUNS := \
   l1_pipeline:FIX_EVICT_DRAIN:fail \
   l1_pipeline:FIX_SLOT_PRIORITY:fail \
   l1_pipeline:FIX_BOTH_SEARCHES:fail \
-  l1_pipeline:FIX_LOOKUP_KILL:fail
+  l1_pipeline:FIX_LOOKUP_KILL:fail \
+  l1_pipeline:FIX_WRITE_AT_T_EDGE:fail \
+  l1_pipeline:FIX_LOOKUP_AT_T_EDGE:fail \
+  l1_pipeline:FIX_SECOND_BEAT_REGISTER:fail \
+  l1_pipeline:FIX_FORWARD_DRAINING:fail
 
 .PHONY: model model-test
 model:

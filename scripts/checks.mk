@@ -119,8 +119,19 @@ own-checks-bad-inputs:
 # HIT-WAY BENCH ON A FAULTY DESIGN
 # The hit-way bench must fail on a copy of the RTL whose data writes land at the old edge. Its runs execute
 # under sign-off's coverage check, where the locked testbench runs too, so the runs of this bench are judged
-# from their own logs.
+# from their own logs. The simulator writes its own report after the bench's last line, so a run passes when
+# its log holds BENCH PASS and no error line. The same judge is applied to a run on the project's RTL first,
+# which must pass every run, so that a judge that fails every run is caught.
 HITWAY_BAD_DIR = $(PROJECT)/build/hitway_bad
+
+# Count the failed runs of the bench in a sign-off run folder
+hitway_failed = logs=$(1)/coverage/line1; \
+  test -f "$$logs/test=fill_collision,seed=1.log" || { echo "no run of the hit-way bench in $$logs"; exit 1; }; \
+  failed=0; \
+  for log in $$logs/test=*.log; do \
+    { grep -q '^BENCH PASS' $$log && ! grep -q -e '^BENCH FAIL' -e '^ERROR' $$log; } || { failed=$$((failed + 1)); \
+      echo "fails: $$(basename $$log): $$(grep -m1 -e ERROR -e 'BENCH FAIL' $$log)"; }; \
+  done
 
 .PHONY: hitway-bench-bad-input
 hitway-bench-bad-input:
@@ -129,14 +140,13 @@ hitway-bench-bad-input:
 	patch -s -o $(HITWAY_BAD_DIR)/rtl/l1d_data.sv $(PROJECT)/rtl/l1d_data.sv $(PROJECT)/tests/cases/hitway_bad_collision.patch
 	sed 's|"rtl/l1d_data.sv"|"build/hitway_bad/rtl/l1d_data.sv"|' $(PROJECT)/design.json > $(HITWAY_BAD_DIR)/design.json
 	sed 's|^design = .*|design = "build/hitway_bad/design.json"|' $(PROJECT)/signoff/toliara_l1d.toml > $(HITWAY_BAD_DIR)/config.toml
+	cd $(PROJECT) && signoff run signoff/toliara_l1d.toml --only design,coverage --out build/hitway_bad/good \
+	  -j $(or $(CI_CORES),4) > $(HITWAY_BAD_DIR)/good.log 2>&1
 	-cd $(PROJECT) && signoff run build/hitway_bad/config.toml --only design,coverage --out build/hitway_bad/run \
 	  -j $(or $(CI_CORES),4) > $(HITWAY_BAD_DIR)/run.log 2>&1
-	@logs=$(HITWAY_BAD_DIR)/run/coverage/line1; \
-	test -f "$$logs/test=fill_collision,seed=1.log" || { echo "no run of the hit-way bench in $$logs"; exit 1; }; \
-	failed=0; \
-	for log in $$logs/test=*.log; do \
-	  tail -1 $$log | grep -q '^BENCH PASS' || { failed=$$((failed + 1)); \
-	    echo "fails: $$(basename $$log): $$(grep -m1 -e ERROR -e 'BENCH FAIL' $$log)"; }; \
-	done; \
+	@$(call hitway_failed,$(HITWAY_BAD_DIR)/good); \
+	echo "hit-way bench on the project's RTL: $$failed runs failed"; \
+	test $$failed -eq 0
+	@$(call hitway_failed,$(HITWAY_BAD_DIR)/run); \
 	echo "hit-way bench on the faulty design: $$failed runs failed"; \
 	test $$failed -gt 0

@@ -1913,6 +1913,204 @@ module l1d_hitway_tb;
     $display("CASE memory words_compared=%0d", compared);
   endtask
 
+  // STORE LOOKUPS AROUND FILL BEATS
+  // A partial store to a resident line of a warm set takes a new entry while a
+  // fill is held, and its lookup slot is placed around the beats. A slot seen
+  // as ld1_req_ready low in cycle s puts the lookup in A in s+1, and a beat on
+  // the pins in m takes its bank in m+1, so the offset of a slot from a beat
+  // is s - m. Cells are counted per beat, offset (-3 to +3), bank, and whether
+  // the stored line sits in the fill's victim way or in another way.
+  int lookup_fill_cells [2][7][4][2];          // beat, offset, bank, victim way or other
+  int lookup_fill_slots [2][7];
+  int lookup_fill_victims [4];                 // episodes by the fill's victim way
+  int lookup_fill_delay = 3;                   // acceptance to first lookup slot, as last seen
+  int lookup_fill_retries = 0;
+  int lookup_fill_words = 0;
+  int lookup_fill_episodes = 0;
+
+  // Position is the first lookup slot less beat 0's arrival, -3 to +4
+  function automatic int lookup_fill_cost(int position, int bank, int kind);
+    int cost = 1 << 30;
+
+    if (position <= 3) begin
+      cost = lookup_fill_cells[0][position + 3][bank][kind];
+    end
+    if (position >= -2 && lookup_fill_cells[1][position + 2][bank][kind] < cost) begin
+      cost = lookup_fill_cells[1][position + 2][bank][kind];
+    end
+    return cost;
+  endfunction
+
+  function automatic void choose_lookup_cell(int episode, output int position, output int bank, output int kind);
+    int best = 1 << 30;
+
+    for (int j = 0; j < 64; j++) begin
+      int i = (j + episode) % 64;
+      if (lookup_fill_cost(i % 8 - 3, (i / 8) % 4, i / 32) < best) begin
+        best     = lookup_fill_cost(i % 8 - 3, (i / 8) % 4, i / 32);
+        position = i % 8 - 3;
+        bank     = (i / 8) % 4;
+        kind     = i / 32;
+      end
+    end
+  endfunction
+
+  task automatic lookup_fill_episode(int episode);
+    int          position;
+    int          bank;
+    int          kind;
+    int          page;
+    int          set;
+    int          way;
+    int          store_set;
+    int          store_way;
+    logic [47:0] store_va;
+    longint      first_beat;
+    longint      target;
+    longint      accepted;
+    longint      slots[$];
+    fill_note_t  note;
+    result_t     result;
+    int          tag;
+
+    choose_lookup_cell(episode, position, bank, kind);
+    fence();
+    start_fill(episode, page, set, way);
+    if (way < 0) begin
+      return;
+    end
+    first_beat = next_cycle() + lookup_fill_delay + 6;
+    void'(schedule_fill(line_at(page, set), first_beat, episode));
+    lookup_fill_victims[way]++;
+
+    // Partial store, so that the old bytes of the word matter
+    store_way = kind == 0 ? way : (way + 1 + stimulus.below(3)) % 4;
+    store_set = warm_sets[episode % warm_sets.size()];
+    store_va  = address(resident_page(warm_pages, store_set, store_way), store_set, 4 * stimulus.below(2) + bank);
+    target    = first_beat + position - lookup_fill_delay;
+    tag       = queue_store(store_va, stimulus.next(), partial_mask(), target);
+
+    wait_reads_done();
+    fence();
+    lookup_fill_episodes++;
+
+    // Lookup slots of the store
+    accepted = store_accepted_at[tag];
+    if (accepted != target) begin
+      fail($sformatf("lookup_fill store was accepted in %0d, not %0d", accepted, target));
+    end
+    if (!episode_fill.exists(episode)) begin
+      fail($sformatf("fill of episode %0d was not sent", episode));
+      return;
+    end
+    note = episode_fill[episode];
+    foreach (ready_low[i]) begin
+      if (ready_low[i] > accepted && ready_low[i] <= accepted + 32) begin
+        slots.push_back(ready_low[i]);
+      end
+    end
+    if (slots.size() == 0) begin
+      fail($sformatf("store accepted in %0d took no lookup slot", accepted));
+    end else begin
+      lookup_fill_delay = int'(slots[0] - accepted);
+    end
+    if (verbose) begin
+      $display("TRACE lookup_fill episode %0d way %0d store way %0d bank %0d accepted %0d beats %0d %0d slots %p",
+               episode, way, store_way, bank, accepted, note.first_beat, note.last_beat, slots);
+    end
+
+    // Only a fill beat or a store-buffer write can take the lookup's bank, and
+    // no other store is in the buffer. A slot in a beat's arrival cycle must
+    // therefore be retried, and any other slot must be the store's last.
+    foreach (slots[i]) begin
+      bit collided = slots[i] == note.first_beat || slots[i] == note.last_beat;
+
+      for (int beat = 0; beat < 2; beat++) begin
+        longint offset = slots[i] - (beat == 0 ? note.first_beat : note.last_beat);
+        if (offset >= -3 && offset <= 3) begin
+          lookup_fill_cells[beat][offset + 3][bank][kind]++;
+          lookup_fill_slots[beat][offset + 3]++;
+        end
+      end
+      if (i > 0) begin
+        lookup_fill_retries++;
+      end
+      if (collided && i == slots.size() - 1) begin
+        fail($sformatf("lookup slot in %0d, the arrival of a beat (%0d, %0d), was not retried", slots[i],
+                       note.first_beat, note.last_beat));
+      end
+      if (!collided && i < slots.size() - 1) begin
+        fail($sformatf("lookup slot in %0d retried in %0d with no beat in that cycle (beats %0d, %0d)", slots[i],
+                       slots[i + 1], note.first_beat, note.last_beat));
+      end
+    end
+
+    // The merged word and the filled line, from the array
+    tag = queue_load(episode % 2, store_va, 2'd3, 1'b0, next_cycle(), PROBE_READBACK, episode);
+    wait_load(tag, result);
+    if (result.hit) begin
+      lookup_fill_words++;
+    end else begin
+      fail($sformatf("stored word %h replayed with cause %0d after the fence", store_va, result.cause));
+    end
+    for (int k = 0; k < 8; k += 2) begin
+      void'(queue_load(0, address(page, set, k), 2'd3, 1'b0, next_cycle(), PROBE_READBACK, episode));
+      void'(queue_load(1, address(page, set, k + 1), 2'd3, 1'b0, next_cycle(), PROBE_READBACK, episode));
+    end
+    wait_loads_done();
+    probe_log.delete();
+  endtask
+
+  function automatic bit lookup_fill_covered();
+    foreach (lookup_fill_cells[beat, offset, bank, kind]) begin
+      if (lookup_fill_cells[beat][offset][bank][kind] == 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_lookup_fill();
+    int missing = 0;
+
+    warm_up(6);
+    hold_fills = 1'b1;
+    for (int e = 0; e < 160 && !(lookup_fill_covered() && e >= 64); e++) begin
+      lookup_fill_episode(e);
+      if (e % 16 == 15) begin
+        read_back(warm_pages, warm_sets);
+      end
+    end
+    fence();
+    read_back(warm_pages, warm_sets);
+    compare_memories();
+
+    $display("CASE lookup_fill episodes=%0d stored_words_hit=%0d retries=%0d victim_ways=%0d/%0d/%0d/%0d",
+             lookup_fill_episodes, lookup_fill_words, lookup_fill_retries, lookup_fill_victims[0],
+             lookup_fill_victims[1], lookup_fill_victims[2], lookup_fill_victims[3]);
+    for (int beat = 0; beat < 2; beat++) begin
+      for (int o = 0; o < 7; o++) begin
+        int victim = 0;
+        int other  = 0;
+
+        for (int b = 0; b < 4; b++) begin
+          victim += lookup_fill_cells[beat][o][b][0] > 0;
+          other  += lookup_fill_cells[beat][o][b][1] > 0;
+        end
+        missing += 8 - victim - other;
+        $display("CASE lookup_fill beat=%0d offset=%0d slots=%0d victim_way_banks=%0d/4 other_way_banks=%0d/4",
+                 beat, o - 3, lookup_fill_slots[beat][o], victim, other);
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("lookup_fill case: %0d of 112 beat, offset, bank and way cells not reached", missing));
+    end
+    if (lookup_fill_words != lookup_fill_episodes) begin
+      fail($sformatf("lookup_fill case: %0d of %0d stored words hit when read back", lookup_fill_words,
+                     lookup_fill_episodes));
+    end
+  endtask
+
   // RANDOM MIX
   int random_pages[$];
   int random_sets[$] = '{16, 17, 18, 19, 20, 21, 22, 23};
@@ -2024,6 +2222,15 @@ module l1d_hitway_tb;
     foreach (lookup_cells[i, j]) begin
       lookup_cells[i][j] = 0;
     end
+    foreach (lookup_fill_cells[i, j, k, l]) begin
+      lookup_fill_cells[i][j][k][l] = 0;
+    end
+    foreach (lookup_fill_slots[i, j]) begin
+      lookup_fill_slots[i][j] = 0;
+    end
+    foreach (lookup_fill_victims[i]) begin
+      lookup_fill_victims[i] = 0;
+    end
   endfunction
 
   // MAIN
@@ -2050,6 +2257,10 @@ module l1d_hitway_tb;
       "store_collision": begin
         watchdog = cycle + 60000;
         run_store_collision();
+      end
+      "lookup_fill": begin
+        watchdog = cycle + 60000;
+        run_lookup_fill();
       end
       "random": begin
         watchdog = cycle + 40000;
