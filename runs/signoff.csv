@@ -3,19 +3,19 @@ toliara_l1d,bench_cycles,5119
 toliara_l1d,bench_load_gbps,14.4
 toliara_l1d,bench_workload_end_ns,5683.9
 toliara_l1d,bench_workload_start_ns,1239.9
-toliara_l1d,cell_area_um2,7132.52
+toliara_l1d,cell_area_um2,7503.33
 toliara_l1d,core_area_um2,28741.8
 toliara_l1d,die_area_um2,29524.5
-toliara_l1d,excepted_endpoints,15089
+toliara_l1d,excepted_endpoints,15695
 toliara_l1d,exceptions,22
-toliara_l1d,hold_slack_ns,0.009507
+toliara_l1d,hold_slack_ns,0.008028
 toliara_l1d,max_delays_ns,16.555
 toliara_l1d,period_ns,1.111
-toliara_l1d,power_mw,71.2583
-toliara_l1d,setup_slack_ns,0.170022
-toliara_l1d,synth_cells,38740
-toliara_l1d,timed_endpoints,40305
-toliara_l1d,wire_length_um,675849
+toliara_l1d,power_mw,56.3273
+toliara_l1d,setup_slack_ns,0.134389
+toliara_l1d,synth_cells,39781
+toliara_l1d,timed_endpoints,41852
+toliara_l1d,wire_length_um,679657
 toliara_l1d-eco,bench_cycles,5119
 toliara_l1d-eco,bench_load_gbps,14.4
 toliara_l1d-eco,bench_workload_end_ns,5683.9
@@ -37,19 +37,19 @@ toliara_l1d_1ghz,bench_cycles,5119
 toliara_l1d_1ghz,bench_load_gbps,16
 toliara_l1d_1ghz,bench_workload_end_ns,5116
 toliara_l1d_1ghz,bench_workload_start_ns,1116
-toliara_l1d_1ghz,cell_area_um2,7132.52
+toliara_l1d_1ghz,cell_area_um2,7503.33
 toliara_l1d_1ghz,core_area_um2,28741.8
 toliara_l1d_1ghz,die_area_um2,29524.5
-toliara_l1d_1ghz,excepted_endpoints,15089
+toliara_l1d_1ghz,excepted_endpoints,15695
 toliara_l1d_1ghz,exceptions,22
-toliara_l1d_1ghz,hold_slack_ns,0.009507
+toliara_l1d_1ghz,hold_slack_ns,0.008028
 toliara_l1d_1ghz,max_delays_ns,16.444
 toliara_l1d_1ghz,period_ns,1
-toliara_l1d_1ghz,power_mw,75.5008
-toliara_l1d_1ghz,setup_slack_ns,0.059022
-toliara_l1d_1ghz,synth_cells,38740
-toliara_l1d_1ghz,timed_endpoints,40305
-toliara_l1d_1ghz,wire_length_um,675849
+toliara_l1d_1ghz,power_mw,58.9177
+toliara_l1d_1ghz,setup_slack_ns,0.023389
+toliara_l1d_1ghz,synth_cells,39781
+toliara_l1d_1ghz,timed_endpoints,41852
+toliara_l1d_1ghz,wire_length_um,679657
 toliara_l1d_1ghz-eco,bench_cycles,5119
 toliara_l1d_1ghz-eco,bench_load_gbps,16
 toliara_l1d_1ghz-eco,bench_workload_end_ns,5116
