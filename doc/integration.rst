@@ -113,36 +113,37 @@ measured from ideal sources at the M9 feed points down to the cell pins. The
 drop in the core's mesh and above adds to it and must fit in the rest of the
 chip's budget.
 
-Sign-off figures of release 1.3
+Sign-off figures of release 1.4
 ===============================
 
-The release run (run R) signed off commit 7ab5123 under the release bars at
-both grades, on the ECO layout: release 1.2's layout with the alarm-seen
-flag wired from its spare cells. Figures that pass through a memory rest on
+The release run (run V) signed off commit 95ff2db under the release bars
+at both grades, on one layout. Figures that pass through a memory rest on
 its typical-only view, and power and IR on the memories' estimated power and
 the assumed bump lattice, so they are estimates.
 
 =========================================  =================  =================
 Figure                                     900 MHz            1.0 GHz
 =========================================  =================  =================
-setup slack, functional, SS / TT / FF      +171.5 / +253.5 /  +60.5 / +142.5 /
-                                           +298.6 ps          +187.6 ps
-hold slack, functional, FF                 +11.2 ps           +11.2 ps
-setup slack, shift, SS                     +948.2 ps          +948.2 ps
-hold slack, shift, FF                      +9.6 ps            +9.6 ps
-port skew, shift, SS                       32.4 ps            32.4 ps
-power at the workload                      71.35 mW,          75.60 mW,
-                                           memories 62.3 mW   memories 65.6 mW
-static IR, VDD / VSS                       1.29% / 1.55%      1.39% / 1.63%
-placed cells                               51,232, of them    same layout
-                                           630 spares and
-                                           ties, 24 spares
-                                           in use
-DRC, LVS, frozen base layers               pass, pass, pass   same layout
+setup slack, functional, SS / TT / FF      +134.4 / +234.5 /  +23.4 / +123.5 /
+                                           +288.8 ps          +177.8 ps
+hold slack, functional, FF                 +13.8 ps           +13.8 ps
+setup slack, shift, SS                     +904.6 ps          +904.6 ps
+hold slack, shift, FF                      +8.0 ps            +8.0 ps
+port skew                                  37.8 ps            37.8 ps
+power at the workload                      56.33 mW,          58.92 mW,
+                                           memories 47.5 mW   memories 49.2 mW
+static IR, VDD / VSS                       1.26% / 1.27%      1.36% / 1.37%
+placed cells                               54,863, of them    same layout
+                                           819 spares and
+                                           ties, none in use
+DRC, LVS                                   pass, pass         same layout
 =========================================  =================  =================
 
-Release 1.2 (run P) read the same within 2 ps and 0.01 mW, with no spare in
-use (runs/eco_alarm_seen.rst).
+Release 1.3 (run R) drew 71.35 and 75.60 mW at the two grades. The data
+macros now clock only the hit way, which takes 14.8 mW off at 900 MHz and
+16.4 mW at 1.0 GHz (runs/hit_way_read.rst). The power goals of release 1.4,
+60.6 and 64.3 mW, are goals of the two sign-off configurations, and both
+passed. The grid was sized for 80 mW and keeps its margin.
 
 Thermal sensor
 ==============
@@ -154,15 +155,15 @@ sheet gives the alarm as an asynchronous level, so the view gives it no arc
 from any clock. Its path to the two-flop synchronizer is bounded to one
 fabric_clk period in the functional constraints (one shift period in shift
 mode), with hold cut, and the synchronizer is listed as a crossing. Inside the
-block the outputs meet the following in release 1.3, from make sensor_report
-on the database of the release run (run R) at each grade.
+block the outputs meet the following in release 1.4, from make sensor_report
+on the database of the release run (run V) at each grade.
 
 =================================  ========  ========  ========
 Slack, functional mode             SS        TT        FF
 =================================  ========  ========  ========
-setup of valid and code            +6.52 ns  +6.58 ns  +6.61 ns
-hold of code                       +7.16 ns  +7.17 ns  +7.17 ns
-alarm against its 2,222 ps bound   +2.02 ns  +2.09 ns  +2.12 ns
+setup of valid and code            +6.47 ns  +6.54 ns  +6.58 ns
+hold of code                       +7.21 ns  +7.19 ns  +7.18 ns
+alarm against its 2,222 ps bound   +2.08 ns  +2.12 ns  +2.14 ns
 =================================  ========  ========  ========
 
 The sensor's clocks and the fabric_clk bound do not change with the grade, so
@@ -179,16 +180,16 @@ from the pin against the bound and fail when no path is timed from it.
 Sign-off's timing lists the same path from the pin under the bound, and its
 crossing check verifies the synchronizer.
 
-Static IR at the sensor's pins, from the release run (run R) at the
+Static IR at the sensor's pins, from the release run (run V) at the
 workload's power of each grade:
 
 =============  ======================  ======================  ==========
-Pin            900 MHz, 71.35 mW       1.0 GHz, 75.60 mW       Limit
+Pin            900 MHz, 56.33 mW       1.0 GHz, 58.92 mW       Limit
 =============  ======================  ======================  ==========
-u_tsens/VDD    3.39 mV, 0.48%          3.58 mV, 0.51%          1%
-u_tsens/VSS    3.12 mV, 0.45%          3.28 mV, 0.47%          1%
-C, VDD         5.05 mV, 0.72%          5.45 mV, 0.78%          --
-C, VSS         7.77 mV, 1.11%          8.34 mV, 1.19%          --
+u_tsens/VDD    3.09 mV, 0.44%          3.24 mV, 0.46%          1%
+u_tsens/VSS    2.77 mV, 0.40%          2.89 mV, 0.41%          1%
+C, VDD         4.54 mV, 0.65%          4.89 mV, 0.70%          --
+C, VSS         6.83 mV, 0.98%          7.30 mV, 1.04%          --
 =============  ======================  ======================  ==========
 
 The drop at C is the worst of the four supply nodes nearest the corner. Both
@@ -197,25 +198,29 @@ figures add to the drop in the core's mesh above the block.
 Alarm seen
 ==========
 
-Release 1.3 adds SENSOR_STATUS[25], which holds the sensor's over-temperature
-alarm from the fabric_clk cycle after the synchronized alarm until software
-writes 1 to the bit (Toliara-L1D interface note, section Alarm seen). The
-chip's thermal management should poll bit 25 rather than bit 24, which shows
-only the present level, and clear it with a word write (or a halfword or byte
-write that includes bit 25) once it has read it. ahb_hresetn clears the bit
-and returns the threshold to 0, with which the sensor raises its alarm as soon
-as it holds a code, so the bit must be cleared again after the threshold is
-written. core_rst_n leaves it. Release 1.2 and earlier read the bit as 0, and
-ts_alarm and bit 24 behave as before. The inputs hsize[1:0], haddr[1:0] and
-hwdata[25], which release 1.2 left unread, now reach the block's logic.
+SENSOR_STATUS[25] holds the sensor's over-temperature alarm from the
+fabric_clk cycle after the synchronized alarm until software writes 1 to the
+bit (Toliara-L1D interface note, section Alarm seen). The chip's thermal
+management should poll bit 25 rather than bit 24, which shows only the
+present level, and clear it with a word write (or a halfword or byte write
+that includes bit 25) once it has read it. ahb_hresetn clears the bit and
+returns the threshold to 0, with which the sensor raises its alarm as soon as
+it holds a code, so the bit must be cleared again after the threshold is
+written. core_rst_n leaves it. Release 1.3 added the bit as a metal-only
+change, and release 1.4 carries it in its RTL with the same behaviour.
+Release 1.2 and earlier read the bit as 0, and ts_alarm and bit 24 behave as
+before. The inputs hsize[1:0], haddr[1:0] and hwdata[25], which release 1.2
+left unread, reach the block's logic.
 
 Spare cells
 ===========
 
-The base layers hold 30 groups of spare cells for fixes in metal alone, 570
-cells and 60 tie cells in all (1.12% of the standard cells, run P). Their mix,
-grid and reach, and how a fix should clock, reset and scan a register built
-from them, are in the Toliara-L1D specification, section Spare cells. In short:
+The base layers of release 1.4 hold 39 groups of spare cells for fixes in
+metal alone, 741 cells and 78 tie cells in all (1.35% of the standard cells,
+run V), none of them in use. The groups stand on a grid of 9 x 5 cells of
+27 um over the core, placed before global placement. Their mix, grid and
+reach, and how a fix should clock, reset and scan a register built from them,
+are in the Toliara-L1D specification, section Spare cells. In short:
 
 - Every spare is named ``spare_g<group>_<cell>_<index>`` (for example
   ``spare_g12_SDFHx1_16``), and each group's two ties are
@@ -225,7 +230,7 @@ from them, are in the Toliara-L1D specification, section Spare cells. In short:
   BUFx2 and x4, two NAND2x1, two NOR2x1, AND2x2, AOI21x1, OAI21x1, AOI22x1,
   OAI22x1, XOR2x2, AO22x1, two SDFHx1 and ICGx2, all LVT.
 - Every register of the block has a full group within 30 um in a straight
-  line (25.3 um at worst, run P).
+  line (18.6 um at worst, run V).
 - Every input is on one of the group's TIELO cells, and every output is open.
   A fix lifts the inputs it needs from the tie in metal.
 - The placement stage writes ``spare_cells.tsv`` beside the layout, with each
@@ -236,42 +241,19 @@ A fix in metal lists the spares it used in a table with the columns group,
 instance, master and use. With ``SPARE_DEF`` set to the fixed layout and
 ``SPARE_USED`` to that table, ``make spare-cells`` checks that every listed
 spare has an input off the ties and drives a load, and holds every other spare
-and tie to the rules above. Mix and count still cover all spares. Reach is
-judged over all groups, and reported without a verdict over the groups that
-no fix has used, because a fix takes the group nearest its logic.
-
-Release 1.3 used 24 spares for the alarm-seen flag (runs/eco_alarm_seen.rst
-lists each with its use), and the layout's netlist names them as before:
-
-=======  ===================================================  ==============
-Group    Used                                                 Left
-=======  ===================================================  ==============
-21       both SDFHx1, INVx1, INVx2, BUFx2, BUFx4, both        INVx4, AOI22x1,
-         NAND2x1, both NOR2x1, AND2x2, AOI21x1, OAI21x1,      XOR2x2, ICGx2
-         OAI22x1, AO22x1
-0, 12,   BUFx2 and BUFx4                                      the other 17
-17, 26
-6        BUFx4                                                the other 18
-others   none                                                 all 19
-=======  ===================================================  ==============
-
-The other 24 groups are whole. Over them alone, 301 of the 7,010 registers
-are more than 30 um from a whole group, the farthest 47.4 um
-(``u_miss_queue.l2_req_pa[0]``, run R). Groups 0, 6, 12, 17 and 26 lack only
-buffers, so a later fix near them can take its logic there and make a buffer
-from two of their inverters.
+and tie to the rules above. Release 1.3's metal fix and the spares it used
+are recorded in runs/eco_alarm_seen.rst.
 
 Hand-off views
 ==============
 
-Release 1.3 is commit 7ab5123. Its views come from the release run (run R),
-which built release 1.2's layout from a clean checkout, made the ECO on it
-and signed the ECO layout off at both grades under the release bars. The
-views have the same ports and outline as release 1.2's (commit f707e1c, run
-P), and their netlist and GDS hold the ECO's wiring, with every spare cell
-and tie by name. Release 1.1 (commit 3140dfa, run M) had the same set of
-views with the sensor's earlier alarm arc, and release 1.0 (commit 9428903,
-run K) one SDC, at 900 MHz.
+Release 1.4 is commit 95ff2db. Its views come from the release run (run
+V), which built the layout from a clean checkout and signed it off at both
+grades under the release bars. The views have the same ports and outline as
+releases 1.2 and 1.3 (commits f707e1c and 7ab5123), and their netlist and GDS
+hold every spare cell and tie by name. Release 1.1 (commit 3140dfa, run M)
+had the same set of views with the sensor's earlier alarm arc, and release
+1.0 (commit 9428903, run K) one SDC, at 900 MHz.
 
 =============  ===========================================  ===================
 View           Content                                      File, written by
@@ -309,7 +291,7 @@ SDC) in a timing session and requires the sensor alarm's path to its
 synchronizer to be timed within its bound. On the
 release run, check_views passed all 17 items with each grade's SDC,
 check_views_bad_inputs saw each of its five bad inputs fail on its own item,
-and check_views_alarm timed the alarm from the sensor's pin at +2.02 ns with
+and check_views_alarm timed the alarm from the sensor's pin at +2.08 ns with
 either SDC and failed on an SDC without the alarm's bound. The note above on the IR drop at the sensor's pins and the timing
 across its interface is handed over with them. Note the following when using the views:
 

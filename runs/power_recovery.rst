@@ -1,5 +1,5 @@
-Runs T0 and T: spare groups before placement, Vt recovery and clock gates
-=========================================================================
+Runs T0, T and U: spare groups before placement, Vt recovery and clock gates
+============================================================================
 
 Release 1.4 keeps the outline and the floorplan, and takes back the standard-cell power that the base layers
 of release 1.2 gave away. The spare groups are now placed with the design, before global placement, a Vt
@@ -148,6 +148,47 @@ it to 20.1 uW. Against the 71 mW that the block draws at the workload, the 56 uW
 it serves the release's leakage goal rather than its power goal. The price is setup at 1.000 ns, which falls
 from 58.5 to 20.1 ps in the flow (31.1 ps in sign-off). The ECO stage gives hold buffers only to pins with
 50 ps of setup, so a later metal-only fix has less room at 1.0 GHz than before.
+
+On the hit-way RTL
+------------------
+
+Run U is the first layout of release 1.4's RTL (the hit-way data read, 39,803 synthesized cells and 7,317
+registers) with these stages, and run V the release run of the same layout (runs/hit_way_read.rst,
+runs/release_1_4.rst). On that netlist the stock macro placer, which the flow runs after the project's
+macro placement, judged the wiring dense and fenced every macro with a soft blockage of 10 um. The spare
+stage then found no room for its groups (FLW-0061 at group 217). The flow gives that placer no halo since
+63f798a, and the 39 grid groups placed as planned.
+
+.. code-block:: text
+
+   before   slow        setup     52.9 ps  hold    39.7 ps
+   before   slow_1111   setup    163.5 ps  hold    39.7 ps
+   before   shift_fast  setup   1044.4 ps  hold     8.2 ps
+   before   SLVT 5113 of 54728 cells, 9.34%
+   [INFO FLW-0081] Swapped 5013 cells to LVT and stopped, since _42709_ (OR4x2_ASAP7_75t_SL, 36.8 ps) would leave slow,max at 18.0 against 20.0.
+   after    slow        setup     21.9 ps  hold    43.9 ps
+   after    slow_1111   setup    132.9 ps  hold    43.9 ps
+   after    SLVT 100 of 54728 cells, 0.18%
+
+The hit-way netlist came out of repair with 9.3% SLVT against run T's 3.4%, and the stage swapped 5,013
+cells. Sign-off of run U read setup +23.4 ps at 1.000 ns and +134.4 ps at 1.111 ns, 1.5 ps above the
+stage's figures, and hold +8.0 ps in shift mode and +13.8 ps in the functional mode at the fast corner.
+
+===================================  ==================
+Figure (run U)                       Value
+===================================  ==================
+spare groups, cells and ties         39, 741 and 78
+spare share of standard cells        1.35%
+farthest register from a group       18.6 um
+SLVT share (make slvt-share)         0.2% of 54,863
+leakage at TT, standard cells        23.6 uW
+leakage at TT, spares alone          1.00 uW
+leakage at TT, memories included     3.010 mW
+===================================  ==================
+
+The standard cells leak 23.6 uW at TT (make leakage on run U's 6_final.v, sequential 5.0 and combinational
+18.6 uW), under the release's goal of 55 uW and half of run N0's 49.5 uW. The SLVT share before the stage
+was not measured in leakage on this netlist.
 
 Clock gates
 -----------

@@ -45,6 +45,8 @@ Q      2026-12-21 19:42  c5aa1dd + edits  ECO sign-off  0      0      +9.6   -- 
 R      2026-12-21 20:38  7ab5123          release       0      0      +9.6   --     0    14,222  51,232
 T0     2026-12-21 23:06  ef3b7bb          GDS           0      0      +13.9  78     0    14,127  50,604
 T      2026-12-21 23:23  ef3b7bb + edits  sign-off      0      0      +9.3   51     0    14,199  51,073
+U      2026-12-22 01:10  63f798a          sign-off      0      0      +8.0   80     0    14,593  54,863
+V      2026-12-22 01:58  95ff2db          release       0      0      +8.0   80     0    14,593  54,863
 =====  ================  ===============  ============  =====  =====  =====  =====  ===  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
@@ -105,7 +107,14 @@ Vt recovery stage after routing (runs/power_recovery.rst). T0's hold is the flow
 timing and hold columns are those of sign-off's timing checks at 1.000 ns (setup +31.1 ps at SS, and
 +142.1 ps at 1.111 ns), and its other checks were not run.
 
-Records: power_recovery (runs T0 and T, the spares before placement, Vt recovery and clock gates),
+Runs U and V are release 1.4's RTL, with the hit-way data read, and its flow. U is make signoff with
+--record on 63f798a in the working build, and V the release run from a fresh clone of 95ff2db; the two
+routed DEFs are byte for byte the same. Their timing and hold columns are sign-off's at 1.000 ns (setup
++23.4 ps at SS, and +134.4 ps at 1.111 ns), and the overflow is the global router's last count of tracks
+over the adjusted capacity (runs/hit_way_read.rst, runs/release_1_4.rst).
+
+Records: release_1_4 (run V, release 1.4), hit_way_read (runs U and V, the hit-way data read),
+power_recovery (runs T0, T and U, the spares before placement, Vt recovery and clock gates),
 release_1_3 (run R, release 1.3), eco_alarm_seen (runs Q0, Q and R, the ECO), ci_time (runs CI1 to
 CI4, the running time of make ci), release_1_2 (run P, release 1.2), spares (runs N0 and N, the spare cells), release_1_1 (run M, release 1.1), grade_1ghz (runs K to L4 at 1.000 ns), release (run K, release 1.0), closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first
 (run E through the whole sign-off, and runs F to F3, which mend its port and shift-mode failures). Run E
