@@ -24,6 +24,7 @@ after routing swaps SLVT cells to LVT where both grades keep their margins. Both
 (signoff/toliara_l1d.toml at 1.111 ns, signoff/toliara_l1d_1ghz.toml at 1.000 ns) gave SIGNOFF PASS under
 the release bars with every check and the power goals passed, and the own checks and the hand-off views
 passed on the same layout. Figures come from run V (runs/release_1_4.rst) unless a row says otherwise.
+The commits after 95ff2db hold its records and documents.
 
 | Target (requirements, or goal of release 1.4) | Limit | 900 MHz | 1.0 GHz | Source |
 |---|---|---|---|---|
