@@ -7,9 +7,12 @@ KIT_VIEWS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PLACE_ROUTE_EXE ?= $(shell command -v laypnr)
 
 # SYNTHESIS
-SYNTH_DIR ?= $(PROJECT)/build/synth
+# The top makefile names the level's build folder, design file and data macro.
+LEVEL_BUILD ?= $(PROJECT)/build
+DATA_MACRO ?= fakeram7_128x64
+SYNTH_DIR ?= $(LEVEL_BUILD)/synth
 SYNTH_DESIGN ?= design.json
-SYNTH_MACRO_LIBS = $(KIT_VIEWS)/fakeram7_128x64.lib $(KIT_VIEWS)/fakeregfile_64x64.lib \
+SYNTH_MACRO_LIBS = $(KIT_VIEWS)/$(DATA_MACRO).lib $(KIT_VIEWS)/fakeregfile_64x64.lib \
   $(KIT_VIEWS)/fakeregfile_32x46.lib $(PROJECT)/macros/tsens_14x10_ss.lib
 SYNTH_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT)/$(SYNTH_DESIGN)"))["files"]))')
 
@@ -34,8 +37,8 @@ $(SYNTH_DIR)/toliara_l1d.v: $(SYNTH_DIR)/inputs.sum
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the real build
 # folder with its inputs one level down. The scan outputs are taken off both sides, since the chains
 # exist only in the layout; scan_en is held at 0.
-EQUIV_NETLIST ?= $(PROJECT)/build/flow/results/asap7/toliara_l1d/base/3_place.v
-EQUIV_DIR = $(realpath $(PROJECT)/build)/equiv
+EQUIV_NETLIST ?= $(LEVEL_BUILD)/flow/results/asap7/toliara_l1d/base/3_place.v
+EQUIV_DIR = $(realpath $(PROJECT)/build)$(patsubst $(PROJECT)/build%,%,$(LEVEL_BUILD))/equiv
 EQUIV_SECONDS ?= 600
 EQUIV_LIBS = $(KIT_VIEWS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(KIT_VIEWS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(KIT_VIEWS)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
@@ -92,13 +95,13 @@ equiv:
 # port after reset, so the checker has to end with a difference (exit 1). Without the one behind the
 # store buffer's head pointer the checker finds no relation between the registers and ends with no
 # answer (exit 2) when its budget runs out, which takes about ten minutes.
-EQUIV_FAULT_DIR = $(realpath $(PROJECT)/build)/equiv_fault
+EQUIV_FAULT_DIR = $(realpath $(PROJECT)/build)$(patsubst $(PROJECT)/build%,%,$(LEVEL_BUILD))/equiv_fault
 
 # $(1) a folder for the case, $(2) an output port or the start of a register's name
 equiv_with_fault = rm -rf $(EQUIV_FAULT_DIR)/$(1) && mkdir -p $(EQUIV_FAULT_DIR)/$(1) && \
   python3 $(PROJECT)/tests/cases/equiv_inverter_removed.py $(EQUIV_NETLIST) $(EQUIV_FAULT_DIR)/$(1)/netlist.v '$(2)' && \
-  { $(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk equiv PROJECT=$(PROJECT) \
-    EQUIV_NETLIST=$(EQUIV_FAULT_DIR)/$(1)/netlist.v EQUIV_DIR=$(EQUIV_FAULT_DIR)/$(1)/run || true; }
+  { $(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk equiv PROJECT=$(PROJECT) LEVEL_BUILD=$(LEVEL_BUILD) \
+    SYNTH_DESIGN=$(SYNTH_DESIGN) DATA_MACRO=$(DATA_MACRO) EQUIV_NETLIST=$(EQUIV_FAULT_DIR)/$(1)/netlist.v EQUIV_DIR=$(EQUIV_FAULT_DIR)/$(1)/run || true; }
 
 .PHONY: equiv-fault equiv-fault-pointer
 equiv-fault:
