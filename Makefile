@@ -1,16 +1,38 @@
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
+# LEVEL
+# The standard block, or with LEVEL=toliara_l1d_rf the derivative with register-file data arrays. The
+# derivative has its own design file, flow settings and build folder (build/rf), and is closed at 900 MHz.
+LEVEL ?= toliara_l1d
+ifeq ($(LEVEL),toliara_l1d_rf)
+LEVEL_BUILD = $(PROJECT)/build/rf
+DATA_MACRO = fakeregfile_128x64
+SYNTH_DESIGN = design_rf.json
+FLOW_CONFIG = $(PROJECT)/flow/config_rf.mk
+export CORE_PERIOD ?= 1111
+else ifeq ($(LEVEL),toliara_l1d)
+LEVEL_BUILD = $(PROJECT)/build
+DATA_MACRO = fakeram7_128x64
+SYNTH_DESIGN = design.json
+FLOW_CONFIG = $(PROJECT)/flow/config.mk
+else
+$(error LEVEL is toliara_l1d or toliara_l1d_rf, not $(LEVEL))
+endif
+
+# The project's own checks read the flow settings of the level, those of the derivative after the standard's.
+CHECK_CONFIGS = --config $(PROJECT)/flow/config.mk $(if $(filter-out $(PROJECT)/flow/config.mk,$(FLOW_CONFIG)),--config $(FLOW_CONFIG))
+
 -include $(PROJECT)/tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
-NETLIST ?= $(PROJECT)/build/synth/toliara_l1d.v
-FLOW_DIR ?= $(PROJECT)/build/flow
+NETLIST ?= $(LEVEL_BUILD)/synth/toliara_l1d.v
+FLOW_DIR ?= $(LEVEL_BUILD)/flow
 SDC ?= $(FLOW_DIR)/toliara_l1d_layout.sdc
 RESULTS = $(FLOW_DIR)/results/asap7/toliara_l1d/base
 
 # SPEED GRADE
-# One layout serves both grades, so synthesis and the layout read the functional constraints at the faster
-# grade's period, in ps. Each sign-off configuration sets its own.
+# One layout of the standard block serves both grades, so synthesis and the layout read the functional
+# constraints at the faster grade's period, in ps. Each sign-off configuration sets its own.
 export CORE_PERIOD ?= 1000
 
 # The platform sets its own list of cells to avoid after the design's settings, so ours goes on the command
@@ -18,7 +40,7 @@ export CORE_PERIOD ?= 1000
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+  DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_DIR) \
   FLOW_HOME=$(FLOW_HOME) \
   SYNTH_NETLIST_FILES=$(NETLIST) \
@@ -38,8 +60,9 @@ synth: $(NETLIST)
 # stage's stamp holds their checksums and is rewritten only when one differs, so a new date alone redoes
 # nothing. The flow's own dependencies stop at the netlist and SDC copies (make -o).
 STAMPS = $(FLOW_DIR)/stamps
-FLOORPLAN_INPUTS = $(addprefix $(PROJECT)/flow/,config.mk floorplan.tcl cut_rows.tcl scan_insert.tcl pins.tcl \
-  macros.tcl pdn.tcl feed_points.tcl) $(addprefix $(PROJECT)/macros/,tsens_14x10.lef tsens_14x10_ss.lib tsens_14x10_ff.lib)
+FLOORPLAN_INPUTS = $(sort $(FLOW_CONFIG) $(addprefix $(PROJECT)/flow/,config.mk floorplan.tcl cut_rows.tcl \
+  share_ties.tcl scan_insert.tcl pins.tcl macros.tcl macros_stacked_clusters.tcl macros_row_clusters.tcl pdn.tcl \
+  feed_points.tcl)) $(addprefix $(PROJECT)/macros/,tsens_14x10.lef tsens_14x10_ss.lib tsens_14x10_ff.lib)
 PLACE_INPUTS = $(PROJECT)/flow/scan_stitch.tcl $(PROJECT)/flow/spares.tcl
 CTS_INPUTS = $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/post_cts.tcl $(PROJECT)/tools/tools.mk
 GRT_INPUTS = $(PROJECT)/flow/global_route.tcl
@@ -96,14 +119,14 @@ $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach view,fakeram7_128x64 fakeregfile_64x64 fakeregfile_32x46,$(KIT_LEF)/$(view).lef) \
+  $(foreach view,$(DATA_MACRO) fakeregfile_64x64 fakeregfile_32x46,$(KIT_LEF)/$(view).lef) \
   $(PROJECT)/macros/tsens_14x10.lef
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(or $(PLACE_ROUTE_EXE),openroad) -no_init -exit $(PROJECT)/flow/write_def.tcl
 
 check_floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
-	openroad -python -exit $(PROJECT)/scripts/check_floorplan.py --config $(PROJECT)/flow/config.mk \
+	openroad -python -exit $(PROJECT)/scripts/check_floorplan.py $(CHECK_CONFIGS) \
 	  --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def \
 	  --chains $(RESULTS)/scan_chains.tsv $(foreach lef,$(LEFS),--lef $(lef))
 
@@ -190,8 +213,8 @@ $(SENSOR_VIEWS): $(addprefix $(PROJECT)/macros/,make_tsens_lef.py make_tsens_lib
 # at the fast one, in the mode named (make path_report REPORT_MODE=shift), at the period of CORE_PERIOD (make
 # path_report CORE_PERIOD=1111 for the 900 MHz grade). The router cannot read the sign-off
 # database, so plain OpenROAD reads it.
-REPORT_RUN ?= $(PROJECT)/build/signoff/toliara_l1d
-REPORT_DIR = $(PROJECT)/build/reports
+REPORT_RUN ?= $(PROJECT)/build/signoff/$(LEVEL)
+REPORT_DIR = $(LEVEL_BUILD)/reports
 REPORT_MODE ?= func
 
 .PHONY: path_report
@@ -199,11 +222,11 @@ path_report:
 	mkdir -p $(REPORT_DIR)
 	REPORT_LIBERTY_FILES='$(call views_liberty,ss)' REPORT_ODB=$(REPORT_RUN)/layout/final.odb \
 	  REPORT_SPEF=$(REPORT_RUN)/parasitics/SS.spef REPORT_SDC=$(PROJECT)/constraints/toliara_l1d_$(REPORT_MODE).sdc \
-	  REPORT_SIDE=max openroad -no_init -threads 4 -exit $(PROJECT)/flow/path_report.tcl \
+	  REPORT_SIDE=max REPORT_DATA_MACRO=$(DATA_MACRO) openroad -no_init -threads 4 -exit $(PROJECT)/flow/path_report.tcl \
 	  > $(REPORT_DIR)/$(REPORT_MODE)_setup_ss.rpt 2>&1
 	REPORT_LIBERTY_FILES='$(call views_liberty,ff)' REPORT_ODB=$(REPORT_RUN)/layout/final.odb \
 	  REPORT_SPEF=$(REPORT_RUN)/parasitics/FF.spef REPORT_SDC=$(PROJECT)/constraints/toliara_l1d_$(REPORT_MODE).sdc \
-	  REPORT_SIDE=min openroad -no_init -threads 4 -exit $(PROJECT)/flow/path_report.tcl \
+	  REPORT_SIDE=min REPORT_DATA_MACRO=$(DATA_MACRO) openroad -no_init -threads 4 -exit $(PROJECT)/flow/path_report.tcl \
 	  > $(REPORT_DIR)/$(REPORT_MODE)_hold_ff.rpt 2>&1
 	grep -h -A3 -e '^Startpoint' -e '^PORT GROUP' -e '^NAMED PATH' -e 'slack' $(REPORT_DIR)/$(REPORT_MODE)_*.rpt | grep -e PORT -e NAMED -e slack
 
@@ -243,17 +266,26 @@ leakage:
 	grep -e '^LEAKAGE' -e '^Total' -e '^Macro' -e '^Sequential' -e '^Combinational' -e '^Clock' $(REPORT_DIR)/leakage.rpt
 
 # SIGN-OFF
-# The layout built from these sources, then the sign-off command on it under each speed grade's configuration,
-# the two side by side, then the project's own checks on that layout, which read each run's IR results.
-# Outside CI. Both grades must pass.
-SIGNOFF_GRADES ?= toliara_l1d toliara_l1d_1ghz
-SIGNOFF_CORES ?= 7
+# Both layouts built from these sources side by side, then the sign-off command on the standard block under
+# each speed grade's configuration and on the derivative, the three side by side, then the project's own
+# checks on each layout, which read each run's IR results. Outside CI. Every configuration must pass.
+SIGNOFF_GRADES ?= toliara_l1d toliara_l1d_1ghz toliara_l1d_rf
+SIGNOFF_CORES ?= 5
 # make signoff SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-grades
-signoff: gds sensor_views
+.PHONY: signoff signoff-grades layouts
+signoff: layouts sensor_views
 	$(MAKE) --no-print-directory signoff-grades
+
+# The standard block's flow takes eight threads and the derivative's seven.
+layouts:
+	@mkdir -p $(PROJECT)/build
+	@$(MAKE) --no-print-directory LEVEL=toliara_l1d gds > $(PROJECT)/build/layout_toliara_l1d.log 2>&1 & standard=$$!; \
+	$(MAKE) --no-print-directory LEVEL=toliara_l1d_rf gds ORFS_ARGS='NUM_CORES=7' > $(PROJECT)/build/layout_toliara_l1d_rf.log 2>&1; \
+	derivative=$$?; wait $$standard; standard=$$?; \
+	tail -3 $(PROJECT)/build/layout_toliara_l1d.log $(PROJECT)/build/layout_toliara_l1d_rf.log; \
+	test $$standard -eq 0 -a $$derivative -eq 0
 
 signoff-grades:
 	@mkdir -p $(PROJECT)/build/signoff
@@ -264,8 +296,10 @@ signoff-grades:
 	wait
 	@failed=""; \
 	for name in $(SIGNOFF_GRADES); do \
+	  case $$name in *_rf) level=toliara_l1d_rf;; *) level=toliara_l1d;; esac; \
 	  tail -1 $(PROJECT)/build/signoff/$$name.log; \
-	  $(MAKE) --no-print-directory sensor-ir IR_RUN=$(PROJECT)/build/signoff/$$name || failed="$$failed $$name:sensor-ir"; \
+	  $(MAKE) --no-print-directory LEVEL=$$level sensor-ir IR_RUN=$(PROJECT)/build/signoff/$$name \
+	    || failed="$$failed $$name:sensor-ir"; \
 	  verdict=$$(python3 -c 'import json; print(json.load(open("$(PROJECT)/build/signoff/'$$name'/report.json"))["verdict"])') \
 	    || verdict=missing; \
 	  echo "verdict $$name $$verdict"; \
@@ -274,9 +308,10 @@ signoff-grades:
 	    *) failed="$$failed $$name:$$verdict";; \
 	  esac; \
 	done; \
-	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
-	$(MAKE) --no-print-directory slvt-share || failed="$$failed slvt-share"; \
-	$(MAKE) --no-print-directory spare-cells || failed="$$failed spare-cells"; \
+	for level in toliara_l1d toliara_l1d_rf; do \
+	  for check in scan-shift reset-x slvt-share spare-cells; do \
+	    $(MAKE) --no-print-directory LEVEL=$$level $$check || failed="$$failed $$level:$$check"; \
+	  done; \
+	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
-	echo "sign-off passed at both grades, own checks passed"
+	echo "sign-off passed at every configuration, own checks passed on both layouts"

@@ -2,9 +2,9 @@
 # The test command of every landing: sources and testbench with coverage and mutants, the layout through
 # placement with its own checks, equivalence of the placed netlist, and the early constraint check on the
 # placed layout.
-CI_DIR = $(PROJECT)/build/ci
+CI_DIR = $(LEVEL_BUILD)/ci
 CI_CORES ?= $(shell nproc)
-SIGNOFF_CONFIG = signoff/toliara_l1d.toml
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 
 # CORES
 # The function checks take half the cores and the layout the other half. The trace check, the equivalence
@@ -12,13 +12,13 @@ SIGNOFF_CONFIG = signoff/toliara_l1d.toml
 CI_FUNCTION_CORES = $(shell echo $$(( ($(CI_CORES) + 1) / 2 )))
 CI_LAYOUT_CORES = $(shell echo $$(( $(CI_CORES) > 1 ? $(CI_CORES) / 2 : 1 )))
 
-.PHONY: ci ci-steps ci-model ci-function ci-function-1ghz ci-trace ci-layout ci-placed ci-equiv ci-equiv-fault \
-  ci-early place_checks
+.PHONY: ci ci-steps ci-model ci-function ci-function-1ghz ci-function-rf ci-trace ci-layout ci-layout-rf ci-placed \
+  ci-equiv ci-equiv-fault ci-early ci-reset-x-rf place_checks
 
 # STEPS
 # Every step runs beside the others, and a failing step stops only those that wait for it. A step of another
 # configuration joins CI_STEPS.
-CI_STEPS = ci-model ci-function ci-function-1ghz ci-trace reset-x ci-layout
+CI_STEPS = ci-model ci-function ci-function-1ghz ci-function-rf ci-trace reset-x ci-reset-x-rf ci-layout ci-layout-rf
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_CORES) --output-sync=target --keep-going ci-steps
@@ -39,6 +39,14 @@ ci-function-1ghz: | ci-function
 	cd $(PROJECT) && signoff run signoff/toliara_l1d_1ghz.toml --only design,bench --out $(CI_DIR)/function_1ghz \
 	  -j $(CI_FUNCTION_CORES)
 
+# The derivative's sources differ in the data-macro wrapper alone, and run the same locked bench.
+ci-function-rf: | ci-function-1ghz
+	cd $(PROJECT) && signoff run signoff/toliara_l1d_rf.toml --only design,bench --out $(CI_DIR)/function_rf \
+	  -j $(CI_FUNCTION_CORES)
+
+ci-reset-x-rf:
+	$(MAKE) --no-print-directory LEVEL=toliara_l1d_rf reset-x
+
 # The bench's C++ is compiled at -O1, as sign-off compiles it, because at Verilator's default of -Os its
 # largest file takes several minutes. Verilator's own make reads the two variables from MAKEFLAGS. The runs
 # print the same lines either way.
@@ -46,17 +54,24 @@ ci-trace:
 	$(MAKE) --no-print-directory check-trace OPT_FAST=-O1 OPT_GLOBAL=-O1
 
 # LAYOUT
-# The flow runs with -j1, because its own makefile names some stage outputs as inputs of later stages with
-# no rule that makes them. One make at a time builds and writes out the placed layout, because every make
-# that checks the stage stamps writes the same temporary file beside them. The checks that follow name no
-# layout file as a prerequisite.
+# Both layouts are built side by side, each on half of the layout cores. The flow runs with -j1, because
+# its own makefile names some stage outputs as inputs of later stages with no rule that makes them. One make
+# at a time builds and writes out each placed layout, because every make that checks the stage stamps
+# writes the same temporary file beside them. The checks that follow name no layout file as a prerequisite.
+CI_LEVEL_CORES = $(shell echo $$(( $(CI_LAYOUT_CORES) > 3 ? $(CI_LAYOUT_CORES) / 2 : 1 )))
+
 ci-layout:
-	$(MAKE) --no-print-directory -j1 place ORFS_ARGS='NUM_CORES=$(CI_LAYOUT_CORES) $(ORFS_ARGS)'
+	$(MAKE) --no-print-directory -j1 place ORFS_ARGS='NUM_CORES=$(CI_LEVEL_CORES) $(ORFS_ARGS)'
 	$(MAKE) --no-print-directory $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 	$(MAKE) --no-print-directory ci-placed
 
+# The derivative's layout takes the same steps, less the equivalence checker's own fault case.
+ci-layout-rf:
+	$(MAKE) --no-print-directory LEVEL=toliara_l1d_rf ci-layout CI_PLACED_EQUIV_FAULT= CI_LAYOUT_CORES=$(CI_LAYOUT_CORES)
+
 # The longest checks are listed first, so that they start first when the job slots are few.
-ci-placed: ci-early ci-equiv-fault ci-equiv place_checks check_floorplan spare-cells scan-shift slvt-share
+CI_PLACED_EQUIV_FAULT = ci-equiv-fault
+ci-placed: ci-early $(CI_PLACED_EQUIV_FAULT) ci-equiv place_checks check_floorplan spare-cells scan-shift slvt-share
 
 # The placed netlist must prove equal to the RTL, and a copy with one inverter removed must not.
 ci-equiv:

@@ -34,10 +34,15 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# The memories have only a typical view, and the sensor's view is written from its data sheet figures.
-foreach macro {fakeram7_128x64 fakeregfile_64x64 fakeregfile_32x46 tsens_14x10} {
-  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
-  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+# The memories have only a typical view, and the sensor's view is written from its data sheet figures. The
+# standard block and the register-file derivative each load the view of their own data macro only.
+foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 tsens_14x10} {
+  set views [get_lib_cells -quiet */$macro]
+  if {[llength $views] == 0} {
+    continue
+  }
+  set_timing_derate -early -cell_delay 0.90 $views
+  set_timing_derate -late -cell_delay 1.10 $views
 }
 
 # CORE_CLK PORTS

@@ -47,6 +47,9 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SETTINGS)/feed_points.tcl
+# Offsets from the inner corner, in um, of one bump of each rail on the chip's 50 um lattice
+export FEED_VDD_OFFSET = 5.0 -8.5
+export FEED_VSS_OFFSET = -7.5 5.0
 
 # PLACE
 # Everything between the west part and the leg passes the 60 um below the inner corner; a low target density

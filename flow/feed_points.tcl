@@ -6,16 +6,16 @@ set corner_x [expr {[$die xMin] + 2 * [$die dx] / 3}]
 set corner_y [expr {[$die yMin] + [$die dy] / 2}]
 
 # FEED POINTS
-# The chip's bumps stand on a 50 um lattice per rail. The VDD lattice has a bump 5 um east and 8.5 um south
-# of the inner corner, the VSS lattice one 7.5 um west and 5 um north of it, so both lie within 10 um of the
-# corner and a VDD bump and its nearest VSS bump stand 18 um apart. A bump's 8 um pad joins the M9 strap of
-# its rail under it, so each bump feeds the strap at five points over 6 um, those beyond the core's edge
-# left out. Every point inside the block must land on an M9 strap of its own net; the list is written in the form that sign-off takes as the
-# block's power sources.
+# The chip's bumps stand on a 50 um lattice per rail, placed by one bump of each rail at an offset from the
+# inner corner (FEED_VDD_OFFSET, FEED_VSS_OFFSET). A bump's 8 um pad joins the M9 strap of its rail under it,
+# so each bump feeds the strap at five points over 6 um, those beyond the core's edge left out. Every point
+# inside the block must land on an M9 strap of its own net; the list is written in the form that sign-off
+# takes as the block's power sources.
 set pitch [expr {50 * $micron}]
 set pad_points {-3.0 -1.5 0.0 1.5 3.0}
+set pad_half [expr {4 * $micron}]
 set lines {}
-foreach {name offset_x offset_y} {VDD 5.0 -8.5 VSS -7.5 5.0} {
+foreach {name offset_x offset_y} [list VDD {*}$::env(FEED_VDD_OFFSET) VSS {*}$::env(FEED_VSS_OFFSET)] {
   set net [$block findNet $name]
   set straps {}
   foreach swire [$net getSWires] {
@@ -34,6 +34,25 @@ foreach {name offset_x offset_y} {VDD 5.0 -8.5 VSS -7.5 5.0} {
   while {$first_y - $pitch > [$die yMin]} {
     incr first_y -$pitch
   }
+
+  # A lattice row or column whose pads would reach onto the die, but whose bumps fall off it, leaves the
+  # strip along that edge without a bump of this rail. The offsets must keep every row and column inside.
+  set last_x [expr {$first_x + $pitch * (([$die xMax] - 1 - $first_x) / $pitch)}]
+  set last_y [expr {$first_y + $pitch * (([$die yMax] - 1 - $first_y) / $pitch)}]
+  if {$first_x - $pitch + $pad_half > [$die xMin] || $first_y - $pitch + $pad_half > [$die yMin] ||
+      $last_x + $pitch - $pad_half < [$die xMax] || $last_y + $pitch - $pad_half < [$die yMax]} {
+    utl::error FLW 42 "A row or column of the $name bumps lies partly off the die; choose other offsets."
+  }
+  set nearest 1e30
+  for {set x $first_x} {$x < [$die xMax]} {incr x $pitch} {
+    for {set y $first_y} {$y < [$die yMax]} {incr y $pitch} {
+      set nearest [expr {min($nearest, hypot($x - $corner_x, $y - $corner_y) / $micron)}]
+    }
+  }
+  if {$nearest > 10.0} {
+    utl::error FLW 43 [format "The nearest %s bump lies %.1f um from the inner corner, more than 10 um." $name $nearest]
+  }
+  utl::info FLW 44 [format "The nearest %s bump lies %.1f um from the inner corner." $name $nearest]
 
   set points {}
   set bumps 0

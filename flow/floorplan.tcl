@@ -30,5 +30,9 @@ foreach layer [$tech getLayers] {
     [$die xMax] [$die yMax]
 }
 
+if {[info exists ::env(SHARED_TIE_MACRO)]} {
+  source [file join [file dirname [info script]] share_ties.tcl]
+}
+
 # SCAN FLOPS
 source [file join [file dirname [info script]] scan_insert.tcl]

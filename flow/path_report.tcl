@@ -12,7 +12,8 @@ set inner_ends [all_registers -edge_triggered -data_pins]
 puts "INNER PATHS"
 report_checks -path_delay $::env(REPORT_SIDE) -from $registers -to $inner_ends -group_path_count 5 -format end -digits 1
 report_checks -path_delay $::env(REPORT_SIDE) -from $registers -to $inner_ends -format full_clock_expanded -digits 1
-foreach macro {fakeregfile_64x64 fakeram7_128x64 fakeregfile_32x46} {
+set data_macro $::env(REPORT_DATA_MACRO)
+foreach macro [list fakeregfile_64x64 $data_macro fakeregfile_32x46] {
   puts "FROM MACRO $macro"
   report_checks -path_delay $::env(REPORT_SIDE) -from [get_cells -filter "ref_name == $macro" *] -format full_clock_expanded -digits 1
 }
@@ -56,4 +57,15 @@ report_named_path l2_fill_id -from [get_ports l2_fill_id*]
 report_named_path store_hold -to [get_pins -hierarchical u_store_buffer.send_hold*/D]
 report_named_path tag -from [get_cells -filter "ref_name == fakeregfile_64x64" *]
 report_named_path ppn -from [get_cells -filter "ref_name == fakeregfile_32x46" *]
-report_named_path data -from [get_cells -filter "ref_name == fakeram7_128x64" *]
+set data_macros [get_cells -filter "ref_name == $data_macro" *]
+report_named_path data -from $data_macros
+
+# The write path ends at the data macros' write pins: the single-port macro's address, enable and data, or
+# the register file's write port.
+set write_pins {}
+foreach pattern {addr_in* we_in ce_in wd_in* waddr_in* wen_in wdata_in*} {
+  foreach cell $data_macros {
+    lappend write_pins {*}[get_pins -quiet [get_full_name $cell]/$pattern]
+  }
+}
+report_named_path write -to $write_pins

@@ -1,11 +1,13 @@
 PROJECT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 VIEWS_RESULTS ?= $(or $(RESULTS),$(PROJECT)/build/flow/results/asap7/toliara_l1d/base)
-VIEWS_DIR ?= $(PROJECT)/build/views
+VIEWS_DIR ?= $(or $(LEVEL_BUILD),$(PROJECT)/build)/views
+VIEWS_NAME ?= $(or $(LEVEL),toliara_l1d)
 VIEWS_STEM ?= 6_final
 VIEWS_WORK = $(VIEWS_DIR)/work
-VIEWS_SDC = $(VIEWS_DIR)/toliara_l1d.sdc
-VIEWS_SDC_1GHZ = $(VIEWS_DIR)/toliara_l1d_1ghz.sdc
+VIEWS_SDC = $(VIEWS_DIR)/$(VIEWS_NAME).sdc
+# The 1.0 GHz grade is the standard block's alone.
+VIEWS_SDC_1GHZ = $(if $(filter toliara_l1d,$(VIEWS_NAME)),$(VIEWS_DIR)/$(VIEWS_NAME)_1ghz.sdc)
 VIEWS_THREADS ?= 2
 VIEWS_CORNERS = ss tt ff
 VIEWS_EXE = $(or $(PLACE_ROUTE_EXE),openroad) -no_init -threads $(VIEWS_THREADS) -exit
@@ -13,7 +15,8 @@ views_upper = $(shell echo $(1) | tr a-z A-Z)
 
 .PHONY: views check_views check_views_bad_inputs
 
-views: $(addprefix $(VIEWS_DIR)/toliara_l1d,.gds .lef .v .sdc _1ghz.sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
+views: $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.gds .lef .v .sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)) \
+  $(VIEWS_SDC_1GHZ)
 
 # LAYOUT
 # The GDS is written last, and make knows how to rebuild it, so it stands for all the layout's results.
@@ -23,7 +26,7 @@ VIEWS_LAYOUT = $(VIEWS_RESULTS)/$(VIEWS_STEM).gds $(VIEWS_RESULTS)/$(VIEWS_STEM)
 # Sign-off extracts every corner afresh. Its parasitics replace the flow's only where they are newer than the
 # routed database, so that an older sign-off run never meets a newer layout. The recipes choose again when
 # they run, since the flow may have rebuilt the layout meanwhile.
-VIEWS_PARASITICS ?= $(PROJECT)/build/signoff/toliara_l1d/parasitics
+VIEWS_PARASITICS ?= $(PROJECT)/build/signoff/$(VIEWS_NAME)/parasitics
 views_signoff_spef = $(shell test $(VIEWS_PARASITICS)/$(1).spef -nt $(VIEWS_RESULTS)/$(VIEWS_STEM).odb \
   && echo $(VIEWS_PARASITICS)/$(1).spef)
 views_spef = $(or $(call views_signoff_spef,$(call views_upper,$(1))),$(VIEWS_RESULTS)/$(VIEWS_STEM).spef)
@@ -35,17 +38,17 @@ views_cells = $(foreach vt,LVT RVT SLVT,$(KIT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1
   $(KIT_LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(foreach group,SIMPLE AO OA,$(KIT_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz))
 views_liberty = $(call views_cells,$(call views_upper,$(1))) \
-  $(foreach memory,fakeram7_128x64 fakeregfile_64x64 fakeregfile_32x46,$(KIT_LIBERTY)/$(memory).lib) \
+  $(foreach memory,$(or $(DATA_MACRO),fakeram7_128x64) fakeregfile_64x64 fakeregfile_32x46,$(KIT_LIBERTY)/$(memory).lib) \
   $(PROJECT)/macros/tsens_14x10_$(1).lib
 
 # CORNERS
 # Each corner's timing model is written in a session of its own, with that corner's Liberty alone.
 define views_corner
-$(VIEWS_DIR)/toliara_l1d_$(1).spef: $(VIEWS_LAYOUT) $(call views_spef,$(1))
+$(VIEWS_DIR)/$(VIEWS_NAME)_$(1).spef: $(VIEWS_LAYOUT) $(call views_spef,$(1))
 	mkdir -p $$(@D)
 	cp $$(call views_spef,$(1)) $$@
 
-$(VIEWS_DIR)/toliara_l1d_$(1).lib: $(VIEWS_LAYOUT) $(call views_spef,$(1)) $(VIEWS_SDC) \
+$(VIEWS_DIR)/$(VIEWS_NAME)_$(1).lib: $(VIEWS_LAYOUT) $(call views_spef,$(1)) $(VIEWS_SDC) \
     $(PROJECT)/flow/write_views.tcl $(call views_liberty,$(1))
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_LIBERTY_FILES='$(call views_liberty,$(1))' VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_STEM=$(VIEWS_STEM) \
@@ -57,7 +60,7 @@ endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
 
 # ABSTRACT
-$(VIEWS_DIR)/toliara_l1d.lef: $(VIEWS_LAYOUT) $(PROJECT)/flow/views_abstract.tcl $(PROJECT)/flow/views_outline.py
+$(VIEWS_DIR)/$(VIEWS_NAME).lef: $(VIEWS_LAYOUT) $(PROJECT)/flow/views_abstract.tcl $(PROJECT)/flow/views_outline.py
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_STEM=$(VIEWS_STEM) VIEWS_ABSTRACT=$(VIEWS_WORK)/abstract.lef VIEWS_GEOMETRY=$(VIEWS_WORK)/geometry.txt \
 	  $(VIEWS_EXE) $(PROJECT)/flow/views_abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
@@ -66,11 +69,11 @@ $(VIEWS_DIR)/toliara_l1d.lef: $(VIEWS_LAYOUT) $(PROJECT)/flow/views_abstract.tcl
 	  --geometry $(VIEWS_WORK)/geometry.txt --out $@
 
 # GDS, NETLIST AND CONSTRAINTS
-$(VIEWS_DIR)/toliara_l1d.gds: $(VIEWS_RESULTS)/$(VIEWS_STEM).gds
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(VIEWS_RESULTS)/$(VIEWS_STEM).gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/toliara_l1d.v: $(VIEWS_RESULTS)/$(VIEWS_STEM).gds $(VIEWS_RESULTS)/$(VIEWS_STEM).v
+$(VIEWS_DIR)/$(VIEWS_NAME).v: $(VIEWS_RESULTS)/$(VIEWS_STEM).gds $(VIEWS_RESULTS)/$(VIEWS_STEM).v
 	mkdir -p $(@D)
 	cp $(VIEWS_RESULTS)/$(VIEWS_STEM).v $@
 
@@ -109,22 +112,24 @@ $(VIEWS_SDC): $(VIEWS_SDC_INPUTS)
 	mkdir -p $(@D)
 	$(call views_grade_sdc,1111,$@)
 
+ifneq ($(VIEWS_SDC_1GHZ),)
 $(VIEWS_SDC_1GHZ): $(VIEWS_SDC_INPUTS)
 	mkdir -p $(@D)
 	$(call views_grade_sdc,1000,$@)
+endif
 
 # CHECK
-VIEWS_CHECK_GRADE = python3 $(PROJECT)/scripts/check_views.py --config $(PROJECT)/flow/config.mk \
+VIEWS_CHECK_GRADE = python3 $(PROJECT)/scripts/check_views.py $(or $(CHECK_CONFIGS),--config $(PROJECT)/flow/config.mk) \
   --functional-sdc $(PROJECT)/constraints/toliara_l1d_func.sdc --core-period
 VIEWS_CHECK = $(VIEWS_CHECK_GRADE) 1111
-VIEWS_INPUTS = --lef $(VIEWS_DIR)/toliara_l1d.lef --netlist $(VIEWS_DIR)/toliara_l1d.v --views-sdc $(VIEWS_SDC)
-VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/toliara_l1d_$(corner).lib)
+VIEWS_INPUTS = --lef $(VIEWS_DIR)/$(VIEWS_NAME).lef --netlist $(VIEWS_DIR)/$(VIEWS_NAME).v --views-sdc $(VIEWS_SDC)
+VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib)
 
 # Every check runs for each grade's constraints.
 check_views: views
 	$(VIEWS_CHECK) $(VIEWS_INPUTS) $(VIEWS_MODELS)
-	$(VIEWS_CHECK_GRADE) 1000 --lef $(VIEWS_DIR)/toliara_l1d.lef --netlist $(VIEWS_DIR)/toliara_l1d.v \
-	  --views-sdc $(VIEWS_SDC_1GHZ) $(VIEWS_MODELS)
+	$(if $(VIEWS_SDC_1GHZ),$(VIEWS_CHECK_GRADE) 1000 --lef $(VIEWS_DIR)/$(VIEWS_NAME).lef \
+	  --netlist $(VIEWS_DIR)/$(VIEWS_NAME).v --views-sdc $(VIEWS_SDC_1GHZ) $(VIEWS_MODELS))
 
 # BAD INPUTS
 # Each must fail on its own item: a LEF with the leg's M5 obstruction moved into the notch, the slow model
@@ -137,17 +142,17 @@ views_expect_failure = $(VIEWS_CHECK) $(2) > $(VIEWS_BAD_DIR)/$(1).log; \
 check_views_bad_inputs: views
 	rm -rf $(VIEWS_BAD_DIR)
 	mkdir -p $(VIEWS_BAD_DIR)
-	patch -s -o $(VIEWS_BAD_DIR)/notch_obstruction.lef $(VIEWS_DIR)/toliara_l1d.lef \
+	patch -s -o $(VIEWS_BAD_DIR)/notch_obstruction.lef $(VIEWS_DIR)/$(VIEWS_NAME).lef \
 	  $(PROJECT)/tests/cases/views_notch_obstruction.patch
 	{ echo 'source ../constraints/port_budgets.tcl'; cat $(VIEWS_SDC); } > $(VIEWS_BAD_DIR)/sourcing.sdc
 	@passed=""; \
 	$(call views_expect_failure,notch_obstruction,--lef $(VIEWS_BAD_DIR)/notch_obstruction.lef \
-	  --netlist $(VIEWS_DIR)/toliara_l1d.v --views-sdc $(VIEWS_SDC) $(VIEWS_MODELS),notch_obstructions) \
-	$(call views_expect_failure,mixed_corners,$(VIEWS_INPUTS) --liberty ss=$(VIEWS_DIR)/toliara_l1d_ss.lib \
-	  --liberty tt=$(VIEWS_DIR)/toliara_l1d_tt.lib --liberty ff=$(VIEWS_DIR)/toliara_l1d_ss.lib,clock_to_output/ff_below_ss) \
-	$(call views_expect_failure,driving_cell,--lef $(VIEWS_DIR)/toliara_l1d.lef --netlist $(VIEWS_DIR)/toliara_l1d.v \
+	  --netlist $(VIEWS_DIR)/$(VIEWS_NAME).v --views-sdc $(VIEWS_SDC) $(VIEWS_MODELS),notch_obstructions) \
+	$(call views_expect_failure,mixed_corners,$(VIEWS_INPUTS) --liberty ss=$(VIEWS_DIR)/$(VIEWS_NAME)_ss.lib \
+	  --liberty tt=$(VIEWS_DIR)/$(VIEWS_NAME)_tt.lib --liberty ff=$(VIEWS_DIR)/$(VIEWS_NAME)_ss.lib,clock_to_output/ff_below_ss) \
+	$(call views_expect_failure,driving_cell,--lef $(VIEWS_DIR)/$(VIEWS_NAME).lef --netlist $(VIEWS_DIR)/$(VIEWS_NAME).v \
 	  --views-sdc $(PROJECT)/constraints/toliara_l1d_func.sdc $(VIEWS_MODELS),views_sdc) \
-	$(call views_expect_failure,sourcing,--lef $(VIEWS_DIR)/toliara_l1d.lef --netlist $(VIEWS_DIR)/toliara_l1d.v \
+	$(call views_expect_failure,sourcing,--lef $(VIEWS_DIR)/$(VIEWS_NAME).lef --netlist $(VIEWS_DIR)/$(VIEWS_NAME).v \
 	  --views-sdc $(VIEWS_BAD_DIR)/sourcing.sdc $(VIEWS_MODELS),views_sdc_standalone) \
 	$(VIEWS_CHECK_GRADE) 1000 $(VIEWS_INPUTS) $(VIEWS_MODELS) > $(VIEWS_BAD_DIR)/other_grade.log; \
 	if [ $$? -eq 0 ] || ! grep -q '^FAIL  views_sdc: ' $(VIEWS_BAD_DIR)/other_grade.log; then passed="$$passed other_grade"; fi; \
@@ -159,15 +164,15 @@ check_views_bad_inputs: views
 # constraints) must time the sensor alarm's path from the pin to its synchronizer and meet the bound. The
 # alarm has no arc, so the timer warns that the pin is no start point of its own and takes it as an inner
 # one. It fails once on the views' SDC without the alarm's bound.
-views_alarm = VIEWS_LIBERTY_FILES='$(1)' VIEWS_NETLIST=$(VIEWS_DIR)/toliara_l1d.v \
-  VIEWS_SPEF=$(VIEWS_DIR)/toliara_l1d_ss.spef VIEWS_SDC=$(2) sta -no_init -threads 2 -exit \
+views_alarm = VIEWS_LIBERTY_FILES='$(1)' VIEWS_NETLIST=$(VIEWS_DIR)/$(VIEWS_NAME).v \
+  VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef VIEWS_SDC=$(2) sta -no_init -threads 2 -exit \
   $(PROJECT)/flow/views_alarm.tcl > $(3) 2>&1 \
   && ! grep -e 'VIOLATED' $(3) && grep -h 'slack (MET)' $(3)
 
 .PHONY: check_views_alarm check_views_alarm_bad_input
 check_views_alarm: views
 	$(call views_alarm,$(call views_liberty,ss),$(VIEWS_SDC),$(VIEWS_WORK)/alarm_900.log)
-	$(call views_alarm,$(call views_liberty,ss),$(VIEWS_SDC_1GHZ),$(VIEWS_WORK)/alarm_1ghz.log)
+	$(if $(VIEWS_SDC_1GHZ),$(call views_alarm,$(call views_liberty,ss),$(VIEWS_SDC_1GHZ),$(VIEWS_WORK)/alarm_1ghz.log))
 
 check_views_alarm_bad_input: views
 	mkdir -p $(VIEWS_BAD_DIR)

@@ -18,27 +18,33 @@ foreach scene {slow fast} {
 }
 
 # MODES
-# Both speed grades are timed with the layout's constraints, which time scan_en like any functional input
-# and so cover the functional mode's paths too. Shift mode runs at the tester's clock.
+# Each speed grade of the layout is timed with the layout's constraints, which time scan_en like any
+# functional input and so cover the functional mode's paths too. The standard block's layout is closed at
+# 1000 ps and also timed at 1111 ps; the derivative's is closed at 1111 ps alone. Shift mode runs at the
+# tester's clock.
 set ::clock_tree_built 1
-set_mode grade_1000
-set ::env(CORE_PERIOD) 1000
+set layout_period $::env(CORE_PERIOD)
+set_mode grade_$layout_period
 source $::env(VT_FUNC_SDC)
 source $::env(VT_LAYOUT_SDC)
 
-set_mode grade_1111
-define_scene slow_1111 -mode grade_1111 -liberty $::env(SLOW_LIB_FILES)
-define_scene fast_1111 -mode grade_1111 -liberty $::env(FAST_LIB_FILES)
-set ::env(CORE_PERIOD) 1111
-source $::env(VT_FUNC_SDC)
-source $::env(VT_LAYOUT_SDC)
+set scenes {}
+if {$layout_period != 1111} {
+  set_mode grade_1111
+  define_scene slow_1111 -mode grade_1111 -liberty $::env(SLOW_LIB_FILES)
+  define_scene fast_1111 -mode grade_1111 -liberty $::env(FAST_LIB_FILES)
+  set ::env(CORE_PERIOD) 1111
+  source $::env(VT_FUNC_SDC)
+  source $::env(VT_LAYOUT_SDC)
+  set scenes {slow_1111 fast_1111}
+}
 
 set_mode shift
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 source $::env(VT_SHIFT_SDC)
 
-foreach scene {slow_1111 fast_1111 shift_slow shift_fast} {
+foreach scene [concat $scenes {shift_slow shift_fast}] {
   read_spef -corner $scene $spef
 }
 

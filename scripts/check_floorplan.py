@@ -304,7 +304,7 @@ def check_pair(insts, label, stage):
           "%s %s, %s %s, channel %d dbu" % (west.getName(), west.getOrient(), east.getName(), east.getOrient(), channel))
 
 
-def check_macros(block, outline, stage):
+def check_macros(block, outline, stage, cluster_reach, leg_ways):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     core = outline.core
     grid = max(block.getTech().getManufacturingGrid(), 1)
@@ -330,20 +330,21 @@ def check_macros(block, outline, stage):
         if len(banks) != 4:
             check("%s: way %d cluster" % (stage, way), False, "%d data macros" % len(banks))
             continue
-        by_y = sorted(banks, key=lambda inst: inst.getBBox().yMin())
-        check_pair(by_y[:2], "way %d lower pair" % way, stage)
-        check_pair(by_y[2:], "way %d upper pair" % way, stage)
+        # A stacked cluster pairs its lower and upper banks, a row cluster its west and east ones.
+        ordered = sorted(banks, key=lambda inst: (inst.getBBox().yMin(), inst.getBBox().xMin()))
+        check_pair(ordered[:2], "way %d first pair" % way, stage)
+        check_pair(ordered[2:], "way %d second pair" % way, stage)
         box = (min(i.getBBox().xMin() for i in banks), min(i.getBBox().yMin() for i in banks),
                max(i.getBBox().xMax() for i in banks), max(i.getBBox().yMax() for i in banks))
-        if way == 3:
+        if way in leg_ways:
             placed = box[0] >= corner[0] and box[3] <= corner[1]
             where = "in the leg south-east of the corner"
         else:
             placed = box[2] <= corner[0]
             where = "west of the corner"
         reach = outline.um(distance_to(box, corner))
-        check("%s: way %d cluster %s, within %.0f um" % (stage, way, where, CLUSTER_REACH_UM),
-              placed and reach <= CLUSTER_REACH_UM, "nearest point %.1f um from the corner" % reach)
+        check("%s: way %d cluster %s, within %.0f um" % (stage, way, where, cluster_reach),
+              placed and reach <= cluster_reach, "nearest point %.1f um from the corner" % reach)
 
     for copy, (label, test) in enumerate((
             ("north-west", lambda b: b[2] <= corner[0] and b[1] >= corner[1]),
@@ -518,14 +519,17 @@ def check_signal_layers(block, stage):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True,
+                        help="flow settings; a later file overrides an earlier one")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--chains", required=True, help="scan chain order written by the stitch")
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args(sys.argv[1:])
 
-    settings = read_config(args.config)
+    settings = {}
+    for path in args.config:
+        settings.update(read_config(path))
     for stage, path in (("floorplan", args.floorplan), ("placed", args.placed)):
         db, block = load(args.lef, path)
         outline = Outline(block)
@@ -535,7 +539,8 @@ def main():
         check_notch(block, outline, stage)
         check_sensor(block, outline, stage)
         check_pins(block, outline, stage)
-        check_macros(block, outline, stage)
+        check_macros(block, outline, stage, float(settings.get("CLUSTER_REACH_UM", CLUSTER_REACH_UM)),
+                     [int(way) for way in settings.get("LEG_DATA_WAYS", "3").split()])
         check_signal_layers(block, stage)
         if stage == "placed":
             check_scan(block, args.chains, settings["SPARE_PREFIX"])

@@ -7,7 +7,7 @@ import sys
 
 
 def prepare(args):
-    with open(os.path.join(args.project, "design.json")) as design_file:
+    with open(os.path.join(args.project, args.design)) as design_file:
         design = json.load(design_file)
     replaced = dict(item.split("=", 1) for item in args.replace)
     for path in replaced:
@@ -56,6 +56,7 @@ def main():
     steps = parser.add_subparsers(dest="step", required=True)
     first = steps.add_parser("prepare")
     first.add_argument("--project", required=True)
+    first.add_argument("--design", default="design.json", help="design file of the level, in the project")
     first.add_argument("--model", action="append", default=[], help="cell or macro model, in compile order")
     first.add_argument("--bench", required=True)
     first.add_argument("--replace", action="append", default=[], help="DESIGN_FILE=COPY, to run a changed copy")

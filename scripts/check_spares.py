@@ -111,14 +111,17 @@ def is_spare_tie(inst, prefix):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True,
+                        help="flow settings; a later file overrides an earlier one")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--plan", required=True, help="the spare-cell table that the placement stage wrote")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--used", help="the table of spares that a fix in metal used")
     args = parser.parse_args()
 
-    settings = read_config(args.config)
+    settings = {}
+    for path in args.config:
+        settings.update(read_config(path))
     prefix = settings["SPARE_PREFIX"]
     mix = collections.Counter(settings["SPARE_MIX"].split())
     tie_type = cell_type(settings["SPARE_TIE"])

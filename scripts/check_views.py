@@ -361,7 +361,8 @@ def resolved_arrival(entry, line):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--config", required=True, help="flow settings, for the die area")
+    parser.add_argument("--config", action="append", required=True,
+                        help="flow settings, for the die area; a later file overrides an earlier one")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True, help="final netlist, for the block's ports")
     parser.add_argument("--liberty", action="append", required=True,
@@ -374,7 +375,10 @@ def main():
     args = parser.parse_args()
 
     # OUTLINE
-    die = tuple(float(value) for value in read_config(args.config)["DIE_AREA"].split())
+    settings = {}
+    for path in args.config:
+        settings.update(read_config(path))
+    die = tuple(float(value) for value in settings["DIE_AREA"].split())
     width, height = die[2] - die[0], die[3] - die[1]
     notch = (die[0] + 2 * width / 3, die[1] + height / 2, die[2], die[3])
     outline = [(die[0], die[1], notch[0], die[3]), (notch[0], die[1], die[2], notch[1])]

@@ -1,6 +1,6 @@
 PROJECT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-CHECKS_DIR = $(PROJECT)/build/checks
+CHECKS_DIR = $(or $(LEVEL_BUILD),$(PROJECT)/build)/checks
 CHECKS_RESULTS ?= $(or $(RESULTS),$(PROJECT)/build/flow/results/asap7/toliara_l1d/base)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -21,7 +21,7 @@ own-checks:
 # SCAN SHIFT
 SCAN_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.tsv
 SCAN_DIR ?= $(CHECKS_DIR)/scan_shift
-MACRO_MODELS = tb/tsens_env_pkg.sv macros/fakeram7_128x64.sv macros/fakeregfile_64x64.sv \
+MACRO_MODELS = tb/tsens_env_pkg.sv macros/$(DATA_MACRO).sv macros/fakeregfile_64x64.sv \
   macros/fakeregfile_32x46.sv macros/tsens_14x10.sv
 
 scan-shift:
@@ -40,7 +40,7 @@ CELL_MODELS = $(patsubst $(PROJECT)/%,%,$(sort $(wildcard $(PROJECT)/tb/cells/*.
 
 reset-x:
 	rm -rf $(RESET_X_DIR)
-	python3 $(PROJECT)/scripts/check_reset_x.py prepare --project $(PROJECT) \
+	python3 $(PROJECT)/scripts/check_reset_x.py prepare --project $(PROJECT) --design $(SYNTH_DESIGN) \
 	  $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS)) --bench tests/cases/reset_x_tb.sv \
 	  $(addprefix --replace ,$(RESET_X_REPLACE)) --out $(RESET_X_DIR)
 	$(call simulate,$(RESET_X_DIR),reset_x_tb)
@@ -51,13 +51,13 @@ reset-x:
 SLVT_LIMIT_PCT = 32
 
 slvt-share:
-	python3 $(PROJECT)/scripts/check_slvt_share.py $(CHECK_NETLIST) --design $(PROJECT)/design.json \
+	python3 $(PROJECT)/scripts/check_slvt_share.py $(CHECK_NETLIST) --design $(PROJECT)/$(SYNTH_DESIGN) \
 	  --limit-pct $(SLVT_LIMIT_PCT)
 
 # SENSOR IR
 # Sign-off computes the drop at the typical corner unless its configuration names another, and takes the
 # supply from that corner's Liberty.
-IR_RUN ?= $(PROJECT)/build/signoff/toliara_l1d
+IR_RUN ?= $(PROJECT)/build/signoff/$(LEVEL)
 IR_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 SENSOR_IR_LIMIT_PCT = 1
 
@@ -75,7 +75,7 @@ SPARE_USED ?=
 SPARE_BASE_DEF ?= $(CHECKS_RESULTS)/6_final.def
 
 spare-cells:
-	openroad -python -exit $(PROJECT)/scripts/check_spares.py --config $(PROJECT)/flow/config.mk --def $(SPARE_DEF) \
+	openroad -python -exit $(PROJECT)/scripts/check_spares.py $(CHECK_CONFIGS) --def $(SPARE_DEF) \
 	  --plan $(SPARE_PLAN) $(foreach lef,$(LEFS),--lef $(lef))$(if $(SPARE_USED), --used $(SPARE_USED))
 
 # BAD INPUTS

@@ -1,9 +1,5 @@
 # MACROS
 [[macro]]
-name = "fakeram7_128x64"
-model = ["macros/fakeram7_128x64.sv"]
-
-[[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
@@ -27,17 +23,19 @@ built = "build/macros/tsens_14x10.lef"
 committed = "macros/tsens_14x10_*.lib"
 built = "build/macros/tsens_14x10_*.lib"
 
-# POWER
-# The sources are the bumps that flow/feed_points.tcl finds on the M9 straps and writes to
-# power_sources.toml beside the layout; they are copied here from that file.
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-sources.VDD = [["M9", 17.000, 2.250], ["M9", 17.000, 3.750], ["M9", 17.000, 5.250], ["M9", 17.000, 49.250], ["M9", 17.000, 50.750], ["M9", 17.000, 52.250], ["M9", 17.000, 53.750], ["M9", 17.000, 55.250], ["M9", 17.000, 99.250], ["M9", 17.000, 100.750], ["M9", 17.000, 102.250], ["M9", 17.000, 103.750], ["M9", 17.000, 105.250], ["M9", 67.000, 2.250], ["M9", 67.000, 3.750], ["M9", 67.000, 5.250], ["M9", 67.000, 49.250], ["M9", 67.000, 50.750], ["M9", 67.000, 52.250], ["M9", 67.000, 53.750], ["M9", 67.000, 55.250], ["M9", 67.000, 99.250], ["M9", 67.000, 100.750], ["M9", 67.000, 102.250], ["M9", 67.000, 103.750], ["M9", 67.000, 105.250], ["M9", 117.000, 2.250], ["M9", 117.000, 3.750], ["M9", 117.000, 5.250], ["M9", 117.000, 49.250], ["M9", 117.000, 50.750], ["M9", 117.000, 52.250], ["M9", 117.000, 53.750], ["M9", 117.000, 55.250], ["M9", 117.000, 99.250], ["M9", 117.000, 100.750], ["M9", 117.000, 102.250], ["M9", 117.000, 103.750], ["M9", 117.000, 105.250], ["M9", 167.000, 2.250], ["M9", 167.000, 3.750], ["M9", 167.000, 5.250], ["M9", 167.000, 49.250], ["M9", 167.000, 50.750], ["M9", 167.000, 52.250], ["M9", 167.000, 53.750], ["M9", 167.000, 55.250], ["M9", 217.000, 2.250], ["M9", 217.000, 3.750], ["M9", 217.000, 5.250], ["M9", 217.000, 49.250], ["M9", 217.000, 50.750], ["M9", 217.000, 52.250], ["M9", 217.000, 53.750], ["M9", 217.000, 55.250]]
-sources.VSS = [["M9", 4.500, 12.750], ["M9", 4.500, 14.250], ["M9", 4.500, 15.750], ["M9", 4.500, 17.250], ["M9", 4.500, 18.750], ["M9", 4.500, 62.750], ["M9", 4.500, 64.250], ["M9", 4.500, 65.750], ["M9", 4.500, 67.250], ["M9", 4.500, 68.750], ["M9", 4.500, 112.750], ["M9", 4.500, 114.250], ["M9", 4.500, 115.750], ["M9", 4.500, 117.250], ["M9", 4.500, 118.750], ["M9", 54.500, 12.750], ["M9", 54.500, 14.250], ["M9", 54.500, 15.750], ["M9", 54.500, 17.250], ["M9", 54.500, 18.750], ["M9", 54.500, 62.750], ["M9", 54.500, 64.250], ["M9", 54.500, 65.750], ["M9", 54.500, 67.250], ["M9", 54.500, 68.750], ["M9", 54.500, 112.750], ["M9", 54.500, 114.250], ["M9", 54.500, 115.750], ["M9", 54.500, 117.250], ["M9", 54.500, 118.750], ["M9", 104.500, 12.750], ["M9", 104.500, 14.250], ["M9", 104.500, 15.750], ["M9", 104.500, 17.250], ["M9", 104.500, 18.750], ["M9", 104.500, 62.750], ["M9", 104.500, 64.250], ["M9", 104.500, 65.750], ["M9", 104.500, 67.250], ["M9", 104.500, 68.750], ["M9", 104.500, 112.750], ["M9", 104.500, 114.250], ["M9", 104.500, 115.750], ["M9", 104.500, 117.250], ["M9", 104.500, 118.750], ["M9", 154.500, 12.750], ["M9", 154.500, 14.250], ["M9", 154.500, 15.750], ["M9", 154.500, 17.250], ["M9", 154.500, 18.750], ["M9", 154.500, 62.750], ["M9", 154.500, 64.250], ["M9", 154.500, 65.750], ["M9", 154.500, 67.250], ["M9", 154.500, 68.750], ["M9", 154.500, 112.750], ["M9", 154.500, 114.250], ["M9", 154.500, 115.750], ["M9", 154.500, 117.250], ["M9", 154.500, 118.750], ["M9", 204.500, 12.750], ["M9", 204.500, 14.250], ["M9", 204.500, 15.750], ["M9", 204.500, 17.250], ["M9", 204.500, 18.750]]
-
 # UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_hmastlock", "ahb_hburst", "ahb_hprot", "ahb_hsize[2]", "ahb_htrans[0]",
+  "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]",
+  "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]",
+  "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]",
+  "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]",
+  "ahb_haddr[31]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]",
+  "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+  "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite inputs that this slave does not need: word registers in a 256-byte window decoded from haddr[7:2], every access taken as a single word except the byte lanes of a SENSOR_STATUS write (hsize[1:0], haddr[1:0]), no protection or locking, htrans[1] alone tells an active transfer, and the register fields hold hwdata[25], [21:16], [15:8] and [0] only; hsize[2] names transfers wider than the 32-bit bus, which AHB-Lite does not allow here"
+
 [[allow]]
 what = "unread_input"
 names = ["st_req_va[0]", "st_req_va[1]", "st_req_va[2]"]
