@@ -1,13 +1,46 @@
 # A way cluster is a row of two pairs, banks 0 and 1 west of banks 2 and 3, each pair around a bank-select
 # channel. The pairs stand back to back, where neither macro has pins.
+#
+# The register file's signal pins are 24 nm squares on M4 at its pin edge, and its M4 supply stripes end
+# 48 nm inside that edge. Where an M5 track crosses the pins, the detailed router takes them from above, and
+# the via's M4 enclosure comes too close to the stripes' ends: the first layout, whose ways 1 and 3 stood so,
+# kept 2,305 spacing violations at their pin edges, none at ways 0 and 2. Each row therefore moves west by
+# less than a track until its first pin edge lies three quarters of an M5 pitch past a track, which with
+# these widths keeps every pin edge of the row clear of the tracks, and the script checks each edge.
 proc place_row_cluster {way x y channel} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  set tracks [$grid getGridX]
+  set first_track [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first_track}]
+
   set banks {}
   foreach bank {0 1 2 3} {
     lappend banks [find_macro "u_data\[./\]way${way}_bank${bank}\[./\]u_macro"]
   }
   lassign [macro_size [lindex $banks 0]] width height
+  set edge [expr {round(($x + $width) * $micron)}]
+  set shift [expr {($edge - $first_track - 3 * $pitch / 4) % $pitch}]
+  set x [expr {$x - double($shift) / $micron}]
   place_pair [lindex $banks 0] [lindex $banks 1] $x $y $channel
   place_pair [lindex $banks 2] [lindex $banks 3] [expr {$x + 2 * $width + $channel}] $y $channel
+
+  set pin_depth [expr {round(0.024 * $micron)}]
+  foreach inst $banks {
+    set box [$inst getBBox]
+    if {[$inst getOrient] == "MY"} {
+      set pin_edge [$box xMax]
+      set low [expr {$pin_edge - $pin_depth}]
+    } else {
+      set pin_edge [$box xMin]
+      set low $pin_edge
+    }
+    set offset [expr {($low - $first_track) % $pitch}]
+    if {$offset == 0 || $offset >= $pitch - $pin_depth} {
+      utl::error FLW 22 "An M5 track crosses the pins of [$inst getName]."
+    }
+  }
 }
 
 # SIZES
@@ -43,7 +76,8 @@ place_row_cluster 0 [expr {$tag0_x - $row_width}] $top_y $data_channel
 
 # Way 3 abuts way 0 back to back on the west. Its channels open south into the west part, so the middle of
 # the body stays free between the west part and the corner.
-place_row_cluster 3 [expr {$tag0_x - 2 * $row_width}] $top_y $data_channel
+set way0_x [expr {[[[find_macro {u_data[./]way0_bank0[./]u_macro}] getBBox] xMin] / double($micron)}]
+place_row_cluster 3 [expr {$way0_x - $row_width}] $top_y $data_channel
 
 # SOUTH-WEST OF THE CORNER
 # Way 2 leaves 27 um west of the corner for both load muxes and the store buffer, the PPN macro stands back
@@ -55,7 +89,7 @@ place_row_cluster 2 $way2_x $core_bottom $data_channel
 
 set ppn [find_macro {u_tlb[./]u_ppn[./]u_macro}]
 lassign [macro_size $ppn] ppn_width ppn_height
-set ppn_x [expr {$way2_x - $ppn_width}]
+set ppn_x [expr {[[[find_macro {u_data[./]way2_bank0[./]u_macro}] getBBox] xMin] / double($micron) - $ppn_width}]
 place_macro -macro_name [$ppn getName] -location [list $ppn_x $core_bottom] -orientation R0
 
 set way1_x [expr {$core_left + 6.48}]
