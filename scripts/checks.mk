@@ -117,12 +117,20 @@ own-checks-bad-inputs:
 	echo "every own check failed on its bad input"
 
 # HIT-WAY BENCH ON A FAULTY DESIGN
-# The hit-way bench must fail on a copy of the RTL whose data writes land at the old edge. Its runs execute
-# under sign-off's coverage check, where the locked testbench runs too, so the runs of this bench are judged
-# from their own logs. The simulator writes its own report after the bench's last line, so a run passes when
-# its log holds BENCH PASS and no error line. The same judge is applied to a run on the project's RTL first,
-# which must pass every run, so that a judge that fails every run is caught.
+# The hit-way bench must fail on faulty copies of the RTL. Its runs execute under sign-off's coverage check,
+# where the locked testbench runs too, so the runs of this bench are judged from their own logs. The
+# simulator writes its own report after the bench's last line, so a run passes when its log holds BENCH PASS
+# and no error line. The same judge is applied to a run on the project's RTL first, which must pass every
+# run, so that a judge that fails every run is caught.
+#
+# The first copy has its data writes land at the old edge, and some run must fail on it. Each further copy
+# names the runs that must fail on it:
+#   hitway_tag_first_beat.patch     tag written with beat 0          install, both seeds
+#   hitway_drain_after_clear.patch  way record kept through a clear  clear_drain
+#   hitway_reset_keeps_init.patch   tag-clear flag kept by a reset   reset_write
 HITWAY_BAD_DIR = $(PROJECT)/build/hitway_bad
+HITWAY_JOBS = -j $(or $(CI_CORES),4)
+comma := ,
 
 # Count the failed runs of the bench in a sign-off run folder
 hitway_failed = logs=$(1)/coverage/line1; \
@@ -133,6 +141,26 @@ hitway_failed = logs=$(1)/coverage/line1; \
       echo "fails: $$(basename $$log): $$(grep -m1 -e ERROR -e 'BENCH FAIL' $$log)"; }; \
   done
 
+# Every named run must have a log in the run folder, and none may pass
+hitway_must_fail = logs=$(1)/run/coverage/line1; passed=""; \
+  for run in $(2); do \
+    test -f "$$logs/$$run.log" || { echo "no log of $$run in $$logs"; exit 1; }; \
+    { grep -q '^BENCH PASS' $$logs/$$run.log && ! grep -q -e '^BENCH FAIL' -e '^ERROR' $$logs/$$run.log; } \
+      && passed="$$passed $$run"; \
+  done; \
+  if [ -n "$$passed" ]; then echo "passed on $(notdir $(1)):$$passed"; exit 1; fi
+
+# Patch one RTL file and run sign-off's coverage check on the copy: $(1) folder, $(2) RTL file, $(3) patch
+define hitway_faulty_copy
+mkdir -p $(HITWAY_BAD_DIR)/$(1)/rtl
+patch -s -o $(HITWAY_BAD_DIR)/$(1)/rtl/$(notdir $(2)) $(PROJECT)/$(2) $(PROJECT)/tests/cases/$(3)
+sed 's|"$(2)"|"build/hitway_bad/$(1)/rtl/$(notdir $(2))"|' $(PROJECT)/design.json > $(HITWAY_BAD_DIR)/$(1)/design.json
+sed 's|^design = .*|design = "build/hitway_bad/$(1)/design.json"|' $(PROJECT)/signoff/toliara_l1d.toml \
+  > $(HITWAY_BAD_DIR)/$(1)/config.toml
+-cd $(PROJECT) && signoff run build/hitway_bad/$(1)/config.toml --only design,coverage \
+  --out build/hitway_bad/$(1)/run $(HITWAY_JOBS) > $(HITWAY_BAD_DIR)/$(1)/run.log 2>&1
+endef
+
 .PHONY: hitway-bench-bad-input
 hitway-bench-bad-input:
 	rm -rf $(HITWAY_BAD_DIR)
@@ -141,12 +169,24 @@ hitway-bench-bad-input:
 	sed 's|"rtl/l1d_data.sv"|"build/hitway_bad/rtl/l1d_data.sv"|' $(PROJECT)/design.json > $(HITWAY_BAD_DIR)/design.json
 	sed 's|^design = .*|design = "build/hitway_bad/design.json"|' $(PROJECT)/signoff/toliara_l1d.toml > $(HITWAY_BAD_DIR)/config.toml
 	cd $(PROJECT) && signoff run signoff/toliara_l1d.toml --only design,coverage --out build/hitway_bad/good \
-	  -j $(or $(CI_CORES),4) > $(HITWAY_BAD_DIR)/good.log 2>&1
+	  $(HITWAY_JOBS) > $(HITWAY_BAD_DIR)/good.log 2>&1
 	-cd $(PROJECT) && signoff run build/hitway_bad/config.toml --only design,coverage --out build/hitway_bad/run \
-	  -j $(or $(CI_CORES),4) > $(HITWAY_BAD_DIR)/run.log 2>&1
+	  $(HITWAY_JOBS) > $(HITWAY_BAD_DIR)/run.log 2>&1
+	$(call hitway_faulty_copy,tag_first_beat,rtl/l1d_miss_queue.sv,hitway_tag_first_beat.patch)
+	$(call hitway_faulty_copy,drain_after_clear,rtl/l1d_store_buffer.sv,hitway_drain_after_clear.patch)
+	$(call hitway_faulty_copy,reset_keeps_init,rtl/l1d_tag.sv,hitway_reset_keeps_init.patch)
 	@$(call hitway_failed,$(HITWAY_BAD_DIR)/good); \
 	echo "hit-way bench on the project's RTL: $$failed runs failed"; \
 	test $$failed -eq 0
 	@$(call hitway_failed,$(HITWAY_BAD_DIR)/run); \
 	echo "hit-way bench on the faulty design: $$failed runs failed"; \
 	test $$failed -gt 0
+	@$(call hitway_failed,$(HITWAY_BAD_DIR)/tag_first_beat/run); \
+	echo "hit-way bench with the tag written with beat 0: $$failed runs failed"; \
+	$(call hitway_must_fail,$(HITWAY_BAD_DIR)/tag_first_beat,test=install$(comma)seed=1 test=install$(comma)seed=2)
+	@$(call hitway_failed,$(HITWAY_BAD_DIR)/drain_after_clear/run); \
+	echo "hit-way bench with way records kept through a clear: $$failed runs failed"; \
+	$(call hitway_must_fail,$(HITWAY_BAD_DIR)/drain_after_clear,test=clear_drain$(comma)seed=1)
+	@$(call hitway_failed,$(HITWAY_BAD_DIR)/reset_keeps_init/run); \
+	echo "hit-way bench with the tag-clear flag kept by a core reset: $$failed runs failed"; \
+	$(call hitway_must_fail,$(HITWAY_BAD_DIR)/reset_keeps_init,test=reset_write$(comma)seed=1)

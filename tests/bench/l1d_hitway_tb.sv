@@ -92,6 +92,9 @@ module l1d_hitway_tb;
   logic [2:0]   l2_fill_id    = '0;
   logic         l2_fill_beat  = 1'b0;
   logic [255:0] l2_fill_data  = '0;
+  logic         l2_inv_valid  = 1'b0;
+  logic [5:0]   l2_inv_set    = '0;
+  logic [1:0]   l2_inv_way    = '0;
   logic         l2_inv_ready;
 
   logic         ahb_hreadyout;
@@ -159,9 +162,9 @@ module l1d_hitway_tb;
     .l2_fill_id      (l2_fill_id),
     .l2_fill_beat    (l2_fill_beat),
     .l2_fill_data    (l2_fill_data),
-    .l2_inv_valid    (1'b0),
-    .l2_inv_set      (6'd0),
-    .l2_inv_way      (2'd0),
+    .l2_inv_valid    (l2_inv_valid),
+    .l2_inv_set      (l2_inv_set),
+    .l2_inv_way      (l2_inv_way),
     .l2_inv_ready    (l2_inv_ready),
     .ahb_hsel        (1'b0),
     .ahb_haddr       (32'd0),
@@ -252,6 +255,18 @@ module l1d_hitway_tb;
 
   function automatic logic [41:0] physical(int page, logic [47:0] va);
     return {maps[page].ppn, va[11:0]};
+  endfunction
+
+  // Translation of a page for an access accepted in cycle at: 2 surely, 1 perhaps, 0 not. A TLB fill
+  // may match from two cycles before tlbf_ready rises, and surely does from the rise on. A core reset
+  // empties the TLB.
+  longint mapped_at[int];
+
+  function automatic int translated(int page, longint at);
+    if (page < 0 || !mapped_at.exists(page) || at < mapped_at[page] - 2) begin
+      return 0;
+    end
+    return at >= mapped_at[page] ? 2 : 1;
   endfunction
 
   // MEMORIES
@@ -465,6 +480,8 @@ module l1d_hitway_tb;
   longint     ack_due[$];
   int         l2_reads  = 0;
   int         l2_writes = 0;
+  longint     read_seen[logic [35:0]];         // last read of each line, and its way
+  int         read_seen_way[logic [35:0]];
 
   function automatic bit read_open(logic [35:0] line);
     foreach (reads[i]) begin
@@ -528,6 +545,8 @@ module l1d_hitway_tb;
         end
       end
       reads.push_back(read);
+      read_seen[read.line]     = cycle;
+      read_seen_way[read.line] = int'(read.way);
       if (verbose) begin
         $display("TRACE %0d L2 read id=%0d line=%h way=%0d", cycle, read.id, read.line, read.way);
       end
@@ -664,6 +683,50 @@ module l1d_hitway_tb;
     return -1;
   endfunction
 
+  // L2 INVALIDATES
+  typedef struct {
+    int     set;
+    int     way;
+    longint target;
+    longint accepted;
+  } invalidate_t;
+
+  invalidate_t invalidate_queue[$];
+  invalidate_t invalidates_done[$];
+
+  // Loads accepted from n+2 on miss the line, and those of n and n+1 may still hit it
+  function automatic void line_invalidated(int set, int way, longint at);
+    foreach (copies[set][i]) begin
+      if (copies[set][i].way == way && copies[set][i].gone == NEVER) begin
+        copies[set][i].leaves = copies[set][i].leaves < at ? copies[set][i].leaves : at;
+        copies[set][i].gone   = at + 2;
+      end
+    end
+  endfunction
+
+  function automatic void drive_invalidate();
+    l2_inv_valid = 1'b0;
+    l2_inv_set   = 6'(idle_random.next());
+    l2_inv_way   = 2'(idle_random.next());
+    if (!l2_inv_ready && (invalidates_done.size() == 0 || invalidates_done[$].accepted < cycle - 2)) begin
+      fail("l2_inv_ready low out of reset and not within two cycles of an invalidate");
+    end
+    if (invalidate_queue.size() > 0 && invalidate_queue[0].target <= cycle) begin
+      l2_inv_valid = 1'b1;
+      l2_inv_set   = 6'(invalidate_queue[0].set);
+      l2_inv_way   = 2'(invalidate_queue[0].way);
+      if (l2_inv_ready) begin
+        invalidate_queue[0].accepted = cycle;
+        invalidates_done.push_back(invalidate_queue.pop_front());
+        line_invalidated(invalidates_done[$].set, invalidates_done[$].way, cycle);
+        if (verbose) begin
+          $display("TRACE %0d L2 invalidate set=%0d way=%0d", cycle, invalidates_done[$].set,
+                   invalidates_done[$].way);
+        end
+      end
+    end
+  endfunction
+
   // TLB FILLS
   int     tlb_page = -1;
   longint tlb_accepted = -1;
@@ -676,6 +739,7 @@ module l1d_hitway_tb;
     if (tlb_accepted >= 0) begin
       if (tlbf_ready && cycle > tlb_accepted) begin
         tlb_accepted = -1;
+        mapped_at[tlb_page] = cycle;
         void'(pages_to_map.pop_front());
       end
       return;
@@ -701,7 +765,9 @@ module l1d_hitway_tb;
     PROBE_DRAIN,                               // same way and bank as a draining store
     PROBE_ROW,                                 // same row as a store lookup, other way
     PROBE_OTHER,                               // other bank, must hit
-    PROBE_STORED                               // the stored word around its acceptance
+    PROBE_STORED,                              // the stored word around its acceptance
+    PROBE_CLEAR,                               // same bank as a held store whose way is cleared
+    PROBE_FIRST                                // offered from the first cycle after a core reset
   } probe_t;
 
   typedef struct {
@@ -848,8 +914,10 @@ module l1d_hitway_tb;
     taken = 0;
     if (!aligned(request.va, request.size)) begin
       ok = !hit && cause == 3;
-    end else if (flight.page < 0) begin
+    end else if (translated(flight.page, at) == 0) begin
       ok = !hit && cause == 0;
+    end else if (translated(flight.page, at) == 1 && !hit && cause == 0) begin
+      ok = 1'b1;
     end else if (!maps[flight.page].readable) begin
       ok = !hit && cause == 3;
     end else begin
@@ -968,10 +1036,12 @@ module l1d_hitway_tb;
   endfunction
 
   function automatic void take_store_response();
-    store_t store;
-    int     page;
-    bit     replay_expected;
-    bit     due = store_flights.size() > 0 && store_flights[0].accepted + LATENCY == cycle;
+    store_t     store;
+    int         page;
+    int         mapped;
+    bit         replay_expected;
+    logic [1:0] cause_expected;
+    bit         due = store_flights.size() > 0 && store_flights[0].accepted + LATENCY == cycle;
 
     if (!st_resp_valid && !due) begin
       return;
@@ -986,8 +1056,14 @@ module l1d_hitway_tb;
 
     store           = store_flights.pop_front();
     page            = page_at(store.va);
-    replay_expected = store.be == 0 || page < 0 || !maps[page].writable;
-    if (st_resp_replay != replay_expected || (!st_resp_replay && st_resp_cause != 0)) begin
+    mapped          = translated(page, store.accepted);
+    replay_expected = store.be == 0 || mapped == 0 || !maps[page].writable;
+    cause_expected  = store.be == 0 || (mapped != 0 && !maps[page].writable) ? 2'd3 : 2'd0;
+    if (store.be != 0 && mapped == 1 && st_resp_replay && st_resp_cause == 0) begin
+      replay_expected = 1'b1;
+      cause_expected  = 2'd0;
+    end
+    if (st_resp_replay != replay_expected || st_resp_cause != (st_resp_replay ? cause_expected : 2'd0)) begin
       fail($sformatf("store va=%h be=%h accepted in %0d: replay %0d cause %0d", store.va, store.be,
                      store.accepted, st_resp_replay, st_resp_cause));
     end
@@ -1053,6 +1129,138 @@ module l1d_hitway_tb;
     end
   endfunction
 
+  // CORE RESET
+  // core_rst_n goes low for the cycles reset_at to reset_at + reset_length - 1, and cycle 1 after the
+  // reset is the first with it sampled high. The L2 end is reset in the same cycles, so the bench's L2
+  // drops its reads, credits, acknowledgements and a fill half sent, and a request on the pins in
+  // reset_at is not taken. Stores that the L2 had not taken are lost, so every load after the reset
+  // must see what the L2 holds.
+  longint reset_at     = NEVER;
+  int     reset_length = 1;
+  longint reset_start  = -1;
+  bit     resetting    = 1'b0;
+  int     reset_rise   = 0;                    // cycle after the reset in which the ready outputs rose
+  int     resets_done  = 0;
+
+  // Inputs that the block ignores while core_rst_n is sampled low carry noise there
+  function automatic void drive_reset_noise();
+    l2_req_credit = 1'(idle_random.next());
+    l2_store_ack  = 1'(idle_random.next());
+    l2_fill_valid = 1'(idle_random.next());
+    l2_fill_id    = 3'(idle_random.next());
+    l2_fill_beat  = 1'(idle_random.next());
+    l2_fill_data  = {4{idle_random.next()}};
+    l2_inv_valid  = 1'(idle_random.next());
+    l2_inv_set    = 6'(idle_random.next());
+    l2_inv_way    = 2'(idle_random.next());
+  endfunction
+
+  function automatic void drive_quiet_l2();
+    l2_req_credit = 1'b0;
+    l2_store_ack  = 1'b0;
+    l2_fill_valid = 1'b0;
+    l2_inv_valid  = 1'b0;
+  endfunction
+
+  function automatic void begin_reset();
+    core_rst_n  = 1'b0;
+    resetting   = 1'b1;
+    running     = 1'b0;
+    reset_start = cycle;
+    reset_at    = NEVER;
+    for (int p = 0; p < PIPES; p++) begin
+      load_valid[p] = 1'b0;
+      load_flights[p].delete();
+    end
+    st_req_valid = 1'b0;
+    tlbf_valid   = 1'b0;
+    drive_reset_noise();
+    if (verbose) begin
+      $display("TRACE %0d core reset for %0d cycles", cycle, reset_length);
+    end
+
+    // Dropped at both ends
+    store_flights.delete();
+    store_notes.delete();
+    reads.delete();
+    second_beat = 1'b0;
+    credit_due.delete();
+    credits_out = 0;
+    ack_due.delete();
+    invalidate_queue.delete();
+    tlb_accepted = -1;
+    pages_to_map.delete();
+    mapped_at.delete();
+    ready_low.delete();
+    beat_kind.delete();
+    ld0_va_at.delete();
+    ld0_size_at.delete();
+    for (int set = 0; set < 64; set++) begin
+      copies[set].delete();
+      set_windows[set].delete();
+    end
+    windows.delete();
+    reference.delete();
+    foreach (l2_memory[word]) begin
+      reference[word] = l2_memory[word];
+    end
+  endfunction
+
+  // Every valid and ready output is low from the first edge of the reset until the ready outputs rise
+  // together, st_sb_empty is high, and the response and request fields are 0.
+  function automatic void step_reset();
+    longint after = cycle - (reset_start + reset_length - 1);
+    bit     ready[5];
+    int     high = 0;
+
+    ready = '{load_ready[0], load_ready[1], st_req_ready, l2_inv_ready, tlbf_ready};
+    foreach (ready[i]) begin
+      high += ready[i];
+    end
+    if (high > 0) begin
+      if (high != 5) begin
+        fail($sformatf("ready outputs rose apart in cycle %0d after the reset: ld0 %0d ld1 %0d st %0d inv %0d tlbf %0d",
+                       after, ready[0], ready[1], ready[2], ready[3], ready[4]));
+      end
+      if (after < 65 || after > 72) begin
+        fail($sformatf("ready outputs rose in cycle %0d after the reset, not in 65 to 72", after));
+      end
+      reset_rise = int'(after);
+      resetting  = 1'b0;
+      running    = 1'b1;
+      resets_done++;
+      drive_quiet_l2();
+      return;
+    end
+
+    if (cycle > reset_start) begin
+      for (int p = 0; p < PIPES; p++) begin
+        if (resp_valid[p] || resp_hit[p] || resp_replay[p] || resp_cause[p] != 0 || resp_data[p] != 0) begin
+          fail($sformatf("ld%0d response output not 0 in cycle %0d after the reset", p, after));
+        end
+      end
+      if (st_resp_valid || st_resp_replay || st_resp_cause != 0) begin
+        fail($sformatf("store response output not 0 in cycle %0d after the reset", after));
+      end
+      if (!st_sb_empty) begin
+        fail($sformatf("st_sb_empty low in cycle %0d after the reset", after));
+      end
+      if (l2_req_valid || l2_req_write || l2_req_pa != 0 || l2_req_way != 0 || l2_req_id != 0 || l2_req_data != 0
+          || l2_req_be != 0) begin
+        fail($sformatf("L2 request output not 0 in cycle %0d after the reset", after));
+      end
+    end
+
+    if (after < 1) begin
+      drive_reset_noise();
+      return;
+    end
+    core_rst_n = 1'b1;
+    drive_quiet_l2();
+    drive_loads();
+    drive_store();
+  endfunction
+
   // CYCLE STEP
   // At each falling edge the outputs of the cycle are read and the inputs
   // that its closing rising edge samples are set.
@@ -1067,6 +1275,12 @@ module l1d_hitway_tb;
                      test_name, watchdog, load_queue[0].size(), load_queue[1].size(), store_queue.size(),
                      reads.size(), credits_out));
       finish_run();
+    end
+    if (resetting) begin
+      step_reset();
+      if (resetting) begin
+        return;
+      end
     end
     if (!running) begin
       return;
@@ -1087,9 +1301,14 @@ module l1d_hitway_tb;
     if (!load_ready[0]) begin
       fail("ld0_req_ready low out of reset");
     end
+    if (cycle == reset_at) begin
+      begin_reset();
+      return;
+    end
     take_l2_request();
     drive_l2();
     drive_tlb();
+    drive_invalidate();
     drive_loads();
     drive_store();
     if (cycle % 128 == 0) begin
@@ -1570,7 +1789,12 @@ module l1d_hitway_tb;
       if (k == 2 && r.hit) begin
         install_ways[way]++;
       end
-      if (!r.hit && r.cause != 1 && r.cause != 2) begin
+      // Before the line is installed the miss is still outstanding, so a replay names the line miss. A
+      // conflict here means the load read the new tag while beat 1 still held its bank.
+      if (!r.hit && k < 2 && r.cause != 1) begin
+        fail($sformatf("load %0d cycles after beat 1 replayed with cause %0d, not line miss (interface: a load before the install hits by bypass or replays with line miss)",
+                       k, r.cause));
+      end else if (!r.hit && r.cause != 1 && r.cause != 2) begin
         fail($sformatf("load %0d cycles after beat 1 replayed with cause %0d", k, r.cause));
       end
     end
@@ -2111,6 +2335,530 @@ module l1d_hitway_tb;
     end
   endtask
 
+  // HELD DRAINS AROUND A CLEAR OF THEIR WAY
+  // A full-word store X to a resident line waits in the buffer behind stores to lines that are not in
+  // the L1, which hold no way and wait for credits. One credit released in cycle q lets the head's L2
+  // write go, and X then takes its bank in q + drain_delay. An L2 invalidate of X's set and way, or the
+  // victim clear of a miss that picks that way, is placed so that X's bank slot falls from 2 cycles
+  // before to 3 cycles after the tag clear. An invalidate accepted in n clears the tags at the end of
+  // n + 1, and a miss accepted in a clears its victim in a + 3, when it is allocated. Way records see
+  // the clear a cycle late, so a drain granted up to one cycle after the clear still writes the L1, and
+  // a later one must not take its bank. Probe loads on X's bank show the slot as the one that replays
+  // with conflict.
+  int clear_sets[$] = '{24, 25, 26, 27, 28, 29, 30, 31};
+  int clear_pages[$];
+  int clear_cells  [2][6];                     // invalidate or victim, slot less clear, -2 to +3
+  int clear_refills[2];                        // new lines filled into the cleared way and read back
+  int clear_late   [2];                        // new line installed while X still waited
+  int clear_off_target = 0;
+  int clear_episodes = 0;
+  int drain_delay = 3;                         // credit pulse to the held store's bank slot
+  int head_write_delay = 2;                    // credit pulse to the head's L2 write on the pins
+  int dummy_word = 0;
+
+  function automatic int queue_dummy_store(longint target);
+    logic [47:0] va = address(dummy_page, 60 + (dummy_word / 8) % 4, dummy_word % 8);
+
+    dummy_word++;
+    return queue_store(va, stimulus.next(), 8'hFF, target);
+  endfunction
+
+  task automatic take_every_credit();
+    fence();
+    hold_credits = 1'b1;
+    for (int i = 0; i < CREDITS; i++) begin
+      void'(queue_dummy_store(next_cycle()));
+    end
+    while (credits_out < CREDITS) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(2);
+  endtask
+
+  // A set of the list whose four ways all hold a known line; the way to clear rotates
+  function automatic bit pick_way(int sets[$], int page_list[$], int episode, output int set, output int way,
+                                  output int pages[4]);
+    for (int i = 0; i < sets.size(); i++) begin
+      bit whole = 1'b1;
+
+      set = sets[(episode + i) % sets.size()];
+      for (int v = 0; v < 4; v++) begin
+        pages[v] = resident_page(page_list, set, v);
+        whole &= pages[v] >= 0;
+      end
+      if (whole) begin
+        way = (episode / sets.size() + i) % 4;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit read_since(logic [35:0] line, longint since);
+    return read_seen.exists(line) && read_seen[line] >= since;
+  endfunction
+
+  function automatic int absent_page(int page_list[$], int set);
+    foreach (page_list[i]) begin
+      if (line_view(line_at(page_list[i], set), cycle) == ABSENT && !read_open(line_at(page_list[i], set))) begin
+        return page_list[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Hits on the three other ways, the sibling first, leave the tree pointing at the way
+  function automatic void steer_victim(int set, int way, int pages[4], int bank, longint target);
+    int order[3] = '{way ^ 1, way ^ 2, way ^ 3};
+
+    foreach (order[i]) begin
+      void'(queue_load(0, address(pages[order[i]], set, 4 * (i % 2) + (bank + 2) % 4), 2'd3, 1'b0, target + i));
+    end
+  endfunction
+
+  function automatic void read_line(int page, int set, int episode);
+    for (int k = 0; k < 8; k += 2) begin
+      void'(queue_load(0, address(page, set, k), 2'd3, 1'b0, next_cycle(), PROBE_READBACK, episode));
+      void'(queue_load(1, address(page, set, k + 1), 2'd3, 1'b0, next_cycle(), PROBE_READBACK, episode));
+    end
+  endfunction
+
+  // Kind 0 clears by an L2 invalidate, kind 1 by the victim choice of a miss, and kind 2 clears nothing
+  // and only measures the delays. A late episode keeps X behind two heads until the cleared way holds a
+  // new line, which X must then leave alone.
+  task automatic clear_drain_episode(int episode, int kind, int offset, bit late);
+    int          set;
+    int          way;
+    int          pages[4];
+    int          page_list[$];
+    int          new_page_index;
+    int          bank;
+    int          x_word;
+    int          miss_tag = -1;
+    logic [47:0] x_va;
+    logic [47:0] new_va;
+    logic [35:0] new_line;
+    logic [38:0] head_word;
+    longint      q;
+    longint      started = cycle;
+    longint      slot = -1;
+    longint      cleared = -1;
+    longint      clear_target;
+
+    page_list = kind == 2 ? warm_pages : clear_pages;
+    if (!pick_way(kind == 2 ? warm_sets : clear_sets, page_list, episode, set, way, pages)) begin
+      fail($sformatf("clear_drain episode %0d: no set with a known line in every way", episode));
+      return;
+    end
+    new_page_index = absent_page(page_list, set);
+    if (kind != 2 && new_page_index < 0) begin
+      fail($sformatf("clear_drain episode %0d: no absent line left in set %0d", episode, set));
+      return;
+    end
+    x_word   = 4 * stimulus.below(2) + stimulus.below(4);
+    bank     = x_word % 4;
+    x_va     = address(pages[way], set, x_word);
+    new_va   = address(new_page_index < 0 ? pages[way] : new_page_index, set, (x_word + 2) % 8);
+    new_line = line_at(new_page_index < 0 ? pages[way] : new_page_index, set);
+
+    take_every_credit();
+    for (int i = 0; i < (late ? 2 : 1); i++) begin
+      void'(queue_dummy_store(next_cycle()));
+    end
+    head_word = word_address(address(dummy_page, 60 + ((dummy_word - 1) / 8) % 4, (dummy_word - 1) % 8));
+    void'(queue_store(x_va, stimulus.next(), 8'hFF, next_cycle()));
+    wait_cycles(16);
+
+    if (late) begin
+      clear_drain_late(episode, kind, set, way, pages, bank, x_va, new_va, new_line, head_word, started);
+      return;
+    end
+
+    // Timed clear, probes on X's bank and the credit
+    q            = next_cycle() + 14;
+    clear_target = q + drain_delay - offset;
+    if (kind == 0) begin
+      invalidate_queue.push_back('{set, way, clear_target - 1, -1});
+      void'(queue_load(0, address(pages[way], set, (x_word & 4) | (bank + 1) % 4), 2'd3, 1'b0, clear_target + 2));
+    end else if (kind == 1) begin
+      steer_victim(set, way, pages, bank, q - 12);
+      miss_tag = queue_load(0, new_va, 2'd3, 1'b0, clear_target - 3);
+    end
+    for (longint a = q + drain_delay - 3; a <= q + drain_delay + 4; a++) begin
+      int probe_set;
+      logic [47:0] probe_va = way_address(int'(a % 4), bank, slot_count, probe_set);
+
+      slot_count++;
+      void'(queue_load(1, probe_va, 2'd3, 1'b0, a - 1, PROBE_CLEAR, episode));
+    end
+    while (next_cycle() < q) begin
+      @(posedge core_clk);
+    end
+    release_credits(1);
+    wait_loads_done();
+
+    // The slot is the A cycle of the one probe that lost its bank
+    foreach (probe_log[i]) begin
+      result_t r = probe_log[i];
+      if (r.request.episode == episode && r.request.probe == PROBE_CLEAR && !r.hit && r.view == RESIDENT) begin
+        if (r.cause != 2 || slot >= 0) begin
+          fail($sformatf("clear_drain episode %0d: probe accepted in %0d replayed with cause %0d (slot %0d)", episode,
+                         r.accepted, r.cause, slot));
+        end
+        slot = r.accepted + 1;
+      end
+    end
+    probe_log.delete();
+    if (kind == 0 && invalidates_done.size() > 0 && invalidates_done[$].set == set) begin
+      cleared = invalidates_done[$].accepted + 1;
+    end else if (kind == 1 && results.exists(miss_tag)) begin
+      cleared = results[miss_tag].accepted + 3;
+    end
+
+    if (!write_cycles.exists(head_word) || write_cycles[head_word] < q) begin
+      fail($sformatf("clear_drain episode %0d: no L2 write of the head after the credit of %0d", episode, q));
+    end else if (kind == 2) begin
+      head_write_delay = int'(write_cycles[head_word] - q);
+    end else if (write_cycles[head_word] - q != head_write_delay) begin
+      clear_off_target++;
+    end
+    if (slot >= 0) begin
+      drain_delay = int'(slot - q);
+    end
+    if (verbose) begin
+      $display("TRACE clear_drain episode %0d kind %0d set %0d way %0d bank %0d credit %0d head write %0d slot %0d clear %0d",
+               episode, kind, set, way, bank, q, write_cycles.exists(head_word) ? write_cycles[head_word] : -1, slot,
+               cleared);
+    end
+    if (kind == 2) begin
+      if (slot < 0) begin
+        fail($sformatf("clear_drain episode %0d: the held store took no bank", episode));
+      end
+      fence();
+      return;
+    end
+
+    if (cleared < 0) begin
+      fail($sformatf("clear_drain episode %0d: the clear was not sent", episode));
+    end else begin
+      longint d = (slot >= 0 ? slot : q + drain_delay) - cleared;
+
+      if (d <= 1 && slot < 0) begin
+        fail($sformatf("clear_drain episode %0d: a drain granted %0d cycles after the clear of its way took no bank",
+                       episode, d));
+      end
+      if (slot >= 0 && d >= 2) begin
+        fail($sformatf("clear_drain episode %0d: a drain granted %0d cycles after the clear of its way (cycle %0d) wrote the L1",
+                       episode, d, cleared));
+      end
+      if (d >= -2 && d <= 3) begin
+        clear_cells[kind][d + 2]++;
+      end else begin
+        clear_off_target++;
+      end
+    end
+
+    // A new line into the cleared way, read back whole, then X's word from the L2
+    fence();
+    if (kind == 0) begin
+      wait_reads_done();
+
+      // The load of the invalidated line brought it back into some way of the set
+      for (int v = 0; v < 4; v++) begin
+        if (v != way && resident_page(page_list, set, v) >= 0) begin
+          pages[v] = resident_page(page_list, set, v);
+        end
+      end
+      steer_victim(set, way, pages, bank, next_cycle());
+      void'(queue_load(0, new_va, 2'd3, 1'b0, next_cycle() + 6));
+    end
+    wait_loads_done();
+    refill_check(episode, kind, way, new_line, new_va, started);
+    load_until_hit(x_va, 1);
+    clear_episodes++;
+  endtask
+
+  task automatic refill_check(int episode, int kind, int way, logic [35:0] new_line, logic [47:0] new_va,
+                              longint started);
+    for (int i = 0; i < 64 && !read_since(new_line, started); i++) begin
+      @(posedge core_clk);
+    end
+    wait_reads_done();
+    load_until_hit(new_va);
+    read_line(page_at(new_va), int'(new_line[5:0]), episode);
+    wait_loads_done();
+    if (!read_since(new_line, started)) begin
+      fail($sformatf("clear_drain episode %0d: no L2 read of the new line %h", episode, new_line));
+    end else if (read_seen_way[new_line] == way) begin
+      clear_refills[kind]++;
+    end else begin
+      clear_off_target++;
+    end
+  endtask
+
+  task automatic clear_drain_late(int episode, int kind, int set, int way, int pages[4], int bank, logic [47:0] x_va,
+                                  logic [47:0] new_va, logic [35:0] new_line, logic [38:0] head_word,
+                                  longint started);
+    result_t result;
+    int      tag;
+    bit      waited;
+
+    if (kind == 0) begin
+      invalidate_queue.push_back('{set, way, next_cycle(), -1});
+      wait_cycles(4);
+    end
+    steer_victim(set, way, pages, bank, next_cycle());
+    tag = queue_load(0, new_va, 2'd3, 1'b0, next_cycle() + 6);
+    wait_load(tag, result);
+    wait_cycles(4);
+
+    // Credits one at a time until the new line's read goes; the first may go to the head's write
+    for (int i = 0; i < 3 && !read_since(new_line, started); i++) begin
+      release_credits(1);
+      wait_cycles(10);
+    end
+    waited = read_since(new_line, started)
+             && !(write_cycles.exists(head_word) && write_cycles[head_word] >= started
+                  && write_cycles[head_word] < read_seen[new_line]);
+    wait_reads_done();
+    load_until_hit(new_va);
+    read_line(page_at(new_va), set, episode);
+    wait_loads_done();
+
+    // X leaves, and the new line must still read back whole
+    fence();
+    wait_cycles(4);
+    read_line(page_at(new_va), set, episode);
+    wait_loads_done();
+    if (waited && read_seen_way[new_line] == way) begin
+      clear_late[kind]++;
+    end else begin
+      clear_off_target++;
+    end
+    if (verbose) begin
+      $display("TRACE clear_drain late episode %0d kind %0d set %0d way %0d new line way %0d waited %0d", episode, kind,
+               set, way, read_since(new_line, started) ? read_seen_way[new_line] : -1, waited);
+    end
+    load_until_hit(x_va, 1);
+    clear_episodes++;
+  endtask
+
+  function automatic bit clear_covered();
+    for (int kind = 0; kind < 2; kind++) begin
+      if (clear_late[kind] < 2 || clear_refills[kind] == 0) begin
+        return 1'b0;
+      end
+      for (int d = 0; d < 6; d++) begin
+        if (clear_cells[kind][d] == 0) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_clear_drain();
+    int list[$];
+    int episode = 0;
+
+    warm_up(0);
+    for (int i = 0; i < 6; i++) begin
+      clear_pages.push_back(new_page());
+    end
+    dummy_page = new_page();
+    list = clear_pages;
+    list.push_back(dummy_page);
+    map_pages(list);
+    foreach (clear_sets[s]) begin
+      install_set(clear_pages[0:3], clear_sets[s]);
+    end
+    check_ways(clear_pages, clear_sets);
+    fill_delay_min = 1;
+    fill_delay_max = 4;
+
+    clear_drain_episode(episode++, 2, 0, 1'b0);
+    for (int round = 0; round < 4 && !(clear_covered() && round >= 2); round++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int d = -2; d <= 3; d++) begin
+          clear_drain_episode(episode++, kind, d, 1'b0);
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        clear_drain_episode(episode++, i % 2, 0, 1'b1);
+      end
+    end
+    fence();
+    read_back(warm_pages, warm_sets);
+    read_back(clear_pages, clear_sets);
+    compare_memories();
+
+    $display("CASE clear_drain episodes=%0d drain_delay=%0d head_write_delay=%0d off_target=%0d", clear_episodes,
+             drain_delay, head_write_delay, clear_off_target);
+    for (int kind = 0; kind < 2; kind++) begin
+      $display("CASE clear_drain %s slot_less_clear=-2..3 episodes=%0d/%0d/%0d/%0d/%0d/%0d refills=%0d late=%0d",
+               kind == 0 ? "invalidate" : "victim", clear_cells[kind][0], clear_cells[kind][1], clear_cells[kind][2],
+               clear_cells[kind][3], clear_cells[kind][4], clear_cells[kind][5], clear_refills[kind], clear_late[kind]);
+      for (int d = 0; d < 6; d++) begin
+        if (clear_cells[kind][d] == 0) begin
+          fail($sformatf("clear_drain case: no %s episode with the slot %0d cycles after the clear",
+                         kind == 0 ? "invalidate" : "victim", d - 2));
+        end
+      end
+      if (clear_refills[kind] == 0 || clear_late[kind] < 2) begin
+        fail($sformatf("clear_drain case: %s refills %0d, late episodes %0d (2 needed)",
+                       kind == 0 ? "invalidate" : "victim", clear_refills[kind], clear_late[kind]));
+      end
+    end
+  endtask
+
+  // CORE RESET AROUND DELAYED WRITES
+  // core_rst_n falls in the cycle after fill beat 0 or fill beat 1 takes its banks, or after a held drain
+  // takes its bank, so that the write lands at the first edge of the reset. The run checks the outputs
+  // through the reset, offers two loads and a store from cycle 1, and maps the pages again in a rotated
+  // order, so that a tag left from before the reset would name another page. Every line loaded
+  // afterwards must miss before it hits, with what the L2 holds.
+  int reset_kinds [3];                         // beat 0, beat 1, drain
+  int reset_first = 0;                         // accesses offered in cycle 1, answered as a TLB miss
+  int reset_refetched = 0;                     // lines that missed after a reset, then hit
+
+  task automatic reset_episode(int episode);
+    int          kind = episode % 3;
+    int          page;
+    int          set;
+    int          way;
+    int          pages[4];
+    int          list[$];
+    int          tags[$];
+    logic [47:0] x_va;
+    logic [38:0] head_word;
+    longint      q = -1;
+    longint      first;
+    result_t     result;
+
+    if (kind < 2) begin
+      longint first_beat;
+
+      hold_fills = 1'b1;
+      start_fill(episode, page, set, way);
+      first_beat = next_cycle() + 6;
+      void'(schedule_fill(line_at(page, set), first_beat, episode));
+      reset_at = first_beat + 2 + kind;
+    end else begin
+      if (!pick_way(warm_sets, warm_pages, episode, set, way, pages)) begin
+        fail("reset_write: no warm set with a known line in every way");
+        return;
+      end
+      x_va = address(pages[way], set, stimulus.below(8));
+      take_every_credit();
+      void'(queue_dummy_store(next_cycle()));
+      head_word = word_address(address(dummy_page, 60 + ((dummy_word - 1) / 8) % 4, (dummy_word - 1) % 8));
+      void'(queue_store(x_va, stimulus.next(), 8'hFF, next_cycle()));
+      wait_cycles(16);
+      q = next_cycle() + 4;
+      reset_at = q + drain_delay + 1;
+      while (next_cycle() < q) begin
+        @(posedge core_clk);
+      end
+      release_credits(1);
+    end
+    reset_length = 1 + (episode / 3) % 3;
+
+    first = reset_at + reset_length;
+    tags.push_back(queue_load(0, address(warm_pages[episode % 4], warm_sets[0], 0), 2'd3, 1'b0, first, PROBE_FIRST));
+    tags.push_back(queue_load(1, address(warm_pages[(episode + 1) % 4], warm_sets[0], 1), 2'd3, 1'b0, first,
+                              PROBE_FIRST));
+    tags.push_back(queue_store(address(warm_pages[(episode + 2) % 4], warm_sets[1], 2), stimulus.next(), 8'hFF,
+                               first));
+    while (reset_at != NEVER || resetting) begin
+      @(posedge core_clk);
+    end
+    if (kind == 2 && (!write_cycles.exists(head_word) || write_cycles[head_word] != q + head_write_delay)) begin
+      fail($sformatf("reset_write episode %0d: the head's L2 write was not seen %0d cycles after the credit", episode,
+                     head_write_delay));
+    end
+
+    // The accesses of cycle 1 are taken in the cycle the ready outputs rise, with an empty TLB
+    wait_load(tags[0], result);
+    reset_first += result.accepted == reset_start + reset_length - 1 + reset_rise && !result.hit && result.cause == 0;
+    wait_load(tags[1], result);
+    reset_first += result.accepted == reset_start + reset_length - 1 + reset_rise && !result.hit && result.cause == 0;
+    wait_cycles(6);
+    reset_first += store_accepted_at.exists(tags[2])
+                   && store_accepted_at[tags[2]] == reset_start + reset_length - 1 + reset_rise;
+    reset_kinds[kind]++;
+    hold_credits = 1'b0;
+    hold_fills   = 1'b0;
+
+    // Pages again, rotated by one more each time
+    for (int i = 0; i < maps.size(); i++) begin
+      list.push_back((i + episode + 1) % maps.size());
+    end
+    map_pages(list);
+
+    // Lines that were in the L1 miss first, then come back whole from the L2
+    foreach (warm_sets[s]) begin
+      foreach (warm_pages[i]) begin
+        int tag = queue_load(i % 2, address(warm_pages[i], warm_sets[s], i), 2'd3, 1'b0, next_cycle());
+
+        wait_load(tag, result);
+        if (result.hit) begin
+          fail($sformatf("reset_write episode %0d: a line of set %0d hit before it was filled again", episode,
+                         warm_sets[s]));
+        end else if (result.cause == 1 || result.cause == 2) begin
+          reset_refetched++;
+        end
+        if (verbose) begin
+          $display("TRACE %0d after reset: %h accepted in %0d hit %0d cause %0d", cycle, result.request.va,
+                   result.accepted, result.hit, result.cause);
+        end
+        for (int c = 0; c < 32 && !read_since(line_at(warm_pages[i], warm_sets[s]), result.accepted); c++) begin
+          @(posedge core_clk);
+        end
+        wait_reads_done();
+      end
+      install_set(warm_pages, warm_sets[s]);
+    end
+    if (kind < 2) begin
+      load_until_hit(address(page, set, 0));
+      read_line(page, set, episode);
+      wait_loads_done();
+    end
+    read_back(warm_pages, warm_sets);
+    check_ways(warm_pages, warm_sets);
+  endtask
+
+  task automatic run_reset_write();
+    warm_sets = '{2, 3};
+    warm_up(2);
+    dummy_page = new_page();
+    map_pages('{dummy_page});
+    fill_delay_min = 1;
+    fill_delay_max = 4;
+
+    clear_drain_episode(0, 2, 0, 1'b0);
+    for (int e = 0; e < 9; e++) begin
+      reset_episode(e);
+    end
+    fence();
+    read_back(warm_pages, warm_sets);
+    compare_memories();
+
+    $display("CASE reset_write resets=%0d beat0=%0d beat1=%0d drain=%0d first_cycle_accesses=%0d/%0d refetched=%0d rise=%0d drain_delay=%0d",
+             resets_done, reset_kinds[0], reset_kinds[1], reset_kinds[2], reset_first, 3 * resets_done,
+             reset_refetched, reset_rise, drain_delay);
+    if (reset_kinds[0] == 0 || reset_kinds[1] == 0 || reset_kinds[2] == 0) begin
+      fail("reset_write case: a reset after beat 0, beat 1 or a drain was not reached");
+    end
+    if (reset_first != 3 * resets_done) begin
+      fail($sformatf("reset_write case: %0d of %0d accesses offered in cycle 1 were not taken at the rise",
+                     3 * resets_done - reset_first, 3 * resets_done));
+    end
+    if (reset_refetched != resets_done * warm_sets.size() * warm_pages.size()) begin
+      fail($sformatf("reset_write case: %0d of %0d lines replayed as absent after a reset", reset_refetched,
+                     resets_done * warm_sets.size() * warm_pages.size()));
+    end
+  endtask
+
   // RANDOM MIX
   int random_pages[$];
   int random_sets[$] = '{16, 17, 18, 19, 20, 21, 22, 23};
@@ -2231,6 +2979,16 @@ module l1d_hitway_tb;
     foreach (lookup_fill_victims[i]) begin
       lookup_fill_victims[i] = 0;
     end
+    foreach (clear_cells[i, j]) begin
+      clear_cells[i][j] = 0;
+    end
+    foreach (clear_refills[i]) begin
+      clear_refills[i] = 0;
+      clear_late[i]    = 0;
+    end
+    foreach (reset_kinds[i]) begin
+      reset_kinds[i] = 0;
+    end
   endfunction
 
   // MAIN
@@ -2261,6 +3019,14 @@ module l1d_hitway_tb;
       "lookup_fill": begin
         watchdog = cycle + 60000;
         run_lookup_fill();
+      end
+      "clear_drain": begin
+        watchdog = cycle + 40000;
+        run_clear_drain();
+      end
+      "reset_write": begin
+        watchdog = cycle + 40000;
+        run_reset_write();
       end
       "random": begin
         watchdog = cycle + 40000;

@@ -111,7 +111,7 @@ sign-off figures.
 | `make gds` | synthesis, floorplan, placement, clock tree, routing, Vt recovery and GDS into build/flow |
 | `make signoff` | `make gds`, the whole sign-off of the layout under each grade's configuration side by side, then the own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks` | scan shift through every chain, X after reset, SLVT share, IR at the sensor's pins and the spare cells; `make own-checks-bad-inputs` shows each of them failing on a bad input |
-| `make hitway-bench-bad-input` | the hit-way bench run on a copy of the RTL whose data writes land at the old edge, which must fail |
+| `make hitway-bench-bad-input` | the hit-way bench run on four faulty copies of the RTL, after it passes on the project's RTL: data writes at the old edge (some run must fail), the tag written with fill beat 0 (install must fail), way records kept through a clear (clear_drain must fail) and the tag-clear flag kept through a core reset (reset_write must fail) |
 | `make views` | the hand-off views into build/views (GDS, abstract LEF, Liberty per corner, netlist, SPEF, an SDC per grade); `make check_views` and `make check_views_alarm` check them |
 | `make path_report`, `make sensor_report` | the worst paths of the last sign-off run, and the sensor interface's slack at each corner, into build/reports |
 | `make leakage`, `make spare_pictures` | typical-corner leakage of the routed netlist; the placed and routed layout with each spare group marked |
