@@ -9,10 +9,12 @@ reported faults with their failing case. A second review of the fixed plan
 gave R1 to R5, and the message model later found I1. A read of the signed-off
 block's constraints, flow, views and records gave C1 to C4, and a read of
 release 1.0 gave D1 to D3, a read of release 1.1 gave D4 and D5, and a read
-of release 1.2 gave D6 and D7, and a read of release 1.3 gave D8 and D9. The
-plan of release 1.4 (the hit-way data read) had a review of its own, from the
-requirements and that plan alone, which gave P1 and P2. The spare-cell plan had a review of its own,
-from the requirements and that plan alone, which gave S1 to S5. Every fix
+of release 1.2 gave D6 and D7, a read of release 1.3 gave D8 and D9, and a
+read of release 1.4 gave D10 to D12. The plan of release 1.4 (the hit-way
+data read) had a review of its own, from the requirements and that plan alone,
+which gave P1 and P2, and so did the plan of the derivative toliara_l1d_rf,
+which gave Q1 to Q5. The spare-cell plan had a review of its own, from the
+requirements and that plan alone, which gave S1 to S5. Every fix
 below is part of the Toliara-L1D specification.
 
 The column "Covered by" names the case of the testbench's review run (review
@@ -381,6 +383,96 @@ result. A check marked planned has not been run.
        flow's design area less the macros. Each table now names its measure,
        and the records from release 1.4 on give sign-off's.
      - records of the spares and of the ECO
+   * - D10
+     - 16 of the 61 commits after release 1.0 had subjects over 200
+       characters, up to 809, with the figures in the subject line.
+     - minor
+     - Listed, not rewritten, since the history of released commits stays
+       as it is. Commits from the derivative's on have a short subject and
+       the figures in the body.
+     - git log from 4a3b52a on
+   * - D11
+     - The hit-way bench's two install runs passed on the faulty copy whose
+       data writes land at the old edge, so nothing showed that they could
+       fail.
+     - moderate
+     - install now requires a load to the new line 0 or 1 cycles after the
+       second beat to hit or replay with line miss, never conflict. A faulty
+       copy of its own writes the tag with beat 0, and both install runs
+       fail on it. A wrong data word cannot show this fault, because the load
+       that reads the new tag has lost its bank to beat 1.
+     - make hitway-bench-bad-input (tests/cases/hitway_tag_first_beat.patch)
+   * - D12
+     - The specification works the delayed data writes through L2
+       invalidate, victim clear, TLB sweep and core reset, but no bench run
+       drove a drain granted right after a clear of its set and way, or a
+       core reset right after a fill beat or a drain took its bank.
+     - moderate
+     - clear_drain places the drain's bank slot from 2 cycles before to 3
+       after an L2 invalidate or a victim clear, then refills the way and
+       reads it back. reset_write resets the core in the cycle after fill
+       beat 0, beat 1 or a drain takes its bank. Left out: a TLB sweep of
+       the drain's entry, which waits until no store-buffer entry holds the
+       entry and so cannot meet a drain, and a delayed write kept through a
+       reset, which shows nothing at the ports because the tags are cleared
+       and a line is installed again only by both beats.
+     - hit-way bench runs clear_drain and reset_write, failing on
+       hitway_drain_after_clear.patch and hitway_reset_keeps_init.patch
+       (make hitway-bench-bad-input)
+   * - Q1
+     - The feed points sit on a 50 um lattice at fixed offsets from C. With
+       C at (155.52, 58.32) um, the southmost VDD row falls at y = -0.18 um
+       and the westmost VSS column at x = -1.98 um, off the die: 8 VDD and
+       10 VSS bumps instead of 13, and no VDD bump within 50 um of the south
+       edge.
+     - serious
+     - Each outline has its own offsets (FEED_VDD_OFFSET, FEED_VSS_OFFSET).
+       The derivative's are 5.0 east and 6.0 south for VDD and 2.5 west and
+       5.0 north for VSS, 13 bumps a rail. The feed script now fails on a
+       lattice row or column that lies partly off the die and on a rail
+       with no bump within 10 um of C.
+     - derivative's sign-off ir (VDD 1.20%, VSS 1.24%, 55 and 61 feed
+       points) and make sensor-ir (0.39% and 0.37% at the sensor's pins),
+       run W3
+   * - Q2
+     - A 2 x 2 cluster of register files is about 69 um high, more than the
+       leg; a row of two pairs with tag copy 1 takes about 74 of the leg's
+       78 um.
+     - moderate
+     - Tried in run W1: tag copy 1 then stood at the leg's entrance and
+       global routing overflowed by 9,256 tracks (1,753 nets across a line
+       of 1,682 tracks). Way 3 moved into the body, back to back with way 0,
+       and tag copy 1 stands alone in the leg, 18 um east of C.
+     - runs W1 to W3; make check_floorplan; the T, F and write paths of the
+       derivative's record
+   * - Q3
+     - The notch shrinks to about 77.8 x 58.3 um and the load and TLB fill
+       pins move with C, so a core built round the standard block needs a
+       new floorplan.
+     - moderate
+     - The claim of no change is limited to behaviour. The integration
+       notes give the derivative's notch and pin positions and say that the
+       saving assumes the neighbour fits the smaller notch.
+     - integration notes, section Derivative toliara_l1d_rf
+   * - Q4
+     - Tie repair would add 1,024 tie cells for the sixteen write masks,
+       1.9% of the cells.
+     - moderate
+     - The floorplan joins each macro's mask pins onto one tie for every 16
+       pins: 64 ties kept and 960 removed. The derivative places 52,582
+       cells, 4.2% fewer than the standard block.
+     - flow log (FLW-0050); the derivative's sign-off cell count and
+       electrical check
+   * - Q5
+     - The requirements name sixteen single-port data macros and one
+       design; a second layout with two-port macros departs from both.
+     - moderate
+     - The standard block stays the released design at both grades. The
+       derivative is a configuration of the same RTL with one wrapper file
+       and its own layout, with its own targets table, in a section of its
+       own in the README and the specification.
+     - README; specification, section Derivative toliara_l1d_rf; the
+       standard block's release sign-off
    * - S1
      - A fix that needs a new gated register in the miss queue taps a leaf
        net of the tree nearby. Every miss-queue entry and stage register is

@@ -1088,14 +1088,36 @@ lookup_fill          a partial store to a resident line of another set, in the
                      falls from 3 cycles before to 3 after each beat's bank
                      slot, on every bank. The stored word and the filled line
                      are read back after a fence.
-install              loads to a new line 0 to 6 cycles after its second beat
+install              loads to a new line 0 to 6 cycles after its second beat,
+                     of which those at 0 and 1 cycles must hit or replay with
+                     line miss, never with conflict
+clear_drain          a full-word store held behind stores to lines that are not
+                     in the L1 and released by one credit, so that its bank
+                     slot falls from 2 cycles before to 3 cycles after the tag
+                     clear of its set and way, by an L2 invalidate or by the
+                     victim clear of a miss. The cleared way then takes a new
+                     line, which is read back whole, and in some episodes the
+                     store waits until that line is installed.
+reset_write          core_rst_n low for 1 to 3 cycles from the cycle after fill
+                     beat 0, fill beat 1 or a held drain takes its bank, with
+                     the outputs checked through the reset, two loads and a
+                     store offered from cycle 1, and the pages mapped again in
+                     a rotated order
 random, seeds 1-5    loads, stores and misses at random, 10,000 cycles
 ===================  ==========================================================
 
 Loads accepted in either beat's arrival cycle must replay with conflict, and
-loads on resident lines in every other cycle must hit. The bench does not
-reach L2 invalidates, TLB operations in traffic, flushes, resets, AHB-Lite
-traffic or ASID changes, which the locked testbench covers. Its hit-or-replay
+loads on resident lines in every other cycle must hit. A drain granted up to
+one cycle after the clear of its way must take its bank, and a later one must
+not, because way records see the clear a cycle late. After a core reset,
+reset_write requires the ready outputs to rise together between cycles 65 and
+72 (66 on this RTL) and every line to miss before it hits again. The bench
+does not reach TLB operations in traffic, flushes, AHB-Lite traffic or ASID
+changes, which the locked testbench covers. A TLB sweep cannot be timed
+against a drain, because the sweep waits until no store-buffer entry holds
+its index. A delayed data write kept through a core reset shows nothing at
+the ports, because the tags are cleared and a line is installed again only by
+both beats. Its hit-or-replay
 rule is loose on banks that hold a store that may still be buffered and in
 sets with an unresolved miss, where data alone are checked.
 
@@ -1110,11 +1132,21 @@ slot must be the store's last. The run fails unless all 112 cells of beat,
 offset, bank and way case are reached, and it also requires that the stored
 word hits after the fence with the stored bytes over the old ones.
 
-On a copy of the RTL whose data writes land at the old edge (make
-hitway-bench-bad-input), ten of the twelve runs fail, lookup_fill among
-them. The two install runs pass there: their loads read only the new line,
-which the faulty copy writes earlier rather than later. The target judges
-the same runs on the project's RTL first, where all twelve must pass.
+make hitway-bench-bad-input judges the fourteen runs on the project's RTL
+first, where all must pass, then on four faulty copies:
+
+=================================  ==================================  ============
+Faulty copy                        Runs that fail                      Required
+=================================  ==================================  ============
+data writes at the old edge        11 of 14, lookup_fill and           at least one
+                                   clear_drain among them
+tag written with fill beat 0       install, both seeds                 install
+way record kept through a clear    clear_drain, random seeds 1-4       clear_drain
+tag-clear flag kept by a reset     reset_write                         reset_write
+=================================  ==================================  ============
+
+The install runs pass on the first copy, whose early writes only make the new
+line valid sooner, and reset_write passes there too.
 
 The locked testbench has these limits:
 
@@ -1164,3 +1196,200 @@ supply pins            VDD and VSS on M9
 =====================  ==========================================================
 
 The outline and the pin sides join the sign-off limits with the freeze.
+
+Derivative toliara_l1d_rf
+=========================
+
+The derivative is the same block for a chip that trades the single-port data
+macros for area. Each of the sixteen ``fakeram7_128x64`` (16.72 x 21.60 um)
+becomes the kit's two-port register file of the same organization,
+``fakeregfile_128x64`` (8.36 x 33.60 um), and the outline follows from the
+rules of section Outline with the smaller macros. The standard block above is
+the design that the requirements specify, and it is built and signed off
+unchanged. The derivative is a configuration of the same RTL with one other
+wrapper file and a layout of its own, signed off at 900 MHz only.
+
+Names and sources
+-----------------
+
+==========================  ==================================================
+Item                        Derivative
+==========================  ==================================================
+sign-off level              ``toliara_l1d_rf`` (signoff/toliara_l1d_rf.toml)
+top module                  ``toliara_l1d``, ports as the standard block
+design file                 design_rf.json
+data-macro wrapper          rtl/regfile/l1d_sram_data.sv, module
+                            ``l1d_sram_data`` with the standard ports
+build folder                build/rf (``make LEVEL=toliara_l1d_rf``)
+core_clk                    1.111 ns, layout closed at that period
+==========================  ==================================================
+
+No other RTL file differs, so the locked testbench drives the derivative as
+it drives the standard block.
+
+Register-file wrapper
+---------------------
+
+The kit's views of the two macros give the same read clock-to-output (218 ps,
+typical view only, so the 10% derate stays), the same clock-pin energy
+(1.345 pJ an enabled edge) and the same leakage (128.9 uW). The register file
+has a read port (``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out``) and a
+write port (``wclk``, ``wen_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``).
+
+- The read port is clocked through a clock gate enabled by ``enable`` and not
+  ``write``, which is the hit-way read enable of section Hit-way read, at the
+  row on ``address``.
+- The write port is clocked through a second clock gate enabled by
+  ``enable`` and ``write``, at the same row, with the whole 64-bit word.
+- Both gates take ``scan_en`` as test enable, as every clock gate does.
+- The write mask is tied high. Stores are merged into whole words, so the
+  arrays never need a byte mask.
+
+The project's model (macros/fakeregfile_128x64.sv) is written from the LEF
+pins. A write stores the masked bits of ``wdata_in`` at the rising edge of
+``wclk`` with ``wen_in`` high. A read loads ``rdata_out`` at the rising edge
+of ``rclk`` with ``ren_in`` high and holds it otherwise. A read and a write of
+one row at one edge return the old word. The wrapper never does both at one
+edge, since ``enable`` with ``write`` is a write and ``enable`` alone a read,
+as on the single-port macro.
+
+The schedule is exactly that of section Hit-way read. A fill beat or a drain
+still takes its bank in stage A, so the loads that it meets replay as before
+and no macro is read and written at one edge. The second port is never used
+to read during a write. The ports therefore show exactly the standard block's
+behaviour, and a core's logic built round the standard block needs no change.
+Its floorplan does, because the notch and the notch-edge pins move (section
+Derivative outline).
+
+The data arrays have two clock pins each, 32 clock-tree sinks behind 32
+clock gates instead of 16. Synthesis gives 39,977 cells, 174 more than the
+standard block.
+
+Tie repair gives every tied pin a tie cell of its own, which would put 1,024
+ties on the sixteen write masks. The floorplan stage joins the mask pins of
+each macro in pin order onto one tie for every 16 pins (flow/share_ties.tcl),
+so the masks take 64 ties and 960 are removed. A tie output has no timing
+arc and the Liberty views set no fanout limit; 16 pins load a tie with
+80 fF over 2.3 um of pin edge.
+
+Derivative outline
+------------------
+
+The outline is derived as in section Outline, from the cells that make
+check_floorplan measures at the derivative's floorplan (scan flops swapped
+in, mask ties shared):
+
+===========================================  ==========
+Item                                         Area (um2)
+===========================================  ==========
+fakeregfile_128x64, 8.36 x 33.60, 16         4,494
+fakeregfile_64x64, 4                         936
+fakeregfile_32x46, 1                         102
+tsens_14x10, 1                               140
+standard cells at the floorplan (measured)   6,164
+total                                        11,836
+===========================================  ==========
+
+- L area needed = 11,836 / 0.52 = 22,762 um2, so H = (3/5 x 22,762)^0.5 =
+  116.9 um.
+- On the steps of 1.62 um, 116.64 um gives 52.2% and 118.26 um 50.8%, so the
+  outline is W x H = 233.28 x 116.64 um (27,209.8 um2, 7.8% below the
+  standard block's 29,524.5 um2), with C at (155.52, 58.32) um.
+- The notch is 77.76 x 58.32 um (4,535 um2, against 81.00 x 60.75 um). The
+  leg south-east of C is 77.76 x 58.32 um, 76.68 um of it core.
+- The die area joins the derivative's configuration as a goal
+  (die_area_um2 at most 27,209.8).
+
+The notch-edge pins keep their order and their distances from C, so the
+ld0, store and context pins move with C on the east-facing notch edge
+(x = 155.52 um) and the ld1 and TLB fill pins on the north-facing one
+(y = 58.32 um). The integration notes give the positions.
+
+Derivative floorplan
+--------------------
+
+The data flow is the standard block's: both load muxes and F stages round
+the sensor at C, tag copy 0 and the CAM north-west of C, tag copy 1 and the
+ld1 and TLB fill registers in the leg, the store buffer south-west of C, the
+miss queue, PPN macro and fill registers along the south edge.
+
+- The register files cannot be turned, since all their pins lie on one
+  33.6 um edge on M4. A 2 x 2 cluster of them is 67.3 um high, more than the
+  leg's 57.2 um of core, so every way cluster is a row of two mirrored pairs,
+  banks 0 and 1 west of banks 2 and 3, each pair round a bank-select channel
+  of 9.72 um that opens north or south. A row is 52.88 x 33.60 um.
+- Way 3 in the leg, as a row beside tag copy 1, needs 50.72 um (channels of
+  8.64 um) plus 23.20 um for tag copy 1, 73.9 um of the leg's 76.7 um. Tag
+  copy 1 then stands 2.8 um east of C, at the leg's entrance, and closes M2
+  to M4 over 28 um of its 57 um height. Run W1 placed it so: global routing
+  found 1,753 nets that must cross x = 158.5 um against 1,682 tracks and
+  ended with 9,256 tracks of overflow. Way 3 therefore stands in the body.
+- Ways 0 and 3 lie along the north edge, way 0 back to back with tag copy 0
+  and way 3 back to back with way 0. Ways 1 and 2 lie along the south edge
+  with the PPN macro between them, as in the standard block, and way 2 leaves
+  27 um west of C for the muxes and the store buffer. The body's middle, 47 um
+  high, stays free of macros between the west part and C.
+- Tag copy 1 stands alone in the leg, 18 um east of C, with its top 10.8 um
+  below the notch edge.
+- The nearest points of the clusters lie 51 um (way 0), 98 um (way 1),
+  36 um (way 2) and 101 um (way 3) from C, so the floorplan check takes a
+  reach of 105 um for this outline, against 90 um for the standard block.
+  Way 3's data and enables travel about 60 um further than in the leg; the
+  record of the derivative gives the T, F and write paths at SS.
+- The register file's signal pins are 24 nm squares on M4 at the pin edge,
+  and its M4 supply stripes end 48 nm inside it. Where an M5 track crosses
+  the pins, the detailed router takes a pin from above and the via's M4
+  enclosure comes too close to the stripes' ends. Each row is therefore moved
+  west by less than one M5 pitch, so that its first pin edge lies three
+  quarters of a pitch past a track, which keeps the tracks off every pin of
+  the row, and the macro script checks each edge.
+
+Derivative power grid
+---------------------
+
+The grid is the standard block's (section Power). Moved with C, the standard
+bump offsets would put the southmost VDD row at y = -0.18 um and the
+westmost VSS column at x = -1.98 um, off the die, which leaves 8 VDD and 10
+VSS bumps and no VDD bump within 50 um of the south edge. The feed script
+now fails when a lattice row or column lies partly off the die, or when the
+nearest bump of a rail lies more than 10 um from C. The derivative's offsets
+are:
+
+======  ==================  ===========  =======  ===========
+Rail    Offset from C (um)  From C (um)  Bumps    Feed points
+======  ==================  ===========  =======  ===========
+VDD     5.0 east, 6.0 south  7.8          13       55
+VSS     2.5 west, 5.0 north  5.6          13       61
+======  ==================  ===========  =======  ===========
+
+The VSS offset lies on the same strap lattice as the standard one, 5 um east
+of it. The VDD row keeps 3 um between its pad's top feed point and the notch
+edge, where the M9 strap ends.
+
+Derivative targets
+------------------
+
+Every target of the requirements applies at 900 MHz, with the outline of
+section Derivative outline.
+
+==================================  ==========================================
+Target                              Limit
+==================================  ==========================================
+setup and hold, func and shift      met at SS and FF, 5% OCV
+port budgets                        as section Port budgets
+slew, capacitance, fanout           as the Liberty views and the SDC
+signal layers                       M1 to M7
+static IR                           2.5% a rail, 1% at the sensor's pins
+SLVT                                at most 32% of cells
+scan, reset                         every chain shifts, no control output
+                                    unknown after reset
+throughput, latency                 14.4 GB/s, 4 cycles
+coverage, mutants                   the sign-off bars
+DRC, LVS                            as the standard block
+outline                             233.28 x 116.64 um, notch W/3 x H/2,
+                                    52% of the L at the floorplan
+die area                            at most 27,209.8 um2
+power at the workload               at most 60.6 mW
+standard-cell leakage, TT           at most 55 uW
+placed cells                        within 10% of 54,863
+==================================  ==========================================

@@ -67,3 +67,20 @@ toliara_l1d_1ghz-eco,setup_slack_ns,0.060515
 toliara_l1d_1ghz-eco,synth_cells,38515
 toliara_l1d_1ghz-eco,timed_endpoints,40315
 toliara_l1d_1ghz-eco,wire_length_um,673831
+toliara_l1d_rf,bench_cycles,5119
+toliara_l1d_rf,bench_load_gbps,14.4
+toliara_l1d_rf,bench_workload_end_ns,5683.9
+toliara_l1d_rf,bench_workload_start_ns,1239.9
+toliara_l1d_rf,cell_area_um2,7282.81
+toliara_l1d_rf,core_area_um2,26458.6
+toliara_l1d_rf,die_area_um2,27209.8
+toliara_l1d_rf,excepted_endpoints,15739
+toliara_l1d_rf,exceptions,22
+toliara_l1d_rf,hold_slack_ns,0.007364
+toliara_l1d_rf,max_delays_ns,16.555
+toliara_l1d_rf,period_ns,1.111
+toliara_l1d_rf,power_mw,55.9431
+toliara_l1d_rf,setup_slack_ns,0.060276
+toliara_l1d_rf,synth_cells,39955
+toliara_l1d_rf,timed_endpoints,42124
+toliara_l1d_rf,wire_length_um,625858
