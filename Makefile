@@ -3,18 +3,23 @@ PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # LEVEL
 # The standard block, or with LEVEL=toliara_l1d_rf the derivative with register-file data arrays. The
 # derivative has its own design file, flow settings and build folder (build/rf), and is closed at 900 MHz.
+# Each layout's thread count is pinned, so that a layout repeats exactly from a clean checkout.
 LEVEL ?= toliara_l1d
 ifeq ($(LEVEL),toliara_l1d_rf)
 LEVEL_BUILD = $(PROJECT)/build/rf
 DATA_MACRO = fakeregfile_128x64
 SYNTH_DESIGN = design_rf.json
 FLOW_CONFIG = $(PROJECT)/flow/config_rf.mk
-export CORE_PERIOD ?= 1111
+FLOW_CORES = 8
+# Set here, not defaulted, so that the standard block's 1000 ps exported by a calling make cannot leak in:
+# run X's derivative was built so, at 1000 ps.
+export CORE_PERIOD = 1111
 else ifeq ($(LEVEL),toliara_l1d)
 LEVEL_BUILD = $(PROJECT)/build
 DATA_MACRO = fakeram7_128x64
 SYNTH_DESIGN = design.json
 FLOW_CONFIG = $(PROJECT)/flow/config.mk
+FLOW_CORES = 8
 else
 $(error LEVEL is toliara_l1d or toliara_l1d_rf, not $(LEVEL))
 endif
@@ -45,7 +50,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   SYNTH_NETLIST_FILES=$(NETLIST) \
   SDC_FILE=$(SDC) \
-  NUM_CORES=8 \
+  NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(DONT_USE)' \
   $(if $(PLACE_ROUTE_EXE),OPENROAD_EXE=$(PLACE_ROUTE_EXE)) \
   $(ORFS_ARGS) \
@@ -278,11 +283,11 @@ SIGNOFF_FLAGS ?=
 signoff: layouts sensor_views
 	$(MAKE) --no-print-directory signoff-grades
 
-# The standard block's flow takes eight threads and the derivative's seven.
+# The two flows run side by side at eight threads each; the derivative's is the shorter.
 layouts:
 	@mkdir -p $(PROJECT)/build
 	@$(MAKE) --no-print-directory LEVEL=toliara_l1d gds > $(PROJECT)/build/layout_toliara_l1d.log 2>&1 & standard=$$!; \
-	$(MAKE) --no-print-directory LEVEL=toliara_l1d_rf gds ORFS_ARGS='NUM_CORES=7' > $(PROJECT)/build/layout_toliara_l1d_rf.log 2>&1; \
+	$(MAKE) --no-print-directory LEVEL=toliara_l1d_rf gds > $(PROJECT)/build/layout_toliara_l1d_rf.log 2>&1; \
 	derivative=$$?; wait $$standard; standard=$$?; \
 	tail -3 $(PROJECT)/build/layout_toliara_l1d.log $(PROJECT)/build/layout_toliara_l1d_rf.log; \
 	test $$standard -eq 0 -a $$derivative -eq 0
