@@ -113,11 +113,13 @@ measured from ideal sources at the M9 feed points down to the cell pins. The
 drop in the core's mesh and above adds to it and must fit in the rest of the
 chip's budget.
 
-Sign-off figures of release 1.4
-===============================
+Sign-off figures of releases 1.4 and 1.5
+========================================
 
-The release run (run V) signed off commit 95ff2db under the release bars
-at both grades, on one layout. Figures that pass through a memory rest on
+The release run of 1.4 (run V) signed off commit 95ff2db under the release
+bars at both grades, on one layout. Release 1.5 (commit 6a588c1, runs Y and
+Z) rebuilt that layout byte for byte and signed it off again with the same
+figures. Figures that pass through a memory rest on
 its typical-only view, and power and IR on the memories' estimated power and
 the assumed bump lattice, so they are estimates.
 
@@ -247,9 +249,10 @@ are recorded in runs/eco_alarm_seen.rst.
 Hand-off views
 ==============
 
-Release 1.4 is commit 95ff2db. Its views come from the release run (run
-V), which built the layout from a clean checkout and signed it off at both
-grades under the release bars. The views have the same ports and outline as
+Release 1.5 is commit 6a588c1. Its views of the standard block come from
+the release run Z, which built the layout from a clean checkout, byte for
+byte release 1.4's (commit 95ff2db, run V), and signed it off at both grades
+under the release bars. The views have the same ports and outline as
 releases 1.2 and 1.3 (commits f707e1c and 7ab5123), and their netlist and GDS
 hold every spare cell and tie by name. Release 1.1 (commit 3140dfa, run M)
 had the same set of views with the sensor's earlier alarm arc, and release
@@ -314,3 +317,64 @@ across its interface is handed over with them. Note the following when using the
   reads one side of the port timing at the other corner's arrival. The
   arrivals are measured without the input driving cell, as the views' SDC
   has none.
+
+Derivative toliara_l1d_rf
+=========================
+
+The derivative is the same block with two-port register files as data
+arrays, for a chip that buys area (Toliara-L1D specification, section
+Derivative toliara_l1d_rf). Its ports, protocols, clocks, resets and L2 rules
+are the standard block's, so a core's logic needs no change. Its floorplan
+does, because the notch is smaller and the notch-edge pins move with C. The
+saving assumes that the integer execution cluster is floorplanned into the
+smaller notch. Release 1.5 signs it off at 900 MHz only (runs Y and Z, commit
+6a588c1).
+
+==========================  =======================  =======================
+Item                        Standard block           Derivative
+==========================  =======================  =======================
+bounding box                243.00 x 121.50 um       233.28 x 116.64 um
+notch, north-east of C      81.00 x 60.75 um         77.76 x 58.32 um
+inner corner C              (162.00, 60.75) um       (155.52, 58.32) um
+core area                   (1.08, 1.08) to          (1.08, 1.08) to
+                            (241.92, 120.42) um      (232.20, 115.56) um
+ld0 pins, x = C             y = 63.76 to 81.18 um    y = 61.36 to 78.78 um
+store pins, x = C           y = 82.04 to 100.19 um   y = 79.64 to 97.79 um
+context pins, x = C         y = 101.05 to 103.21 um  y = 98.65 to 100.81 um
+ld1 pins, y = C             x = 165.04 to 182.46 um  x = 158.56 to 175.98 um
+TLB fill pins, y = C        x = 183.32 to 198.01 um  x = 176.84 to 191.53 um
+==========================  =======================  =======================
+
+The pin positions are those of the placed pins' lower-left corners in the
+routed DEF. The pins keep their order and their distances from C. The L2
+pins stay on the south edge and the AHB-Lite, clock, reset and scan pins on
+the west edge, placed by the router within those edges.
+
+The grid is the standard block's, with the assumed bump lattice placed for
+this outline: a VDD bump at (C + 5, C - 6) um and a VSS bump at
+(C - 2.5, C + 5) um, 13 bumps a rail over the L (55 and 61 feed points on
+the M9 straps). The VSS straps lie on the same 5 um lattice as the standard
+block's.
+
+==========================================  ====================
+Figure (run Z, 900 MHz)                     Derivative
+==========================================  ====================
+setup slack, functional, SS                 +60.3 ps
+hold slack, worst (shift, FF)               +7.4 ps
+power at the workload                       55.94 mW, memories
+                                            47.6 mW
+static IR, VDD / VSS                        1.20% / 1.24%
+IR at the sensor's VDD / VSS pins           0.39% / 0.37%
+IR near C, VDD / VSS                        0.46% / 0.67%
+placed cells                                52,582
+==========================================  ====================
+
+make LEVEL=toliara_l1d_rf views writes the derivative's views into
+build/rf/views with the file stem toliara_l1d_rf (GDS, LEF, Liberty per
+corner, netlist, SPEF per corner and one SDC at 900 MHz). The cell in them
+is still named toliara_l1d, as the top module is. make LEVEL=toliara_l1d_rf
+check_views and check_views_alarm check them as for the standard block.
+On run Z, check_views passed all 17 items on them and check_views_alarm
+timed the alarm at +2.19 ns. make LEVEL=toliara_l1d_rf sensor_report gave
++6.55 ns setup of valid and code, +7.16 ns hold of code and +2.19 ns on the
+alarm's bound at SS, and no worse at TT and FF.

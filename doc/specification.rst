@@ -1262,8 +1262,8 @@ Its floorplan does, because the notch and the notch-edge pins move (section
 Derivative outline).
 
 The data arrays have two clock pins each, 32 clock-tree sinks behind 32
-clock gates instead of 16. Synthesis gives 39,977 cells, 174 more than the
-standard block.
+clock gates instead of 16. ``make LEVEL=toliara_l1d_rf synth`` counts
+39,977 cells, 174 more than the standard block with the same script.
 
 Tie repair gives every tied pin a tie cell of its own, which would put 1,024
 ties on the sixteen write masks. The floorplan stage joins the mask pins of
@@ -1355,12 +1355,12 @@ now fails when a lattice row or column lies partly off the die, or when the
 nearest bump of a rail lies more than 10 um from C. The derivative's offsets
 are:
 
-======  ==================  ===========  =======  ===========
-Rail    Offset from C (um)  From C (um)  Bumps    Feed points
-======  ==================  ===========  =======  ===========
+======  ===================  ===========  =======  ===========
+Rail    Offset from C (um)   From C (um)  Bumps    Feed points
+======  ===================  ===========  =======  ===========
 VDD     5.0 east, 6.0 south  7.8          13       55
 VSS     2.5 west, 5.0 north  5.6          13       61
-======  ==================  ===========  =======  ===========
+======  ===================  ===========  =======  ===========
 
 The VSS offset lies on the same strap lattice as the standard one, 5 um east
 of it. The VDD row keeps 3 um between its pad's top feed point and the notch

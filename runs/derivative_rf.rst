@@ -5,8 +5,8 @@ The derivative replaces the sixteen single-port data macros with the kit's two-p
 (fakeregfile_128x64, 8.36 x 33.60 um) and takes the outline that 52% of the L gives with them. Its RTL
 differs from the standard block's in the data-macro wrapper alone (rtl/regfile/l1d_sram_data.sv), and
 ``make LEVEL=toliara_l1d_rf`` builds it in build/rf from design_rf.json and flow/config_rf.mk. The three
-runs below were made in the working build; the release run X rebuilt the last of them from a fresh clone
-(runs/release_1_5.rst).
+runs below were made in the working build; the release runs Y and Z rebuilt the last of them byte for byte from a
+fresh clone (runs/release_1_5.rst).
 
 Outline
 -------

@@ -13,41 +13,47 @@ where a row names sign-off. Overflow is the global router's final figure, and DR
 marker count. Area is the flow's design area, which counts the macros (6,957 um2); cells are standard
 cells without taps and fill.
 
-=====  ================  ===============  ============  =====  =====  =====  =====  ===  ======  ======
-Run    Date              Commit           Reached       WNS    TNS    Hold   Ovfl   DRC  Area    Cells
-=====  ================  ===============  ============  =====  =====  =====  =====  ===  ======  ======
-trial  2026-12-20 16:46  9d8e3b7 + edits  fill cells    -12.7  -281   -0.8   939    498  14,165  52,694
-A      2026-12-20 17:34  049c090 + edits  global route  0      0      +10.1  2,826  --   13,442  --
-B      2026-12-20 17:38  049c090 + edits  global route  0      0      +10.5  56     --   13,446  44,887
-D      2026-12-20 17:47  049c090 + edits  global route  0      0      +10.5  73     --   13,500  --
-E      2026-12-20 17:53  8df5df1 + edits  GDS           0      0      +10.1  56     0    13,446  44,887
-F      2026-12-20 18:12  3c9f3ab + edits  GDS           0      0      +10.1  54     0    13,422  --
-F2     2026-12-20 18:27  92dc3de + edits  GDS           0      0      +9.9   45     0    13,435  44,947
-F3     2026-12-20 18:54  92dc3de + edits  GDS           0      0      +9.9   45     0    13,435  44,947
-G      2026-12-20 19:13  43bfae1          sign-off      0      0      -13.0  171    0    13,864  47,585
-H1     2026-12-20 21:19  f5ce247 + edits  GDS           -773   --     +14.8  --     --   14,126  --
-H2     2026-12-20 21:27  f5ce247 + edits  GDS           0      0      +11.5  --     140  14,006  --
-H3     2026-12-20 21:35  f5ce247 + edits  sign-off      0      0      +5.1   --     0    14,003  --
-H4     2026-12-20 21:56  856f7e2          sign-off      0      0      +8.0   85     0    14,039  49,544
-H5     2026-12-20 23:13  d95bd5a          sign-off      0      0      +8.0   85     0    14,039  49,544
-J      2026-12-21 02:46  3e7d9a2          sign-off      0      0      +8.0   85     0    14,039  49,544
-K      2026-12-21 03:05  9428903          release       0      0      +8.0   85     0    14,039  49,544
-L1     2026-12-21 04:39  a195e50          sign-off      0      0      +9.3   --     0    --      --
-L2     2026-12-21 05:14  d3d21a8 + edits  sign-off      0      0      +7.6   116    0    14,098  --
-L3     2026-12-21 05:53  2187a54 + edits  sign-off      0      0      +7.6   116    0    14,098  50,298
-L4     2026-12-21 06:58  bb7e55e + edits  sign-off      0      0      +8.7   122    0    14,094  50,284
-M      2026-12-21 08:46  3140dfa          release       0      0      +8.7   122    0    14,094  50,284
-N0     2026-12-21 12:24  f34b877          GDS           0      0      +15.2  116    0    14,098  50,298
-N      2026-12-21 12:16  1a6bbf9          sign-off      0      0      +9.5   96     0    14,222  51,232
-P      2026-12-21 14:18  f707e1c          release       0      0      +9.5   96     0    14,222  51,232
-Q0     2026-12-21 18:24  1b4f107 + edits  ECO sign-off  0      0      +9.5   --     0    14,222  51,232
-Q      2026-12-21 19:42  c5aa1dd + edits  ECO sign-off  0      0      +9.6   --     0    14,222  51,232
-R      2026-12-21 20:38  7ab5123          release       0      0      +9.6   --     0    14,222  51,232
-T0     2026-12-21 23:06  ef3b7bb          GDS           0      0      +13.9  78     0    14,127  50,604
-T      2026-12-21 23:23  ef3b7bb + edits  sign-off      0      0      +9.3   51     0    14,199  51,073
-U      2026-12-22 01:10  63f798a          sign-off      0      0      +8.0   80     0    14,593  54,863
-V      2026-12-22 01:58  95ff2db          release       0      0      +8.0   80     0    14,593  54,863
-=====  ================  ===============  ============  =====  =====  =====  =====  ===  ======  ======
+=====  ================  ===============  ============  =====  =====  =====  =====  =====  ======  ======
+Run    Date              Commit           Reached       WNS    TNS    Hold   Ovfl   DRC    Area    Cells
+=====  ================  ===============  ============  =====  =====  =====  =====  =====  ======  ======
+trial  2026-12-20 16:46  9d8e3b7 + edits  fill cells    -12.7  -281   -0.8   939    498    14,165  52,694
+A      2026-12-20 17:34  049c090 + edits  global route  0      0      +10.1  2,826  --     13,442  --
+B      2026-12-20 17:38  049c090 + edits  global route  0      0      +10.5  56     --     13,446  44,887
+D      2026-12-20 17:47  049c090 + edits  global route  0      0      +10.5  73     --     13,500  --
+E      2026-12-20 17:53  8df5df1 + edits  GDS           0      0      +10.1  56     0      13,446  44,887
+F      2026-12-20 18:12  3c9f3ab + edits  GDS           0      0      +10.1  54     0      13,422  --
+F2     2026-12-20 18:27  92dc3de + edits  GDS           0      0      +9.9   45     0      13,435  44,947
+F3     2026-12-20 18:54  92dc3de + edits  GDS           0      0      +9.9   45     0      13,435  44,947
+G      2026-12-20 19:13  43bfae1          sign-off      0      0      -13.0  171    0      13,864  47,585
+H1     2026-12-20 21:19  f5ce247 + edits  GDS           -773   --     +14.8  --     --     14,126  --
+H2     2026-12-20 21:27  f5ce247 + edits  GDS           0      0      +11.5  --     140    14,006  --
+H3     2026-12-20 21:35  f5ce247 + edits  sign-off      0      0      +5.1   --     0      14,003  --
+H4     2026-12-20 21:56  856f7e2          sign-off      0      0      +8.0   85     0      14,039  49,544
+H5     2026-12-20 23:13  d95bd5a          sign-off      0      0      +8.0   85     0      14,039  49,544
+J      2026-12-21 02:46  3e7d9a2          sign-off      0      0      +8.0   85     0      14,039  49,544
+K      2026-12-21 03:05  9428903          release       0      0      +8.0   85     0      14,039  49,544
+L1     2026-12-21 04:39  a195e50          sign-off      0      0      +9.3   --     0      --      --
+L2     2026-12-21 05:14  d3d21a8 + edits  sign-off      0      0      +7.6   116    0      14,098  --
+L3     2026-12-21 05:53  2187a54 + edits  sign-off      0      0      +7.6   116    0      14,098  50,298
+L4     2026-12-21 06:58  bb7e55e + edits  sign-off      0      0      +8.7   122    0      14,094  50,284
+M      2026-12-21 08:46  3140dfa          release       0      0      +8.7   122    0      14,094  50,284
+N0     2026-12-21 12:24  f34b877          GDS           0      0      +15.2  116    0      14,098  50,298
+N      2026-12-21 12:16  1a6bbf9          sign-off      0      0      +9.5   96     0      14,222  51,232
+P      2026-12-21 14:18  f707e1c          release       0      0      +9.5   96     0      14,222  51,232
+Q0     2026-12-21 18:24  1b4f107 + edits  ECO sign-off  0      0      +9.5   --     0      14,222  51,232
+Q      2026-12-21 19:42  c5aa1dd + edits  ECO sign-off  0      0      +9.6   --     0      14,222  51,232
+R      2026-12-21 20:38  7ab5123          release       0      0      +9.6   --     0      14,222  51,232
+T0     2026-12-21 23:06  ef3b7bb          GDS           0      0      +13.9  78     0      14,127  50,604
+T      2026-12-21 23:23  ef3b7bb + edits  sign-off      0      0      +9.3   51     0      14,199  51,073
+U      2026-12-22 01:10  63f798a          sign-off      0      0      +8.0   80     0      14,593  54,863
+V      2026-12-22 01:58  95ff2db          release       0      0      +8.0   80     0      14,593  54,863
+W1     2026-12-22 04:13  4a3b52a + edits  global route  --     --     --     9,256  --     --      --
+W2     2026-12-22 04:18  4a3b52a + edits  detail route  0      0      --     13     2,305  --      --
+W3     2026-12-22 04:47  8bcaa50          sign-off      0      0      +7.4   13     0      13,107  52,582
+X      2026-12-22 06:16  705120c          release       0      0      +6.5   --     0      --      53,079
+Y      2026-12-22 07:36  6a588c1          release       0      0      +7.4   13     0      13,107  52,582
+Z      2026-12-22 09:35  6a588c1          release       0      0      +7.4   13     0      13,107  52,582
+=====  ================  ===============  ============  =====  =====  =====  =====  =====  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
 runs D and F not at all. Worst setup slack, where WNS is 0: A +87.5 ps, B +18.7 ps, D +39.3 ps, E +28.9 ps,
@@ -113,7 +119,18 @@ routed DEFs are byte for byte the same. Their timing and hold columns are sign-o
 +23.4 ps at SS, and +134.4 ps at 1.111 ns), and the overflow is the global router's last count of tracks
 over the adjusted capacity (runs/hit_way_read.rst, runs/release_1_4.rst).
 
-Records: release_1_4 (run V, release 1.4), hit_way_read (runs U and V, the hit-way data read),
+Runs W1 to W3 are the derivative toliara_l1d_rf, whose design area counts its own macros (5,673 um2): W1
+placed way 3 in the leg and failed global routing, W2 moved it into the body and failed detailed routing at
+the register files' pin edges, and W3 kept the M5 tracks off those pins and was signed off (29 checks
+passed, record not yet written). Its timing and hold columns are sign-off's at 1.111 ns (setup +60.3 ps).
+Runs X and Y are the release runs of 1.5, each from a fresh clone. X (705120c) signed off the standard
+block at both grades but built the derivative at 1000 ps, which failed its record check (its row gives that
+layout's derivative figures); Y (6a588c1) signed off all three configurations, the derivative on W3's
+layout. Z repeated Y on the same commit on a new machine, with the same two DEFs, and ran the views and
+own checks whose logs Y lost with its machine (runs/derivative_rf.rst, runs/release_1_5.rst). The rows of
+X, Y and Z give the derivative's figures.
+
+Records: release_1_5 (runs X, Y and Z, release 1.5), derivative_rf (runs W1 to W3, the derivative), release_1_4 (run V, release 1.4), hit_way_read (runs U and V, the hit-way data read),
 power_recovery (runs T0, T and U, the spares before placement, Vt recovery and clock gates),
 release_1_3 (run R, release 1.3), eco_alarm_seen (runs Q0, Q and R, the ECO), ci_time (runs CI1 to
 CI4, the running time of make ci), release_1_2 (run P, release 1.2), spares (runs N0 and N, the spare cells), release_1_1 (run M, release 1.1), grade_1ghz (runs K to L4 at 1.000 ns), release (run K, release 1.0), closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first

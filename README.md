@@ -6,25 +6,28 @@ serves two load pipes and one store pipe on ASAP7, with a 32-entry flop CAM TLB,
 store buffer, an eight-entry L2 miss queue, an AHB-Lite register slave and a black-box thermal sensor. It is
 built flat as one L-shaped block (`toliara_l1d`, 243.00 x 121.50 um with the neighbour's 81.00 x 60.75 um
 notch) with 21 SRAM macros and the sensor. One layout is signed off at two speed grades: 900 MHz (core_clk
-1.111 ns) and 1.0 GHz (1.000 ns).
+1.111 ns) and 1.0 GHz (1.000 ns). A derivative with register-file data arrays in a smaller L
+(`toliara_l1d_rf`) is built from the same RTL with one other wrapper file (section Derivative).
 
 ![Placed block with its spare groups](runs/toliara_l1d_release_1_4.png)
 
-The placed block of release 1.4: the notch at the north-east, the four data-way clusters, tag copy 0
+The routed block of releases 1.4 and 1.5: the notch at the north-east, the four data-way clusters, tag copy 0
 north-west and tag copy 1 south-east of the inner corner, the sensor on the corner, and the 39 spare-cell
 groups in red.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 95ff2db, signed off by run V from a fresh clone with an empty build folder. A load
-now reads only its hit way's data macro, one cycle after its tag read, and every data write lands one edge
-later, so that no macro is read and written at one edge; nothing changes at the ports. The alarm-seen flag
-of release 1.3 is in the RTL, the spare groups are placed before global placement, and a Vt recovery stage
-after routing swaps SLVT cells to LVT where both grades keep their margins. Both configurations
-(signoff/toliara_l1d.toml at 1.111 ns, signoff/toliara_l1d_1ghz.toml at 1.000 ns) gave SIGNOFF PASS under
-the release bars with every check and the power goals passed, and the own checks and the hand-off views
-passed on the same layout. Figures come from run V (runs/release_1_4.rst) unless a row says otherwise.
-The commits after 95ff2db hold its records and documents.
+Release 1.5 is commit 6a588c1, signed off by runs Y and Z, each from a fresh clone with an empty build folder. It releases
+the standard block again unchanged, its routed DEF byte for byte release 1.4's, beside the new derivative
+toliara_l1d_rf. One `make signoff SIGNOFF_FLAGS=--release` built both layouts and gave SIGNOFF PASS under
+the release bars for the three configurations (signoff/toliara_l1d.toml at 1.111 ns,
+signoff/toliara_l1d_1ghz.toml at 1.000 ns, signoff/toliara_l1d_rf.toml at 1.111 ns), and the own checks
+and the hand-off views passed on both layouts (run Z; Y's logs of those steps were lost with its machine
+before they were read, runs/release_1_5.rst). An earlier release run (X, on 705120c)
+built the derivative at the standard block's 1000 ps and failed its record check; 6a588c1 fixes the
+derivative's period in the Makefile. The commits after 6a588c1 hold records and documents.
+
+The standard block's figures below are those of runs V, X, Y and Z, which signed off the same layout.
 
 | Target (requirements, or goal of release 1.4) | Limit | 900 MHz | 1.0 GHz | Source |
 |---|---|---|---|---|
@@ -50,22 +53,51 @@ The commits after 95ff2db hold its records and documents.
 
 Power, the IR drop and every path through a memory rest on the memories' estimated views (see Open).
 
+## Derivative toliara_l1d_rf
+
+The derivative is a configuration of the same RTL for a chip that buys area: the sixteen data macros are the
+kit's two-port register files of the same organization (fakeregfile_128x64, 8.36 x 33.60 um), behind a
+wrapper of the same name and ports (rtl/regfile/l1d_sram_data.sv), in the outline that 52% of the L gives
+with them, 233.28 x 116.64 um with a 77.76 x 58.32 um notch. Its ports behave exactly as the standard
+block's, and the locked testbench drives it unchanged; the notch and the notch-edge pins move (doc/integration.rst).
+The way clusters are rows of two pairs, way 3 stands in the body and tag copy 1 alone in the leg
+(Toliara-L1D specification, section Derivative toliara_l1d_rf). `make LEVEL=toliara_l1d_rf` builds it in
+build/rf. It is signed off at 900 MHz only, by runs Y and Z at commit 6a588c1, whose layout is run W3's; the figures are run Z's
+(runs/derivative_rf.rst, runs/release_1_5.rst).
+
+![Routed derivative with its spare groups](runs/toliara_l1d_rf_release_1_5.png)
+
+| Target of the derivative | Limit | Result | Source |
+|---|---|---|---|
+| core_clk setup, SS | slack >= 0 at 1.111 ns | +60.3 ps | release sign-off |
+| Hold, every mode and corner | slack >= 0 | +7.4 ps (shift, FF) | release sign-off |
+| Port budgets, slew, capacitance, fanout | as the standard block | met | release sign-off |
+| Die area (goal) | at most 27,209.8 um2, the derived outline | 27,209.8 um2 | release sign-off (goals) |
+| Utilization of the L at the floorplan | 52% | 52.2% | `make LEVEL=toliara_l1d_rf check_floorplan` |
+| Power at the workload (goal) | at most 60.6 mW | 55.94 mW | release sign-off (goals) |
+| Throughput, latency | 14.4 GB/s, 4 cycles | 14.40 GB/s, 4 cycles | locked testbench |
+| Placed cells | within 10% of 54,863 | 52,582 (-4.2%) | release sign-off |
+| SLVT share of cells | at most 32% | 2.8% | own check `slvt-share` |
+| Standard-cell leakage at TT (goal) | at most 55 uW | 30.9 uW | `make leakage` |
+| Static IR per rail, feed points | 2.5% | VDD 1.20%, VSS 1.24%; 13 bumps a rail | release sign-off |
+| Static IR at the sensor's supply pins | 1% | VDD 0.39%, VSS 0.37% | own check `sensor-ir` |
+| Signal routing, DRC, LVS | M1 to M7, clean | pass | release sign-off |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 96.7% and 90.0% | release sign-off |
+| Scan, reset | every chain, no unknown output | pass | own checks `scan-shift`, `reset-x` |
+
 ## Closed and open
 
-Closed in release 1.4:
+Closed in release 1.5:
 
-- The hit-way data read: 56.33 mW at 900 MHz and 58.92 mW at 1.0 GHz against the goals of 60.6 and 64.3
-  mW (release 1.3: 71.35 and 75.60 mW), with no change at the ports. The locked testbench passes unchanged;
-  a testbench of its own takes the review's collision cases (make hitway-bench-bad-input shows it failing
-  on a copy that writes at the old edge), and the pipeline model checks the new schedule
-  (runs/hit_way_read.rst).
-- The alarm-seen flag in the RTL, with release 1.3's testbench, alarm-seen test included, as the locked
-  testbench (`signoff lock` passes on main).
-- Spare groups placed before global placement (39 groups, 18.6 um at worst) and Vt recovery after
-  routing: SLVT 0.2% of cells, standard-cell leakage at TT 23.6 uW against the goal of 55 uW
-  (runs/power_recovery.rst).
-- The clock gates were examined for a move up the tree; no move gains more than 0.02 mW, so none was made.
-- The README's length and the two measures of standard-cell area (doc/design_review.rst, D8 and D9).
+- The derivative toliara_l1d_rf, signed off under the release bars at 900 MHz beside the standard block,
+  whose layout and figures did not change. Review cases Q1 to Q5 each have their run or test
+  (doc/design_review.rst): the bump offsets of each outline (13 bumps a rail), way 3 moved into the body
+  after run W1's global route overflowed, the new notch and pin positions, the shared mask ties (64 ties
+  for 1,024 pins), and the derivative presented as a configuration with its own targets.
+- The hit-way bench's install runs now fail on a faulty copy of their own, and two new runs take the delayed
+  data writes through an L2 invalidate or victim clear and through a core reset, each failing on its own
+  faulty copy (D11, D12).
+- Commit subjects are short from release 1.5's commits on; the older ones stay as they are (D10).
 
 Open or estimated:
 
@@ -76,27 +108,28 @@ Open or estimated:
 - The sensor's view gives the alarm no arc, so the timer warns that its pin is no start point of its own
   (STA-1554) and times the bound from it as an inner pin; make sensor_report and make check_views_alarm
   time the path against the bound.
-- The clock gates stay at the tree's last level: the only move up the tree that the design allows would
-  save 0.02 mW (runs/power_recovery.rst).
-- Two drawn mutants survive within the bars at both periods (Toliara-L1D specification, section
-  Verification).
-- The Vt recovery leaves setup at 1.0 GHz at +23.4 ps (release 1.3: +60.5 ps), so a later metal-only fix
-  has less room for its hold buffers at that grade.
+- Two drawn mutants survive within the bars (Toliara-L1D specification, section Verification).
+- The standard block's setup at 1.0 GHz is +23.4 ps after the Vt recovery (release 1.3: +60.5 ps), so a
+  later metal-only fix has less room for its hold buffers at that grade.
 - A new clock gate on the OR of the enables ahead of the 30 buffers that drive only gates would save
   about 0.3 mW. It is new enable logic, not a move, and is not made.
-- The hit-way testbench does not reach L2 invalidates, TLB operations in traffic, flushes, resets or
-  AHB-Lite traffic, which the locked testbench covers, and its two install runs also pass on the faulty
-  copy. The pipeline model holds one bank of the four (Toliara-L1D specification, section Verification).
+- The hit-way bench does not reach TLB operations in traffic, flushes or AHB-Lite traffic, which the locked
+  testbench covers. A TLB sweep cannot meet a drain, and a delayed write kept through a core reset shows
+  nothing at the ports, so neither has a run. The pipeline model holds one bank of the four.
+- The derivative's floorplan check allows a cluster reach of 105 um (way 3 at 101 um, way 1 at 98 um),
+  against 90 um for the standard block; its stage F still keeps +174.6 ps at 900 MHz.
+- The derivative is not signed off at 1.0 GHz.
 
 ## Releases
 
 | Release | Commit | Run and record | What it added | `signoff lock` on its checkout now |
 |---|---|---|---|---|
-| 1.4 | 95ff2db | V, runs/release_1_4.rst | hit-way data read, alarm-seen flag in RTL, spares before placement, Vt recovery | passes |
-| 1.3 | 7ab5123 | R, runs/release_1_3.rst | alarm-seen flag as a metal-only ECO on release 1.2's layout (runs/eco_alarm_seen.rst) | fails on 2 of 9 locked files: its tb/ lacks the alarm-seen test of the locked testbench |
-| 1.2 | f707e1c | P, runs/release_1_2.rst | spare cells (runs/spares.rst), the alarm's bound, the forwarding test | fails on 2 of 9 locked files: its tb/ lacks the alarm-seen test of the locked testbench |
-| 1.1 | 3140dfa | M, runs/release_1_1.rst | the 1.0 GHz grade | fails on 2 of 9 locked files: its tb/ lacks the alarm-seen test of the locked testbench |
-| 1.0 | 9428903 | K, runs/release.rst | the block at 900 MHz | fails on 3 of 9: its tb/ as above, and it holds no 1.0 GHz limits |
+| 1.5 | 6a588c1 | Y and Z, runs/release_1_5.rst | the derivative toliara_l1d_rf; the standard block unchanged | passes |
+| 1.4 | 95ff2db | V, runs/release_1_4.rst | hit-way data read, alarm-seen flag in RTL, spares before placement, Vt recovery | fails on 1 of 10 locked files: it has no limits of the derivative |
+| 1.3 | 7ab5123 | R, runs/release_1_3.rst | alarm-seen flag as a metal-only ECO on release 1.2's layout (runs/eco_alarm_seen.rst) | fails on 3 of 10: the derivative's limits, and its tb/ lacks the alarm-seen test of the locked testbench |
+| 1.2 | f707e1c | P, runs/release_1_2.rst | spare cells (runs/spares.rst), the alarm's bound, the forwarding test | fails on 3 of 10, as release 1.3 |
+| 1.1 | 3140dfa | M, runs/release_1_1.rst | the 1.0 GHz grade | fails on 3 of 10, as release 1.3 |
+| 1.0 | 9428903 | K, runs/release.rst | the block at 900 MHz | fails on 4 of 10: as release 1.3, and it holds no 1.0 GHz limits |
 
 Each release is rebuilt from a clean checkout of its commit with an empty build folder by `make signoff
 SIGNOFF_FLAGS=--release`, then `make views` with the view checks that its commit holds. Release 1.3 adds its
@@ -107,9 +140,9 @@ sign-off figures.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, its steps side by side: model tests, sources, testbench and hit-way bench with coverage and mutants, the testbench at 1.000 ns, the trace check, the flow through placement with its checks, equivalence of the placed netlist and a faulty copy that must fail it, the early constraint check |
-| `make gds` | synthesis, floorplan, placement, clock tree, routing, Vt recovery and GDS into build/flow |
-| `make signoff` | `make gds`, the whole sign-off of the layout under each grade's configuration side by side, then the own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make ci` | the test command, its steps side by side: model tests, sources, testbench and hit-way bench with coverage and mutants, the testbench at 1.000 ns and on the derivative's sources, the trace check, both layouts through placement with their checks, equivalence of each placed netlist, a faulty copy of the standard block's that must fail it, the early constraint checks |
+| `make gds` | synthesis, floorplan, placement, clock tree, routing, Vt recovery and GDS into build/flow; with `LEVEL=toliara_l1d_rf` the derivative into build/rf, and so for the other targets below |
+| `make signoff` | both layouts side by side, the whole sign-off of the standard block under each grade's configuration and of the derivative, the three side by side, then the own checks on both layouts; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks` | scan shift through every chain, X after reset, SLVT share, IR at the sensor's pins and the spare cells; `make own-checks-bad-inputs` shows each of them failing on a bad input |
 | `make hitway-bench-bad-input` | the hit-way bench run on four faulty copies of the RTL, after it passes on the project's RTL: data writes at the old edge (some run must fail), the tag written with fill beat 0 (install must fail), way records kept through a clear (clear_drain must fail) and the tag-clear flag kept through a core reset (reset_write must fail) |
 | `make views` | the hand-off views into build/views (GDS, abstract LEF, Liberty per corner, netlist, SPEF, an SDC per grade); `make check_views` and `make check_views_alarm` check them |
@@ -126,13 +159,13 @@ from where they are installed.
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file |
+| rtl/ | SystemVerilog RTL, one module per file; rtl/regfile/ holds the derivative's data-macro wrapper |
 | macros/ | memory models, the sensor's abstract, Liberty and model, and the scripts that write its views |
 | tb/ | the self-checking testbench, locked as released, and its list of open items |
 | model/ | Python reference model, trace check and Murphi models |
 | constraints/ | SDC by mode |
 | flow/ | layout settings and scripts |
-| signoff/ | sign-off configuration of each grade, their common settings and locked limits |
+| signoff/ | sign-off configuration of each grade and of the derivative, their common settings, each layout's files and the locked limits |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | run table, run records and recorded sign-off figures |
 | scripts/, tests/ | own checks, the hit-way bench and their test inputs |
