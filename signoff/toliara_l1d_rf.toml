@@ -13,13 +13,8 @@ vars = { CORE_PERIOD = "1111" }
 name = "shift"
 sdc = ["constraints/toliara_l1d_shift.sdc"]
 
-# GOALS
-# The outline derived from the cells measured at the derivative's floorplan (specification, section
-# Derivative toliara_l1d_rf), and release 1.4's power goal at 900 MHz.
-[[goal]]
-figure = "die_area_um2"
-max = 27209.8
-
+# POWER GOAL
+# Release 1.4's goal at 900 MHz. The outline's goal is among the limits.
 [[goal]]
 figure = "power_mw"
 max = 60.6
