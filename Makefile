@@ -11,7 +11,7 @@ DATA_MACRO = fakeregfile_128x64
 SYNTH_DESIGN = design_rf.json
 FLOW_CONFIG = $(PROJECT)/flow/config_rf.mk
 FLOW_CORES = 8
-# Set here, not defaulted, so that the standard block's 1000 ps exported by a calling make cannot leak in:
+# Set here, not defaulted, so that the standard block's period exported by a calling make cannot leak in:
 # run X's derivative was built so, at 1000 ps.
 export CORE_PERIOD = 1111
 else ifeq ($(LEVEL),toliara_l1d)
@@ -36,9 +36,9 @@ SDC ?= $(FLOW_DIR)/toliara_l1d_layout.sdc
 RESULTS = $(FLOW_DIR)/results/asap7/toliara_l1d/base
 
 # SPEED GRADE
-# One layout of the standard block serves both grades, so synthesis and the layout read the functional
-# constraints at the faster grade's period, in ps. Each sign-off configuration sets its own.
-export CORE_PERIOD ?= 1000
+# One layout of the standard block serves the three grades, so synthesis and the layout read the functional
+# constraints at the fastest grade's period, in ps. Each sign-off configuration sets its own.
+export CORE_PERIOD ?= 909
 
 # The platform sets its own list of cells to avoid after the design's settings, so ours goes on the command
 # line. DFFHQx4 has no scan twin; the scan flops stay free for sizing.
@@ -272,10 +272,10 @@ leakage:
 
 # SIGN-OFF
 # Both layouts built from these sources side by side, then the sign-off command on the standard block under
-# each speed grade's configuration and on the derivative, the three side by side, then the project's own
+# each speed grade's configuration and on the derivative, all four side by side, then the project's own
 # checks on each layout, which read each run's IR results. Outside CI. Every configuration must pass.
-SIGNOFF_GRADES ?= toliara_l1d toliara_l1d_1ghz toliara_l1d_rf
-SIGNOFF_CORES ?= 5
+SIGNOFF_GRADES ?= toliara_l1d_1100mhz toliara_l1d_1ghz toliara_l1d toliara_l1d_rf
+SIGNOFF_CORES ?= 4
 # make signoff SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
 SIGNOFF_FLAGS ?=
 

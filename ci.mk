@@ -12,13 +12,13 @@ SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 CI_FUNCTION_CORES = $(shell echo $$(( ($(CI_CORES) + 1) / 2 )))
 CI_LAYOUT_CORES = $(shell echo $$(( $(CI_CORES) > 1 ? $(CI_CORES) / 2 : 1 )))
 
-.PHONY: ci ci-steps ci-model ci-function ci-function-1ghz ci-function-rf ci-trace ci-layout ci-layout-rf ci-placed \
-  ci-equiv ci-equiv-fault ci-early ci-reset-x-rf place_checks
+.PHONY: ci ci-steps ci-model ci-function ci-function-1100mhz ci-function-1ghz ci-function-rf ci-trace ci-layout \
+  ci-layout-rf ci-placed ci-equiv ci-equiv-fault ci-early ci-reset-x-rf place_checks
 
 # STEPS
 # Every step runs beside the others, and a failing step stops only those that wait for it. A step of another
 # configuration joins CI_STEPS.
-CI_STEPS = ci-model ci-function ci-function-1ghz ci-function-rf ci-trace reset-x ci-reset-x-rf ci-layout ci-layout-rf
+CI_STEPS = ci-model ci-function ci-function-1100mhz ci-function-1ghz ci-function-rf ci-trace reset-x ci-reset-x-rf ci-layout ci-layout-rf
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_CORES) --output-sync=target --keep-going ci-steps
@@ -29,13 +29,17 @@ ci-model:
 	cd $(PROJECT) && python3 -m pytest -q model
 
 # FUNCTION
-# The 1.0 GHz grade runs the same bench at 1.000 ns; its throughput goal is judged in the whole sign-off.
-# It waits for the first run, so that the two share the function cores.
+# The 1.1 and 1.0 GHz grades run the same bench at 0.909 and 1.000 ns; their throughput goals are judged in
+# the whole sign-off. Each waits for the run before it, so that they share the function cores.
 ci-function:
 	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function \
 	  -j $(CI_FUNCTION_CORES)
 
-ci-function-1ghz: | ci-function
+ci-function-1100mhz: | ci-function
+	cd $(PROJECT) && signoff run signoff/toliara_l1d_1100mhz.toml --only design,bench --out $(CI_DIR)/function_1100mhz \
+	  -j $(CI_FUNCTION_CORES)
+
+ci-function-1ghz: | ci-function-1100mhz
 	cd $(PROJECT) && signoff run signoff/toliara_l1d_1ghz.toml --only design,bench --out $(CI_DIR)/function_1ghz \
 	  -j $(CI_FUNCTION_CORES)
 

@@ -1,5 +1,5 @@
 # CLOCKS
-# The speed grade sets the core_clk period in ps: 1111 for 900 MHz, 1000 for 1.0 GHz.
+# The speed grade sets the core_clk period in ps: 1111 for 900 MHz, 1000 for 1.0 GHz, 909 for 1.1 GHz.
 set core_period 1111
 if {[info exists ::env(CORE_PERIOD)]} {
   set core_period $::env(CORE_PERIOD)

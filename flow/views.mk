@@ -6,8 +6,9 @@ VIEWS_NAME ?= $(or $(LEVEL),toliara_l1d)
 VIEWS_STEM ?= 6_final
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_SDC = $(VIEWS_DIR)/$(VIEWS_NAME).sdc
-# The 1.0 GHz grade is the standard block's alone.
+# The 1.0 and 1.1 GHz grades are the standard block's alone.
 VIEWS_SDC_1GHZ = $(if $(filter toliara_l1d,$(VIEWS_NAME)),$(VIEWS_DIR)/$(VIEWS_NAME)_1ghz.sdc)
+VIEWS_SDC_1100MHZ = $(if $(filter toliara_l1d,$(VIEWS_NAME)),$(VIEWS_DIR)/$(VIEWS_NAME)_1100mhz.sdc)
 VIEWS_THREADS ?= 2
 VIEWS_CORNERS = ss tt ff
 VIEWS_EXE = $(or $(PLACE_ROUTE_EXE),openroad) -no_init -threads $(VIEWS_THREADS) -exit
@@ -16,7 +17,7 @@ views_upper = $(shell echo $(1) | tr a-z A-Z)
 .PHONY: views check_views check_views_bad_inputs
 
 views: $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.gds .lef .v .sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)) \
-  $(VIEWS_SDC_1GHZ)
+  $(VIEWS_SDC_1GHZ) $(VIEWS_SDC_1100MHZ)
 
 # LAYOUT
 # The GDS is written last, and make knows how to rebuild it, so it stands for all the layout's results.
@@ -116,6 +117,10 @@ ifneq ($(VIEWS_SDC_1GHZ),)
 $(VIEWS_SDC_1GHZ): $(VIEWS_SDC_INPUTS)
 	mkdir -p $(@D)
 	$(call views_grade_sdc,1000,$@)
+
+$(VIEWS_SDC_1100MHZ): $(VIEWS_SDC_INPUTS)
+	mkdir -p $(@D)
+	$(call views_grade_sdc,909,$@)
 endif
 
 # CHECK
@@ -130,6 +135,8 @@ check_views: views
 	$(VIEWS_CHECK) $(VIEWS_INPUTS) $(VIEWS_MODELS)
 	$(if $(VIEWS_SDC_1GHZ),$(VIEWS_CHECK_GRADE) 1000 --lef $(VIEWS_DIR)/$(VIEWS_NAME).lef \
 	  --netlist $(VIEWS_DIR)/$(VIEWS_NAME).v --views-sdc $(VIEWS_SDC_1GHZ) $(VIEWS_MODELS))
+	$(if $(VIEWS_SDC_1100MHZ),$(VIEWS_CHECK_GRADE) 909 --lef $(VIEWS_DIR)/$(VIEWS_NAME).lef \
+	  --netlist $(VIEWS_DIR)/$(VIEWS_NAME).v --views-sdc $(VIEWS_SDC_1100MHZ) $(VIEWS_MODELS))
 
 # BAD INPUTS
 # Each must fail on its own item: a LEF with the leg's M5 obstruction moved into the notch, the slow model
@@ -173,6 +180,7 @@ views_alarm = VIEWS_LIBERTY_FILES='$(1)' VIEWS_NETLIST=$(VIEWS_DIR)/$(VIEWS_NAME
 check_views_alarm: views
 	$(call views_alarm,$(call views_liberty,ss),$(VIEWS_SDC),$(VIEWS_WORK)/alarm_900.log)
 	$(if $(VIEWS_SDC_1GHZ),$(call views_alarm,$(call views_liberty,ss),$(VIEWS_SDC_1GHZ),$(VIEWS_WORK)/alarm_1ghz.log))
+	$(if $(VIEWS_SDC_1100MHZ),$(call views_alarm,$(call views_liberty,ss),$(VIEWS_SDC_1100MHZ),$(VIEWS_WORK)/alarm_1100mhz.log))
 
 check_views_alarm_bad_input: views
 	mkdir -p $(VIEWS_BAD_DIR)

@@ -20,8 +20,8 @@ foreach scene {slow fast} {
 # MODES
 # Each speed grade of the layout is timed with the layout's constraints, which time scan_en like any
 # functional input and so cover the functional mode's paths too. The standard block's layout is closed at
-# 1000 ps and also timed at 1111 ps; the derivative's is closed at 1111 ps alone. Shift mode runs at the
-# tester's clock.
+# 909 ps and also timed at 1111 ps; the derivative's is closed at 1111 ps alone. The 1.0 GHz grade lies
+# between the two and needs no scene of its own. Shift mode runs at the tester's clock.
 set ::clock_tree_built 1
 set layout_period $::env(CORE_PERIOD)
 set_mode grade_$layout_period
