@@ -7,10 +7,9 @@ independent reads: ordinary operation (O), limits, errors and mode changes
 (L), and the budgets (B). Each read worked concrete cases through the plan and
 reported faults with their failing case. A second review of the fixed plan
 gave R1 to R5, and the message model later found I1. A read of the signed-off
-block's constraints, flow, views and records gave C1 to C4, and a read of
-release 1.0 gave D1 to D3, a read of release 1.1 gave D4 and D5, and a read
-of release 1.2 gave D6 and D7, a read of release 1.3 gave D8 and D9, and a
-read of release 1.4 gave D10 to D12. The plan of release 1.4 (the hit-way
+block's constraints, flow, views and records gave C1 to C4. The reads of
+releases 1.0 to 1.5 gave, in turn, D1 to D3, D4 and D5, D6 and D7, D8 and D9,
+D10 to D12, and D13 to D15. The plan of release 1.4 (the hit-way
 data read) had a review of its own, from the requirements and that plan alone,
 which gave P1 and P2, and so did the plan of the derivative toliara_l1d_rf,
 which gave Q1 to Q5. The spare-cell plan had a review of its own, from the
@@ -419,6 +418,46 @@ result. A check marked planned has not been run.
      - hit-way bench runs clear_drain and reset_write, failing on
        hitway_drain_after_clear.patch and hitway_reset_keeps_init.patch
        (make hitway-bench-bad-input)
+   * - D13
+     - The README had grown to 14.2 kB with the table of releases and
+       their lock status, the notes of release 1.5's three runs, a long
+       command table and a second picture, against the short README of the
+       requirements.
+     - minor
+     - The README keeps the design, one picture, the targets tables of the
+       block and the derivative, the current release with its commit and
+       runs, what is closed and open, and the commands. The releases, their
+       lock status and release 1.5's notes moved to the record of the
+       releases, and the derivative's picture to its own record.
+     - README at 6.1 kB; record of the releases
+   * - D14
+     - The specification still planned about 48,000 placed cells, the aim
+       of STB_ENTRIES, while release 1.4's layout places 54,863 (+14.3%).
+       The README compared that count with release 1.3's 51,232 (+7.1%)
+       instead.
+     - minor
+     - The specification lists what each run added since run G: clock
+       gates, scan_en's tree and hold buffers (+1,959), repair at 1.000 ns
+       (+740), other changes (-30), 39 spare groups with their ties (+819)
+       and the hit-way registers with their repair (+3,790). The plan is
+       about 55,300 cells, and the README compares the placed count with it
+       (-0.8%).
+     - specification, section Placed size, from the placed counts of runs
+       G, H4, L4, T and U
+   * - D15
+     - The floorplan check's cluster reach came from the layouts, 90 um for
+       the standard block and 105 um for the derivative, set above its way 3
+       at 101 um. Neither limit said what stage F can afford, and none was
+       known for the standard layout at 0.909 ns.
+     - moderate
+     - The specification derives each outline's limit from F's budget, with
+       the fixed parts of F and the delay per um of a repeated wire measured
+       in run CR1: 110 um for the standard outline at 0.909 ns and 281 um for
+       the derivative at 1.111 ns. The check takes the limit from each
+       configuration's flow settings and cannot run without it.
+     - make check_floorplan on runs CR2 (way 1 at 89.6 um) and CR3 (way 3 at
+       101.2 um), and on CR2 with an 85 um limit, where way 1 fails at the
+       floorplan and after placement (record of runs CR1 to CR3)
    * - Q1
      - The feed points sit on a 50 um lattice at fixed offsets from C. With
        C at (155.52, 58.32) um, the southmost VDD row falls at y = -0.18 um

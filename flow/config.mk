@@ -45,6 +45,9 @@ export MACRO_ROWS_HALO_Y = 1.08
 # wiring dense, fences every fixed macro with a soft blockage of its halo, 10 um by default, which this
 # floorplan does not plan for and which leaves the spare groups no room. It gets no halo.
 export MACRO_PLACE_HALO = 0 0
+# Farthest reach of a data-way cluster from the inner corner, from the wire that stage F affords at 0.909 ns
+# (Toliara-L1D specification, section Cluster reach)
+export CLUSTER_REACH_UM = 110
 export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SETTINGS)/feed_points.tcl
 # Offsets from the inner corner, in um, of one bump of each rail on the chip's 50 um lattice

@@ -20,8 +20,7 @@ export FEED_VSS_OFFSET = -2.5 5.0
 export SHARED_TIE_MACRO = fakeregfile_128x64
 export SHARED_TIE_FANOUT = 16
 
-# The row clusters are 52.9 um wide, against 46.4 um for a standard cluster, and way 3 stands in the body
-# west of way 0. Their nearest points lie 98 um (way 1) and 101 um (way 3) from the inner corner, so the
-# floorplan check takes 105 um for this outline instead of 90, and no data way in the leg.
-export CLUSTER_REACH_UM = 105
+# The derivative closes at 1.111 ns, where stage F affords a longer wire (Toliara-L1D specification, section
+# Cluster reach). No data way stands in the leg.
+export CLUSTER_REACH_UM = 281
 export LEG_DATA_WAYS =

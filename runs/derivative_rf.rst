@@ -69,6 +69,10 @@ W3     W2 with the rows clear of M5 tracks  13 tracks      0           +59.5 ps 
                                                                        (flow)
 =====  ===================================  =============  ==========  ==========  ============
 
+.. image:: toliara_l1d_rf_release_1_5.png
+
+The routed derivative of run W3, the layout that release 1.5 signs off, with its spare groups in red.
+
 Sign-off of run W3
 ------------------
 

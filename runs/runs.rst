@@ -53,6 +53,9 @@ W3     2026-12-22 04:47  8bcaa50          sign-off      0      0      +7.4   13 
 X      2026-12-22 06:16  705120c          release       0      0      +6.5   --     0      --      53,079
 Y      2026-12-22 07:36  6a588c1          release       0      0      +7.4   13     0      13,107  52,582
 Z      2026-12-22 09:35  6a588c1          release       0      0      +7.4   13     0      13,107  52,582
+CR1    2026-12-22 15:09  0822318 + edits  detail route  0      0      +7.4   72     0      14,564  54,619
+CR2    2026-12-22 15:23  0822318 + edits  placement     --     --     --     --     --     --      --
+CR3    2026-12-22 15:24  0822318 + edits  placement     --     --     --     --     --     --      --
 =====  ================  ===============  ============  =====  =====  =====  =====  =====  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
@@ -130,7 +133,14 @@ layout. Z repeated Y on the same commit on a new machine, with the same two DEFs
 own checks whose logs Y lost with its machine (runs/derivative_rf.rst, runs/release_1_5.rst). The rows of
 X, Y and Z give the derivative's figures.
 
-Records: release_1_5 (runs X, Y and Z, release 1.5), derivative_rf (runs W1 to W3, the derivative), release_1_4 (run V, release 1.4), hit_way_read (runs U and V, the hit-way data read),
+Runs CR1 to CR3 measure stage F and hold both layouts to the reach limits derived from it. CR1 is the
+standard block at 0.909 ns through detailed routing and the Vt recovery stage, whose figures its row gives
+(setup +12.0 ps at SS, hold +7.4 ps in shift mode at FF, and its count of 54,619 cells, which read 54,728 on
+run U where sign-off read 54,863). CR2 and CR3 are the standard block at 0.909 ns and the derivative placed
+with the limits in their flow settings (runs/cluster_reach.rst).
+
+Records: releases (the releases and their commits), cluster_reach (runs CR1 to CR3, the cluster reach),
+release_1_5 (runs X, Y and Z, release 1.5), derivative_rf (runs W1 to W3, the derivative), release_1_4 (run V, release 1.4), hit_way_read (runs U and V, the hit-way data read),
 power_recovery (runs T0, T and U, the spares before placement, Vt recovery and clock gates),
 release_1_3 (run R, release 1.3), eco_alarm_seen (runs Q0, Q and R, the ECO), ci_time (runs CI1 to
 CI4, the running time of make ci), release_1_2 (run P, release 1.2), spares (runs N0 and N, the spare cells), release_1_1 (run M, release 1.1), grade_1ghz (runs K to L4 at 1.000 ns), release (run K, release 1.0), closure (run J and its worst paths), power_grid (runs H1 to H5 and their whole sign-offs), stb_entries (run G and its whole sign-off), trial_stock (the trial), clock_tree (run A), global_route (runs A, B and D), signoff_first

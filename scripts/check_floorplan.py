@@ -10,7 +10,6 @@ UTILIZATION_TOLERANCE = 2.0
 SENSOR_HALO_UM = 3.0
 LOAD_PIN_START_UM = 3.0
 LOAD_PIN_REACH_UM = 40.0
-CLUSTER_REACH_UM = 90.0
 CHAIN_COUNT = 8
 FABRIC_CHAIN = 7
 CHAIN_SPREAD = 0.03
@@ -539,7 +538,7 @@ def main():
         check_notch(block, outline, stage)
         check_sensor(block, outline, stage)
         check_pins(block, outline, stage)
-        check_macros(block, outline, stage, float(settings.get("CLUSTER_REACH_UM", CLUSTER_REACH_UM)),
+        check_macros(block, outline, stage, float(settings["CLUSTER_REACH_UM"]),
                      [int(way) for way in settings.get("LEG_DATA_WAYS", "3").split()])
         check_signal_layers(block, stage)
         if stage == "placed":

@@ -1,0 +1,56 @@
+Releases
+========
+
+Every release of Toliara-L1D is rebuilt from a clean checkout of its commit with an empty build folder by
+``make signoff SIGNOFF_FLAGS=--release``, then ``make views`` with the view checks that its commit holds.
+Release 1.3 adds its ECO in that same command. The layout runs are listed in runs/runs.rst, and
+runs/signoff.csv holds the recorded sign-off figures.
+
+=======  =======  ======================  =====================================  =================================
+Release  Commit   Run and record          What it added                          ``signoff lock`` on its checkout
+=======  =======  ======================  =====================================  =================================
+1.5      6a588c1  Y and Z,                the derivative toliara_l1d_rf, the     passes
+                  runs/release_1_5.rst    standard block unchanged
+1.4      95ff2db  V,                      hit-way data read, alarm-seen flag in  fails on 1 of 10 locked files: it
+                  runs/release_1_4.rst    the RTL, spares before placement, Vt   has no limits of the derivative
+                                          recovery
+1.3      7ab5123  R,                      alarm-seen flag as a metal-only ECO    fails on 3 of 10: the
+                  runs/release_1_3.rst    on release 1.2's layout                derivative's limits, and its tb/
+                                          (runs/eco_alarm_seen.rst)              lacks the alarm-seen test of the
+                                                                                 locked testbench
+1.2      f707e1c  P,                      spare cells (runs/spares.rst), the     fails on 3 of 10, as release 1.3
+                  runs/release_1_2.rst    alarm's bound, the forwarding test
+1.1      3140dfa  M,                      the 1.0 GHz grade                      fails on 3 of 10, as release 1.3
+                  runs/release_1_1.rst
+1.0      9428903  K, runs/release.rst     the block at 900 MHz                   fails on 4 of 10: as release 1.3,
+                                                                                 and it holds no 1.0 GHz limits
+=======  =======  ======================  =====================================  =================================
+
+The lock column was written with the record of release 1.5 (1b539b0), when ten files were locked. Commit
+0822318 locked an eleventh, the limits of the 1.1 GHz grade, and the column was not read again after it.
+
+Release 1.5
+-----------
+
+Release 1.5 (commit 6a588c1, runs Y and Z) releases the standard block again unchanged, its routed DEF byte
+for byte release 1.4's, beside the new derivative toliara_l1d_rf. Y gave SIGNOFF PASS under the release
+bars for the three configurations (signoff/toliara_l1d.toml at 1.111 ns, signoff/toliara_l1d_1ghz.toml at
+1.000 ns and signoff/toliara_l1d_rf.toml at 1.111 ns). Its logs of the own checks and the hand-off views
+were lost with its machine before they were read, so run Z repeated the release on the same commit and
+passed every step.
+
+An earlier release run, X on 705120c, built the derivative at the standard block's 1000 ps and failed its
+record check. Commit 6a588c1 sets the derivative's period in the Makefile. The commits after 6a588c1 hold
+records, documents and, from 0822318 on, the limits of the 1.1 GHz grade.
+
+Closed in release 1.5:
+
+- The derivative toliara_l1d_rf, signed off under the release bars at 900 MHz beside the standard block,
+  whose layout and figures did not change. Review cases Q1 to Q5 each have their run or test
+  (Toliara-L1D design review): the bump offsets of each outline (13 bumps a rail), way 3 moved into the
+  body after run W1's global route overflowed, the new notch and pin positions, the shared mask ties (64
+  ties for 1,024 pins), and the derivative presented as a configuration with its own targets.
+- The hit-way bench's install runs fail on a faulty copy of their own, and two new runs take the delayed
+  data writes through an L2 invalidate or victim clear and through a core reset, each failing on its own
+  faulty copy (D11, D12).
+- Commit subjects are short from release 1.5's commits on, and the older ones stay as they are (D10).
