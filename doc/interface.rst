@@ -48,9 +48,9 @@ Clocks, resets and scan
 ==============  ===  =====  =================================================
 Port            Dir  Width  Description
 ==============  ===  =====  =================================================
-core_clk        in   1      900 MHz, or 1.0 GHz for the faster grade,
-                            clocks everything but the AHB-Lite and
-                            sensor logic
+core_clk        in   1      900 MHz, 1.0 GHz or 1.1 GHz by speed
+                            grade, clocks everything but the AHB-Lite
+                            and sensor logic
 core_rst_n      in   1      active low, synchronous to core_clk
 fabric_clk      in   1      450 MHz, asynchronous to core_clk
 ahb_hresetn     in   1      active low, synchronous to fabric_clk
@@ -92,8 +92,9 @@ its outcome. ``ldP_resp_valid`` is high for that one cycle, and there is no
 back-pressure on responses. With resp_valid exactly one of resp_hit and
 resp_replay is high. On a replay ldP_resp_data is 0, and on a hit
 ldP_resp_cause is 0. A pipe can accept a load in each cycle, so two hitting
-loads on different banks give 16 bytes a cycle (14.4 GB/s at 900 MHz and
-16.0 GB/s at 1.0 GHz).
+loads on different banks give 16 bytes a cycle (14.4 GB/s at 900 MHz,
+16.0 GB/s at 1.0 GHz and 17.6 GB/s at 1.1 GHz). Every rule in this document
+counts core_clk cycles, so the ports behave the same at every speed grade.
 
 ``ld0_req_ready`` is low only during reset and the tag clear after it.
 ``ld1_req_ready`` is also low for one cycle for each store that takes a new

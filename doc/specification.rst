@@ -4,13 +4,14 @@ Toliara-L1D specification
 
 Toliara-L1D is the 16 KB four-way L1 data cache of the server core, built flat
 as one L-shaped block (``toliara_l1d``) on ASAP7 at 900 MHz, and signed off on
-the same layout at 1.0 GHz as a second speed grade. It is planned at
-about 48,000 placed cells, with 21 memory macros and the thermal sensor as a
-black box. The tags are prevalidated as in "The Spider and the Mountain",
-section "Intel and HP Caches in Their Chip". Each line stores a one-hot vector
-naming its TLB entry instead of a physical tag, so a hit is an AND-OR of that
-vector with the TLB's match lines. What the ports and registers do is specified in the
-Toliara-L1D port interface, and this document describes how the block does it.
+the same layout at 1.0 GHz as a second speed grade. It is planned at about
+55,300 placed cells (section Placed size), with 21 memory macros and the
+thermal sensor as a black box. The tags are prevalidated as in "The Spider and
+the Mountain", section "Intel and HP Caches in Their Chip". Each line stores a
+one-hot vector naming its TLB entry instead of a physical tag, so a hit is an
+AND-OR of that vector with the TLB's match lines. What the ports and registers
+do is specified in the Toliara-L1D port interface, and this document describes
+how the block does it.
 
 Organization
 ============
@@ -93,6 +94,35 @@ to 44,900 placed cells instead of the planned 46,000 to 48,000. Memories,
 clock gates, synchronizers and the sensor's clock mux sit behind wrappers. The
 sensor instance (``u_tsens``) connects its seven signal pins in the RTL and
 has no supply pins there.
+
+Placed size
+-----------
+
+STB_ENTRIES was set for about 48,000 placed cells (section STB_ENTRIES), and
+run G placed 47,585. Every cell added since then is measured as the difference
+between the placed counts of two runs, taps and fill aside, and the plan adds
+these differences to the 48,000:
+
+========  =======  ===================================================
+Runs      Cells    Addition since STB_ENTRIES was set
+========  =======  ===================================================
+G to H4   +1,959   26 memory clock gates, scan_en's buffer tree, hold
+                   buffers at the 20 ps margin
+H4 to L4  +740     repair at 1.000 ns for the 1.0 GHz grade
+L4 to T   -30      other changes up to run T (the alarm's bound, the
+                   alarm-seen flag in the RTL, spares placed before
+                   global placement), the spares aside
+T         +819     39 spare groups, 741 cells and 78 ties
+T to U    +3,790   hit-way registers (305 flops, 1,266 synthesized
+                   cells) and their repair
+plan      55,278   48,000 and the additions above
+========  =======  ===================================================
+
+The counts are sign-off's placed cells, and run T's is make slvt-share on its
+final netlist, the measure that gives sign-off's count on runs M and U. The
+plan is therefore about 55,300 placed cells. Release 1.4's layout (runs U and
+V) places 54,863, 0.8% below it, because run G came out 415 cells short of
+48,000.
 
 Load pipeline
 =============
@@ -330,7 +360,8 @@ entries to add, (48,000 - 44,887) / 575                    5.4
 
 Sixteen plus five gives STB_ENTRIES = 21 (about 47,760 cells expected), which is
 nearer than 22 (about 48,340). A trial layout at 21 entries routed 47,585
-cells. STB_ENTRIES is 21 in the RTL, and the testbench runs with it.
+cells. STB_ENTRIES is 21 in the RTL, and the testbench runs with it. The
+cells added since are listed in section Placed size.
 
 Misses, fills and invalidates
 =============================
@@ -814,7 +845,8 @@ Stage budgets
 -------------
 
 A core_clk stage has 1,111 - 30 = 1,081 ps, and the 5% derate leaves
-1,081 / 1.05, about 1,030 ps of path. At 1.000 ns the same gives about 924 ps.
+1,081 / 1.05, about 1,030 ps of path. At 1.000 ns the same gives about 924 ps,
+and at 0.909 ns about 837 ps.
 
 ========  =====  ==============================================================
 Stage     Total  Path (ps)
@@ -845,6 +877,67 @@ data macro to the response flops, +125 ps from the way-hit flops to the
 response flops, +244 ps to a data macro's clock gate and +120 ps into the
 row and enable registers. Release 1.3's RTL gave +51 ps into a data macro's
 address in the same synthesis. These are estimates before any layout.
+
+Cluster reach
+-------------
+
+Stage F runs from a data macro through the cluster's bank select, along the
+wire from the cluster to the load muxes round C, and through the way select,
+bypass, rotate and sign select into the response flops. The wire is the only
+part that grows with the floorplan. Its length is bounded by the reach, the
+straight line from C to the nearest macro edge of a cluster, which make
+check_floorplan measures for each way. The reach limit of an outline is the
+time left in the stage budget after the fixed parts of F, divided by the
+delay per um of a repeated wire.
+
+The fixed parts and the wire's delay were measured in run CR1, the standard
+block routed at 0.909 ns and timed at SS on the flow's extraction. The fixed
+parts come from the F path of way 2, the nearest cluster, into load pipe 1,
+whose select gates lie close together. Its own wires stay in the fixed parts,
+so the limits err short by about way 2's reach. Measured delays carry the 5%
+derate and are divided by 1.05 for the budget, except the macro's, whose 10%
+derate the budget keeps.
+
+========  ========  ==================================================
+Timed     Budget    Part of stage F (run CR1, SS), ps
+========  ========  ==================================================
+239.8     239.8     data macro clock-to-out, 218 ps view and 10% derate
+108.3     103.1     cluster select (AO32, AO221)
+388.4     369.9     way select, fan-out to the byte lanes, bypass,
+                    rotate, sign select and setup
+736.5     712.8     fixed parts
+1.181     1.124     repeated wire, per um
+========  ========  ==================================================
+
+The wire's figure is the median over the 254 single-load repeater stages of
+60 um or more in run CR1 (82 um long on average), stage delay over the
+Manhattan distance from repeater to load. Its quartiles are 1.027 and
+1.479 ps/um. A routed wire is at least as long as the straight reach.
+
+=============================  ========  ======  ========  =====  ===============
+Outline                        core_clk  Budget  For the   Limit  Farthest
+                                                 wire             cluster
+=============================  ========  ======  ========  =====  ===============
+standard, 243.00 x 121.50 um   0.909 ns  837     124.3     110    way 1, 89.6 um
+derivative, 233.28 x 116.64    1.111 ns  1,030   316.7     281    way 3, 101.2 um
+=============================  ========  ======  ========  =====  ===============
+
+Times are in ps and limits in um, rounded down. The farthest clusters are
+those of runs CR2 and CR3, placed with these limits. The standard layout is
+closed at 0.909 ns, its fastest grade, and keeps 20 um of its limit. At the
+upper quartile of the wire's delay its limit would be 88 um, below way 1. No
+point of the derivative's die lies more than 167 um from C, so at 900 MHz
+stage F does not bound its floorplan. Each configuration's flow settings give
+the check its limit (CLUSTER_REACH_UM).
+
+The limit bounds the floorplan and not where placement puts the select gates.
+In run CR1 the worst F path comes from way 3, 41.2 um from C, with +24.7 ps at
+0.909 ns. Its bank select was placed west of C, 85 um or more from its macros,
+and its way select at x = 86 to 96 um, so its data travel more than 200 um.
+That path is left to timing sign-off. From the way select on, way 3's path
+into load pipe 1 is way 2's. Its extra 137 um of wire ahead of that point cost
+75.8 ps (0.55 ps/um), so the median repeater stage is the slower measure and
+the limits err short.
 
 Port budgets
 ------------
@@ -881,6 +974,69 @@ routing stands. It takes the cells with the most setup slack first and stops
 where the extracted layout would fall below 20 ps of setup at the slow corner
 at either speed grade, below 5 ps of hold, or would gain a slew or
 capacitance miss.
+
+Speed grade 1.1 GHz
+-------------------
+
+Release 1.6 adds a third speed bin of the same die, core_clk 0.909 ns
+(1.1 GHz) at SS, 0.63 V and 100 C. Bins are parts of one die sorted at test,
+so one layout is closed at 0.909 ns and signed off at 1.1 GHz, 1.0 GHz and
+900 MHz. Everything else is as for the other grades, and the register-file
+derivative stays a 900 MHz part.
+
+A stage has 909 - 30 = 879 ps, and the 5% derate leaves about 837 ps of
+path. The neighbours keep their share of each port path in ps, so every
+inside budget loses 91 ps against 1.0 GHz and 202 ps against 900 MHz:
+
+==========================  =======  =============  =============
+Ports                       Outside  Left in cycle  Inside budget
+==========================  =======  =============  =============
+load, store, context in     450      459            379
+load, store out             555      354            279
+TLB fill in                 500      409            331
+L2 in and out               610      299            226
+AHB-Lite in and out         1,000    1,222          1,105
+==========================  =======  =============  =============
+
+The inside budget is computed as in the port budget table above. AHB-Lite
+stays on fabric_clk.
+
+RTL changes were planned only for paths that placement and sizing could not
+close. The layout of releases 1.4 and 1.5, closed at 1.000 ns and timed at
+0.909 ns in run AB, missed by up to 67.6 ps, in the L2 inputs with logic ahead
+of their first flop and into the data macros' enables. A raw capture of the
+credit and the fill id, and a copy of the write-data registers in each way
+cluster, were the prepared fixes. The first layout closed at 0.909 ns (run AA)
+met every path with the RTL unchanged, because synthesis, placement and
+repair then work against the shorter period from the start:
+
+==================================================  =======  =======
+Path at SS, 0.909 ns, ``make path_report``          Run AB   Run AA
+==================================================  =======  =======
+``l2_req_credit`` to the credit counter             -67.6    +28.6
+``l2_fill_id`` to the fill register                 -65.8    +21.7
+``l2_fill_valid`` to the fill register or its gate  +4.2     +12.1
+L2 invalidate to the tag holding register           +18.5    +27.9
+miss queue to the store buffer's send hold          -57.9    +26.4
+T, tag macro to a data macro's enable               +55.8    +78.9
+F, data macro to the response flops                 +5.3     +35.7
+row and enables into the data macros                -51.3    +23.7
+second beat and drain word to the write data        +67.3    +131.9
+==================================================  =======  =======
+
+So the ports show exactly release 1.5's behaviour at every grade. A credit
+returned in cycle c can still be spent from c+1, a fill beat still takes its
+banks in the cycle after it is on the pins, ``l2_inv_ready`` is made as before,
+and no write moves by an edge, so the pipeline model's proof of the hit-way
+schedule stands unchanged.
+
+The worst path is the fill register's clock gate enable, which is driven by
+``l2_fill_valid``. The gate takes its clock about 150 ps ahead of the mean
+register arrival that the port budget counts from, and its enable setup is
+52 ps, so this path is where the grade's margin ends. Before the Vt recovery
+the layout had 12.51% SLVT cells and +11.9 ps in the flow's timing. The
+recovery then kept setup at that slack instead of 20 ps, since the stage never
+takes a layout below its own slack, and it left 1.00% SLVT.
 
 Verification
 ============
@@ -1332,10 +1488,10 @@ miss queue, PPN macro and fill registers along the south edge.
 - Tag copy 1 stands alone in the leg, 18 um east of C, with its top 10.8 um
   below the notch edge.
 - The nearest points of the clusters lie 51 um (way 0), 98 um (way 1),
-  36 um (way 2) and 101 um (way 3) from C, so the floorplan check takes a
-  reach of 105 um for this outline, against 90 um for the standard block.
-  Way 3's data and enables travel about 60 um further than in the leg; the
-  record of the derivative gives the T, F and write paths at SS.
+  36 um (way 2) and 101 um (way 3) from C, within the derivative's reach limit
+  of 281 um (section Cluster reach). Way 3's data and enables travel about
+  60 um further than in the leg, and the record of the derivative gives the
+  T, F and write paths at SS.
 - The register file's signal pins are 24 nm squares on M4 at the pin edge,
   and its M4 supply stripes end 48 nm inside it. Where an M5 track crosses
   the pins, the detailed router takes a pin from above and the via's M4

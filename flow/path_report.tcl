@@ -54,6 +54,9 @@ proc report_named_path {label args} {
 report_named_path block
 report_named_path inner -from $registers -to $inner_ends
 report_named_path l2_fill_id -from [get_ports l2_fill_id*]
+report_named_path l2_fill_valid -from [get_ports l2_fill_valid]
+report_named_path l2_credit -from [get_ports l2_req_credit]
+report_named_path l2_inv -from [get_ports {l2_inv_valid l2_inv_set* l2_inv_way*}]
 report_named_path store_hold -to [get_pins -hierarchical u_store_buffer.send_hold*/D]
 report_named_path tag -from [get_cells -filter "ref_name == fakeregfile_64x64" *]
 report_named_path ppn -from [get_cells -filter "ref_name == fakeregfile_32x46" *]
@@ -69,3 +72,12 @@ foreach pattern {addr_in* we_in ce_in wd_in* waddr_in* wen_in wdata_in*} {
   }
 }
 report_named_path write -to $write_pins
+
+# The fill's second beat and the drain word into the data macros' write data, from their registers.
+set write_data_pins {}
+foreach pin $write_pins {
+  if {[string match *wd_in* [get_full_name $pin]] || [string match *wdata_in* [get_full_name $pin]]} {
+    lappend write_data_pins $pin
+  }
+}
+report_named_path write_data -to $write_data_pins
