@@ -1259,6 +1259,21 @@ reset_write          core_rst_n low for 1 to 3 cycles from the cycle after fill
                      the outputs checked through the reset, two loads and a
                      store offered from cycle 1, and the pages mapped again in
                      a rotated order
+inv_back_to_back     L2 invalidate A accepted in cycle n and B offered from
+                     n+1, held high or raised only while l2_inv_ready is
+                     high, with the second beat of a held fill from n-2 to
+                     n+3, so that its tag write meets A or B. A and B name
+                     resident lines of two sets in every way, or one of them
+                     names the fill's own set and way.
+reset_credit         core_rst_n low for one edge with l2_req_credit high in
+                     that cycle, or with a held credit returned in the cycle
+                     before, after 4, 2 or 1 credits were spent on stores.
+                     After the tag clear no credit comes back while six
+                     misses wait to be sent.
+reset_fill           core_rst_n low for one edge with a beat for an
+                     outstanding read on the pins: beat 0, beat 1 alone, or
+                     beat 1 after beat 0 in the cycle before. The read's set
+                     (0, 33 or 63) held four lines before the reset.
 random, seeds 1-5    loads, stores and misses at random, 10,000 cycles
 ===================  ==========================================================
 
@@ -1268,14 +1283,40 @@ one cycle after the clear of its way must take its bank, and a later one must
 not, because way records see the clear a cycle late. After a core reset,
 reset_write requires the ready outputs to rise together between cycles 65 and
 72 (66 on this RTL) and every line to miss before it hits again. The bench
-does not reach TLB operations in traffic, flushes, AHB-Lite traffic or ASID
-changes, which the locked testbench covers. A TLB sweep cannot be timed
-against a drain, because the sweep waits until no store-buffer entry holds
-its index. A delayed data write kept through a core reset shows nothing at
+does not reach TLB operations in traffic, flushes, ASID changes or AHB-Lite
+traffic other than reads of CACHE_STATUS, which the locked testbench covers.
+A TLB sweep cannot be timed against a drain, because the sweep waits until no
+store-buffer entry holds its index. A delayed data write kept through a core reset shows nothing at
 the ports, because the tags are cleared and a line is installed again only by
 both beats. Its hit-or-replay
 rule is loose on banks that hold a store that may still be buffered and in
 sets with an unresolved miss, where data alone are checked.
+
+inv_back_to_back requires B to be taken by n+3, a load to a named line
+accepted two or more cycles after its invalidate to replay as a line miss,
+and the filled line to hit from two cycles after its second beat unless an
+invalidate named its set and way. Each of the 36 cells of naming, offer and
+beat position must be reached. On this RTL B is taken in n+2, or in n+3 when
+the fill's tag write falls in n+1 and holds A for a cycle. Probes of B start
+two cycles after its acceptance, because a line miss in the cycles before
+would leave the set unresolved.
+
+reset_credit requires exactly four L2 requests after the reset while no
+credit comes back, so a fifth fails as a request without a credit. It reads
+CACHE_STATUS over AHB-Lite: 4 credits and an empty miss queue before the
+misses, no credit and two waiting misses after them. No run drives a credit
+pulse in the cycle after the reset. The L2 end is reset in the same cycles,
+so such a pulse would return a credit that was never spent, which the port
+interface makes a protocol error.
+
+reset_fill maps the pages again in their first order, so that a stale tag
+or miss entry would name the same line. It requires an empty miss queue in
+CACHE_STATUS, a line-miss replay and a new L2 read for every line of the set,
+four back-to-back misses in four ways, and every line read back whole, the
+dropped beat's way among them. A fill register that takes the beat in reset
+without reaching a miss entry shows nothing at the ports. Its tag write
+comes before the tag clear reaches the set, and any later fill writes both
+rows of the line again.
 
 The lookup_fill run holds one fill at a time and sends one store per fill, so
 every ld1_req_ready low cycle in the episode is a slot of that store. A slot
@@ -1288,21 +1329,30 @@ slot must be the store's last. The run fails unless all 112 cells of beat,
 offset, bank and way case are reached, and it also requires that the stored
 word hits after the fence with the stored bytes over the old ones.
 
-make hitway-bench-bad-input judges the fourteen runs on the project's RTL
-first, where all must pass, then on four faulty copies:
+make hitway-bench-bad-input judges the seventeen runs on the project's RTL
+first, where all must pass, then on seven faulty copies:
 
-=================================  ==================================  ============
+=================================  ==================================  ================
 Faulty copy                        Runs that fail                      Required
-=================================  ==================================  ============
-data writes at the old edge        11 of 14, lookup_fill and           at least one
-                                   clear_drain among them
+=================================  ==================================  ================
+data writes at the old edge        13 of 17, lookup_fill, clear_drain  at least one
+                                   and inv_back_to_back among them
 tag written with fill beat 0       install, both seeds                 install
 way record kept through a clear    clear_drain, random seeds 1-4       clear_drain
-tag-clear flag kept by a reset     reset_write                         reset_write
-=================================  ==================================  ============
+tag-clear flag kept by a reset     reset_write, reset_credit,          reset_write
+                                   reset_fill
+l2_inv_ready from the held flag    inv_back_to_back                    inv_back_to_back
+credit pulse counted in a reset    reset_credit, reset_fill            reset_credit
+miss entry kept by a reset beat    reset_fill                          reset_fill
+=================================  ==================================  ================
 
 The install runs pass on the first copy, whose early writes only make the new
-line valid sooner, and reset_write passes there too.
+line valid sooner, and reset_write and reset_fill pass there too. The copy
+with l2_inv_ready from the held flag takes B in n+1, and A is lost when the
+fill's tag write falls in that cycle. reset_fill fails on the credit copy
+because its reset cycle carries random noise on l2_req_credit. The last copy
+leaves a miss entry out of the reset when its id has a beat on the pins, so
+the entry waits for a fill that never comes.
 
 The locked testbench has these limits:
 

@@ -125,9 +125,12 @@ own-checks-bad-inputs:
 #
 # The first copy has its data writes land at the old edge, and some run must fail on it. Each further copy
 # names the runs that must fail on it:
-#   hitway_tag_first_beat.patch     tag written with beat 0          install, both seeds
-#   hitway_drain_after_clear.patch  way record kept through a clear  clear_drain
-#   hitway_reset_keeps_init.patch   tag-clear flag kept by a reset   reset_write
+#   hitway_tag_first_beat.patch       tag written with beat 0             install, both seeds
+#   hitway_drain_after_clear.patch    way record kept through a clear     clear_drain
+#   hitway_reset_keeps_init.patch     tag-clear flag kept by a reset      reset_write
+#   hitway_inv_ready_early.patch      l2_inv_ready from the held flag     inv_back_to_back
+#   hitway_reset_counts_credit.patch  credit pulse counted in a reset     reset_credit
+#   hitway_reset_takes_fill.patch     miss entry kept by a beat in reset  reset_fill
 HITWAY_BAD_DIR = $(PROJECT)/build/hitway_bad
 HITWAY_JOBS = -j $(or $(CI_CORES),4)
 comma := ,
@@ -175,6 +178,9 @@ hitway-bench-bad-input:
 	$(call hitway_faulty_copy,tag_first_beat,rtl/l1d_miss_queue.sv,hitway_tag_first_beat.patch)
 	$(call hitway_faulty_copy,drain_after_clear,rtl/l1d_store_buffer.sv,hitway_drain_after_clear.patch)
 	$(call hitway_faulty_copy,reset_keeps_init,rtl/l1d_tag.sv,hitway_reset_keeps_init.patch)
+	$(call hitway_faulty_copy,inv_ready_early,rtl/l1d_tag.sv,hitway_inv_ready_early.patch)
+	$(call hitway_faulty_copy,reset_counts_credit,rtl/l1d_miss_queue.sv,hitway_reset_counts_credit.patch)
+	$(call hitway_faulty_copy,reset_takes_fill,rtl/l1d_miss_queue.sv,hitway_reset_takes_fill.patch)
 	@$(call hitway_failed,$(HITWAY_BAD_DIR)/good); \
 	echo "hit-way bench on the project's RTL: $$failed runs failed"; \
 	test $$failed -eq 0
@@ -190,3 +196,12 @@ hitway-bench-bad-input:
 	@$(call hitway_failed,$(HITWAY_BAD_DIR)/reset_keeps_init/run); \
 	echo "hit-way bench with the tag-clear flag kept by a core reset: $$failed runs failed"; \
 	$(call hitway_must_fail,$(HITWAY_BAD_DIR)/reset_keeps_init,test=reset_write$(comma)seed=1)
+	@$(call hitway_failed,$(HITWAY_BAD_DIR)/inv_ready_early/run); \
+	echo "hit-way bench with l2_inv_ready from the held invalidate flag: $$failed runs failed"; \
+	$(call hitway_must_fail,$(HITWAY_BAD_DIR)/inv_ready_early,test=inv_back_to_back$(comma)seed=1)
+	@$(call hitway_failed,$(HITWAY_BAD_DIR)/reset_counts_credit/run); \
+	echo "hit-way bench with a credit counted in a core reset: $$failed runs failed"; \
+	$(call hitway_must_fail,$(HITWAY_BAD_DIR)/reset_counts_credit,test=reset_credit$(comma)seed=1)
+	@$(call hitway_failed,$(HITWAY_BAD_DIR)/reset_takes_fill/run); \
+	echo "hit-way bench with a miss entry kept by a fill beat in a core reset: $$failed runs failed"; \
+	$(call hitway_must_fail,$(HITWAY_BAD_DIR)/reset_takes_fill,test=reset_fill$(comma)seed=1)

@@ -105,12 +105,14 @@ reason = "asynchronous alarm level of the sensor, into the two-flop synchronizer
 # HIT-WAY BENCH
 # The cases of the hit-way data read, beside the locked testbench: loads around each fill beat on every bank
 # and way, store lookups and drains on the hit way's macro, loads right after a line is installed, store
-# lookups around each fill beat, held drains around an L2 invalidate or victim clear of their way, and core
-# resets right after a fill beat or a drain takes its bank.
+# lookups around each fill beat, held drains around an L2 invalidate or victim clear of their way, core
+# resets right after a fill beat or a drain takes its bank, two L2 invalidates back to back around a fill's
+# tag write, and one-cycle core resets with a credit or a fill beat on the pins.
 [[extra_bench]]
 top = "l1d_hitway_tb"
 files = ["tb/l1d_bench_pkg.sv", "tests/bench/l1d_hitway_tb.sv"]
 plusargs = ["+test=fill_collision +seed=1", "+test=fill_collision +seed=2", "+test=install +seed=1",
   "+test=install +seed=2", "+test=store_collision +seed=1", "+test=store_collision +seed=2", "+test=random +seed=1",
   "+test=random +seed=2", "+test=random +seed=3", "+test=random +seed=4", "+test=random +seed=5",
-  "+test=lookup_fill +seed=1", "+test=clear_drain +seed=1", "+test=reset_write +seed=1"]
+  "+test=lookup_fill +seed=1", "+test=clear_drain +seed=1", "+test=reset_write +seed=1",
+  "+test=inv_back_to_back +seed=1", "+test=reset_credit +seed=1", "+test=reset_fill +seed=1"]

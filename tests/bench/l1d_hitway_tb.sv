@@ -97,6 +97,9 @@ module l1d_hitway_tb;
   logic [1:0]   l2_inv_way    = '0;
   logic         l2_inv_ready;
 
+  logic         ahb_hsel   = 1'b0;
+  logic [31:0]  ahb_haddr  = '0;
+  logic [1:0]   ahb_htrans = 2'd0;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
@@ -166,9 +169,9 @@ module l1d_hitway_tb;
     .l2_inv_set      (l2_inv_set),
     .l2_inv_way      (l2_inv_way),
     .l2_inv_ready    (l2_inv_ready),
-    .ahb_hsel        (1'b0),
-    .ahb_haddr       (32'd0),
-    .ahb_htrans      (2'd0),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
     .ahb_hwrite      (1'b0),
     .ahb_hsize       (3'd2),
     .ahb_hburst      (3'd0),
@@ -477,6 +480,7 @@ module l1d_hitway_tb;
   int         credit_delay_min = 1;
   int         credit_delay_max = 6;
   int         credits_out = 0;
+  longint     credit_pulse_at = -1;            // last cycle with l2_req_credit driven high
   longint     ack_due[$];
   int         l2_reads  = 0;
   int         l2_writes = 0;
@@ -604,7 +608,8 @@ module l1d_hitway_tb;
     foreach (credit_due[i]) begin
       if (credit_due[i] <= cycle) begin
         credit_due.delete(i);
-        l2_req_credit = 1'b1;
+        l2_req_credit   = 1'b1;
+        credit_pulse_at = cycle;
         credits_out--;
         break;
       end
@@ -693,6 +698,7 @@ module l1d_hitway_tb;
 
   invalidate_t invalidate_queue[$];
   invalidate_t invalidates_done[$];
+  bit          inv_wait_ready = 1'b0;          // offer only in cycles with l2_inv_ready high
 
   // Loads accepted from n+2 on miss the line, and those of n and n+1 may still hit it
   function automatic void line_invalidated(int set, int way, longint at);
@@ -711,7 +717,7 @@ module l1d_hitway_tb;
     if (!l2_inv_ready && (invalidates_done.size() == 0 || invalidates_done[$].accepted < cycle - 2)) begin
       fail("l2_inv_ready low out of reset and not within two cycles of an invalidate");
     end
-    if (invalidate_queue.size() > 0 && invalidate_queue[0].target <= cycle) begin
+    if (invalidate_queue.size() > 0 && invalidate_queue[0].target <= cycle && (l2_inv_ready || !inv_wait_ready)) begin
       l2_inv_valid = 1'b1;
       l2_inv_set   = 6'(invalidate_queue[0].set);
       l2_inv_way   = 2'(invalidate_queue[0].way);
@@ -767,7 +773,8 @@ module l1d_hitway_tb;
     PROBE_OTHER,                               // other bank, must hit
     PROBE_STORED,                              // the stored word around its acceptance
     PROBE_CLEAR,                               // same bank as a held store whose way is cleared
-    PROBE_FIRST                                // offered from the first cycle after a core reset
+    PROBE_FIRST,                               // offered from the first cycle after a core reset
+    PROBE_CLEARED                              // line named by an L2 invalidate, around its acceptance
   } probe_t;
 
   typedef struct {
@@ -1142,6 +1149,14 @@ module l1d_hitway_tb;
   int     reset_rise   = 0;                    // cycle after the reset in which the ready outputs rose
   int     resets_done  = 0;
 
+  // Pins of the first reset cycle that a run sets in place of noise
+  int          reset_credit_pin  = -1;         // l2_req_credit, or -1 for noise
+  bit          reset_beat_on     = 1'b0;       // a beat of the read of reset_beat_line
+  logic [35:0] reset_beat_line;
+  bit          reset_beat_number;
+  longint      reset_beat_at     = -1;
+  longint      reset_beat_first  = -1;         // beat 0 of that read, if it went before the reset
+
   // Inputs that the block ignores while core_rst_n is sampled low carry noise there
   function automatic void drive_reset_noise();
     l2_req_credit = 1'(idle_random.next());
@@ -1153,6 +1168,45 @@ module l1d_hitway_tb;
     l2_inv_valid  = 1'(idle_random.next());
     l2_inv_set    = 6'(idle_random.next());
     l2_inv_way    = 2'(idle_random.next());
+  endfunction
+
+  function automatic void drive_reset_pins();
+    read_t read;
+    bit    found = 1'b0;
+
+    if (reset_credit_pin >= 0) begin
+      l2_req_credit    = 1'(reset_credit_pin);
+      reset_credit_pin = -1;
+    end
+    if (!reset_beat_on) begin
+      return;
+    end
+    reset_beat_on    = 1'b0;
+    reset_beat_first = -1;
+    if (second_beat && fill_now.line == reset_beat_line) begin
+      read             = fill_now;
+      found            = 1'b1;
+      reset_beat_first = fill_now.first_beat;
+    end
+    foreach (reads[i]) begin
+      if (reads[i].line == reset_beat_line) begin
+        read  = reads[i];
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("no read of line %h outstanding for a beat in the reset cycle", reset_beat_line));
+      return;
+    end
+    l2_fill_valid = 1'b1;
+    l2_fill_id    = read.id;
+    l2_fill_beat  = reset_beat_number;
+    l2_fill_data  = read.beat[reset_beat_number];
+    reset_beat_at = cycle;
+    if (verbose) begin
+      $display("TRACE %0d beat %0d of id %0d for line %h in the reset cycle", cycle, reset_beat_number, read.id,
+               read.line);
+    end
   endfunction
 
   function automatic void drive_quiet_l2();
@@ -1175,6 +1229,7 @@ module l1d_hitway_tb;
     st_req_valid = 1'b0;
     tlbf_valid   = 1'b0;
     drive_reset_noise();
+    drive_reset_pins();
     if (verbose) begin
       $display("TRACE %0d core reset for %0d cycles", cycle, reset_length);
     end
@@ -1386,6 +1441,37 @@ module l1d_hitway_tb;
       @(posedge core_clk);
     end
     wait_cycles(2);
+  endtask
+
+  // AHB-LITE READS
+  // A core-domain register is read by one NONSEQ transfer, driven after a falling edge of fabric_clk
+  localparam logic [31:0] CACHE_STATUS = 32'h14;
+
+  task automatic read_register(logic [31:0] offset, output logic [31:0] value);
+    int waits = 0;
+
+    @(negedge fabric_clk);
+    while (!ahb_hreadyout && waits < 16) begin
+      @(negedge fabric_clk);
+      waits++;
+    end
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = offset;
+    ahb_htrans = 2'b10;
+    @(negedge fabric_clk);
+    ahb_hsel   = 1'b0;
+    ahb_haddr  = '0;
+    ahb_htrans = 2'b00;
+    waits      = 0;
+    while (!ahb_hreadyout && waits < 16) begin
+      @(negedge fabric_clk);
+      waits++;
+    end
+    value = ahb_hrdata;
+    if (!ahb_hreadyout || ahb_hresp) begin
+      fail($sformatf("AHB-Lite read of offset %h: hreadyout %0d hresp %0d after %0d wait cycles", offset,
+                     ahb_hreadyout, ahb_hresp, waits));
+    end
   endtask
 
   // A line is loaded until it hits, with fills answered by the L2 on their own
@@ -2859,6 +2945,568 @@ module l1d_hitway_tb;
     end
   endtask
 
+  function automatic string outcome(logic hit);
+    if (hit) begin
+      return "hit";
+    end
+    return "replay";
+  endfunction
+
+  // BACK-TO-BACK L2 INVALIDATES AROUND A FILL'S TAG WRITE
+  // Invalidate A is accepted in cycle n and B is offered from n + 1, either held high or raised only in
+  // cycles with l2_inv_ready high, so that B is taken in the first cycle the block allows. Beat 1 of a held
+  // fill is placed from n - 2 to n + 3, so that its tag write meets A or B at the tag write port. A and B
+  // name resident lines of two sets, or one of them names the fill's own set and way. Loads to a named line
+  // from two cycles after its acceptance must miss, and the filled line must hit unless an invalidate named
+  // it. l2_inv_ready is low for at most two cycles after A, so B must be taken by n + 3.
+  int inv_sets[$] = '{32, 33, 34, 35, 36, 37, 38, 39};
+  int inv_pages[$];
+  int inv_cells [3][2][6];                     // A or B on the fill, B held or raised on ready, beat 1 less n
+  int inv_taken [6][4];                        // beat 1 less n, B's acceptance less A's
+  int inv_ways  [2][4];                        // ways of the resident lines named by A and B
+  int inv_off_target = 0;
+  int inv_episodes = 0;
+
+  // A resident line of the list in the given way of one of the sets, else in any way
+  function automatic bit pick_line(int sets[$], int page_list[$], int way, int skip_set, int start, output int set,
+                                   output int line_way, output int page);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < sets.size(); i++) begin
+        set = sets[(start + i) % sets.size()];
+        if (set == skip_set) begin
+          continue;
+        end
+        foreach (page_list[p]) begin
+          line_way = copy_way(line_at(page_list[p], set), cycle);
+          if (line_way >= 0 && (pass == 1 || line_way == way)
+              && line_view(line_at(page_list[p], set), cycle) == RESIDENT) begin
+            page = page_list[p];
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A probe accepted from cycle since that replayed as a line miss while the line was surely absent
+  function automatic bit shown_absent(int tags[$], longint since);
+    foreach (tags[i]) begin
+      if (results.exists(tags[i]) && results[tags[i]].accepted >= since && results[tags[i]].view == ABSENT
+          && !results[tags[i]].hit && results[tags[i]].cause == 1) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit shown_resident(int tags[$]);
+    foreach (tags[i]) begin
+      if (!results.exists(tags[i]) || results[tags[i]].view != RESIDENT || !results[tags[i]].hit) begin
+        return 1'b0;
+      end
+    end
+    return tags.size() > 0;
+  endfunction
+
+  // Kind 0 names two resident lines, kind 1 has A and kind 2 has B name the fill's set and way
+  task automatic inv_episode(int episode, int kind, bit held, int offset);
+    int          fill_page;
+    int          fill_set;
+    int          fill_way;
+    int          set [2];
+    int          way [2];
+    int          page[2];
+    int          probes[3][$];                 // lines of A and B, the filled line
+    int          earlier[2][$];
+    int          done = invalidates_done.size();
+    longint      n;
+    longint      beat;
+    longint      taken[2];
+    logic [35:0] fill_line;
+    bit          on_target;
+
+    wait_reads_done();
+    hold_fills = 1'b1;
+    start_fill(episode, fill_page, fill_set, fill_way);
+    hold_fills = 1'b0;
+    if (fill_way < 0) begin
+      return;
+    end
+    fill_line = line_at(fill_page, fill_set);
+    for (int i = 0; i < 2; i++) begin
+      if (kind == i + 1) begin
+        set[i]  = fill_set;
+        way[i]  = fill_way;
+        page[i] = fill_page;
+      end else if (!pick_line(inv_sets, inv_pages, i == 0 ? episode % 4 : (episode + 1 + episode / 4) % 4,
+                              i == 1 ? set[0] : -1, episode + 3 * i, set[i], way[i], page[i])) begin
+        fail($sformatf("inv_back_to_back episode %0d: no resident line for invalidate %s", episode,
+                       i == 0 ? "A" : "B"));
+        return;
+      end
+    end
+
+    n    = next_cycle() + 12;
+    beat = n + offset;
+    void'(schedule_fill(fill_line, beat - 1, episode));
+    inv_wait_ready = !held;
+    invalidate_queue.push_back('{set[0], way[0], n, -1});
+    invalidate_queue.push_back('{set[1], way[1], n + 1, -1});
+
+    // A's line on pipe 0 in banks 0 and 1, B's on pipe 1 in banks 2 and 3, so the pipes never share a bank
+    for (int i = 0; i < 2; i++) begin
+      if (kind != i + 1) begin
+        earlier[i].push_back(queue_load(i, address(page[i], set[i], 2 * i + 4 * (episode % 2)), 2'd3, 1'b0, n - 4,
+                                       PROBE_CLEARED, episode));
+      end
+    end
+    for (int t = 2; t <= 5; t++) begin
+      probes[0].push_back(queue_load(0, address(page[0], set[0], t % 2 + 4 * (t / 2 % 2)), 2'd3, 1'b0, n + t,
+                                     PROBE_CLEARED, episode));
+    end
+    for (int t = 7; t <= 8; t++) begin
+      probes[2].push_back(queue_load(0, address(fill_page, fill_set, t % 2 + 4 * (t / 2 % 2)), 2'd3, 1'b0, n + t,
+                                     PROBE_INSTALL, episode));
+    end
+
+    // B's probes start two cycles after its acceptance, since a line miss before then hides the set
+    while (invalidates_done.size() < done + 2) begin
+      @(posedge core_clk);
+    end
+    taken[1] = invalidates_done[done + 1].accepted;
+    for (int t = 2; t <= 4; t++) begin
+      probes[1].push_back(queue_load(1, address(page[1], set[1], 2 + t % 2 + 4 * (t / 2 % 2)), 2'd3, 1'b0,
+                                     taken[1] + t, PROBE_CLEARED, episode));
+    end
+    wait_loads_done();
+    wait_reads_done();
+    inv_wait_ready = 1'b0;
+    probe_log.delete();
+    inv_episodes++;
+
+    taken[0] = invalidates_done[done].accepted;
+    if (taken[1] - taken[0] > 3) begin
+      fail($sformatf("inv_back_to_back episode %0d: B accepted %0d cycles after A, offered from the next cycle (interface: l2_inv_ready low for at most two cycles after an invalidate)",
+                     episode, taken[1] - taken[0]));
+    end
+    on_target = taken[0] == n && episode_fill.exists(episode) && episode_fill[episode].last_beat == beat;
+    for (int i = 0; i < 2; i++) begin
+      if (kind != i + 1) begin
+        on_target &= shown_resident(earlier[i]) && shown_absent(probes[i], taken[i] + 2);
+      end
+    end
+    if (kind == 0) begin
+      on_target &= shown_resident(probes[2]);
+    end else begin
+      int named[$] = probes[kind - 1];
+
+      foreach (probes[2][i]) begin
+        named.push_back(probes[2][i]);
+      end
+      on_target &= shown_absent(named, taken[kind - 1] > beat ? taken[kind - 1] + 2 : beat + 2);
+    end
+    if (verbose) begin
+      $display("TRACE inv_back_to_back episode %0d kind %0d held %0d A %0d/%0d in %0d, B %0d/%0d in %0d, fill %0d/%0d beat 1 in %0d, on target %0d",
+               episode, kind, held, set[0], way[0], taken[0], set[1], way[1], taken[1], fill_set, fill_way,
+               episode_fill.exists(episode) ? episode_fill[episode].last_beat : -1, on_target);
+    end
+    if (!on_target) begin
+      inv_off_target++;
+    end else begin
+      inv_cells[kind][held][offset + 2]++;
+      if (taken[1] - taken[0] <= 3) begin
+        inv_taken[offset + 2][taken[1] - taken[0]]++;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (kind != i + 1) begin
+          inv_ways[i][way[i]]++;
+        end
+      end
+    end
+
+    // The filled line whole, or its refill after the invalidate
+    if (kind != 0) begin
+      load_until_hit(address(fill_page, fill_set, 0));
+    end
+    read_line(fill_page, fill_set, episode);
+    wait_loads_done();
+    probe_log.delete();
+  endtask
+
+  task automatic run_inv_back_to_back();
+    int    list[$];
+    int    episode = 0;
+    string kind_names[3]  = '{"resident_lines", "A_on_fill", "B_on_fill"};
+    string offer_names[2] = '{"on_ready", "held"};
+
+    for (int i = 0; i < 4; i++) begin
+      inv_pages.push_back(new_page());
+    end
+    for (int i = 0; i < 6; i++) begin
+      fill_pages.push_back(new_page());
+    end
+    fill_sets = '{48, 49, 50, 51, 52, 53, 54, 55};
+    for (int i = 0; i < maps.size(); i++) begin
+      list.push_back(i);
+    end
+    map_pages(list);
+    foreach (inv_sets[s]) begin
+      install_set(inv_pages, inv_sets[s]);
+    end
+    check_ways(inv_pages, inv_sets);
+    fill_delay_min = 2;
+    fill_delay_max = 8;
+
+    for (int round = 0; round < 2; round++) begin
+      for (int e = 0; e < 36; e++) begin
+        int kind   = e % 3;
+        bit held   = e / 3 % 2;
+        int offset = e / 6 - 2;
+
+        if (round == 0 || inv_cells[kind][held][offset + 2] == 0) begin
+          inv_episode(episode++, kind, held, offset);
+        end
+      end
+    end
+    read_back(inv_pages, inv_sets);
+
+    $display("CASE inv_back_to_back episodes=%0d off_target=%0d", inv_episodes, inv_off_target);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int held = 0; held < 2; held++) begin
+        $display("CASE inv_back_to_back %s B_%s beat1_less_n=-2..3 episodes=%0d/%0d/%0d/%0d/%0d/%0d", kind_names[kind],
+                 offer_names[held], inv_cells[kind][held][0], inv_cells[kind][held][1], inv_cells[kind][held][2],
+                 inv_cells[kind][held][3], inv_cells[kind][held][4], inv_cells[kind][held][5]);
+        for (int o = 0; o < 6; o++) begin
+          if (inv_cells[kind][held][o] == 0) begin
+            fail($sformatf("inv_back_to_back case: %s with B %s and beat 1 at n%s%0d not reached", kind_names[kind],
+                           offer_names[held], o < 2 ? "-" : "+", o < 2 ? 2 - o : o - 2));
+          end
+        end
+      end
+    end
+    for (int o = 0; o < 6; o++) begin
+      $display("CASE inv_back_to_back beat1_less_n=%0d B_taken_after_A=1/2/3 episodes=%0d/%0d/%0d", o - 2,
+               inv_taken[o][1], inv_taken[o][2], inv_taken[o][3]);
+    end
+    $display("CASE inv_back_to_back ways A=%0d/%0d/%0d/%0d B=%0d/%0d/%0d/%0d", inv_ways[0][0], inv_ways[0][1],
+             inv_ways[0][2], inv_ways[0][3], inv_ways[1][0], inv_ways[1][1], inv_ways[1][2], inv_ways[1][3]);
+    for (int w = 0; w < 4; w++) begin
+      if (inv_ways[0][w] == 0 || inv_ways[1][w] == 0) begin
+        fail($sformatf("inv_back_to_back case: way %0d never named by A and by B", w));
+      end
+    end
+  endtask
+
+  // CORE RESET WITH A CREDIT ON THE PINS
+  // core_rst_n is low for exactly one edge. In half the episodes l2_req_credit is high in that cycle, which
+  // the block must ignore, and in the others a held credit returns in the cycle before, which the reset then
+  // overrides. Before the reset the block has spent 4, 2 or 1 credits on stores. After the tag clear the L2
+  // returns no credit and six misses wait to be sent: exactly four reads must leave, and a fifth request
+  // fails as one without a credit. CACHE_STATUS must show 4 credits before the misses and none after. A
+  // pulse in the cycle after the reset would return a credit that was never spent, which the interface
+  // makes a protocol error, so no episode drives one.
+  int cred_sets[$] = '{10, 11, 12, 13, 14, 15};
+  int cred_pages[$];
+  int cred_cells[2][3];                        // credit in the reset cycle or the one before, 4, 2 or 1 spent
+  int cred_sent[$];                            // requests after each reset with no credit returned
+
+  task automatic reset_credit_episode(int episode);
+    int          kind  = episode % 2;
+    int          spent_index = episode / 2 % 3;
+    int          spent = 4 >> spent_index;
+    int          sent;
+    int          list[$];
+    bit          on_target;
+    logic [31:0] status;
+    logic [47:0] va[$];
+    result_t     result;
+
+    fence();
+    hold_credits = 1'b1;
+    for (int i = 0; i < spent; i++) begin
+      void'(queue_dummy_store(next_cycle()));
+    end
+    while (credits_out < spent) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(4);
+
+    reset_length = 1;
+    reset_at     = next_cycle() + 4;
+    if (kind == 0) begin
+      reset_credit_pin = 1;
+    end else begin
+      reset_credit_pin = 0;
+      credit_due[0]    = reset_at - 1;
+    end
+    while (reset_at != NEVER || resetting) begin
+      @(posedge core_clk);
+    end
+    on_target = kind == 0 || credit_pulse_at == reset_start - 1;
+
+    // From here on no credit comes back
+    read_register(CACHE_STATUS, status);
+    if (status[2:0] != 3'(CREDITS) || status[11:8] != 4'd0) begin
+      fail($sformatf("reset_credit episode %0d: CACHE_STATUS %h after the reset, %0d credits and %0d miss-queue entries",
+                     episode, status, status[2:0], status[11:8]));
+    end
+    for (int i = 0; i < maps.size(); i++) begin
+      list.push_back(i);
+    end
+    map_pages(list);
+
+    sent = l2_reads + l2_writes;
+    for (int i = 0; i < cred_sets.size(); i++) begin
+      va.push_back(address(cred_pages[(episode + i) % cred_pages.size()], cred_sets[i], i));
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        int tag = queue_load(0, va[i], 2'd3, 1'b0, next_cycle());
+
+        wait_load(tag, result);
+        if (!result.hit && result.cause == 1) begin
+          break;
+        end
+      end
+      if (result.hit || result.cause != 1) begin
+        fail($sformatf("reset_credit episode %0d: load of %h after the reset got %s cause %0d, not a line miss",
+                       episode, va[i], outcome(result.hit), result.cause));
+      end
+    end
+    wait_cycles(64);
+    sent = l2_reads + l2_writes - sent;
+    cred_sent.push_back(sent);
+    if (sent != CREDITS) begin
+      fail($sformatf("reset_credit episode %0d: %0d requests with no credit returned after the reset, not %0d",
+                     episode, sent, CREDITS));
+    end
+    read_register(CACHE_STATUS, status);
+    if (status[2:0] != 3'd0 || status[11:8] != 4'(cred_sets.size() - CREDITS)) begin
+      fail($sformatf("reset_credit episode %0d: CACHE_STATUS %h after %0d requests, %0d credits and %0d miss-queue entries",
+                     episode, status, sent, status[2:0], status[11:8]));
+    end
+
+    hold_credits = 1'b0;
+    release_credits(CREDITS);
+    wait_reads_done();
+    foreach (va[i]) begin
+      load_until_hit(va[i]);
+    end
+    if (on_target) begin
+      cred_cells[kind][spent_index]++;
+    end
+    if (verbose) begin
+      $display("TRACE reset_credit episode %0d kind %0d spent %0d sent %0d on target %0d", episode, kind, spent, sent,
+               on_target);
+    end
+  endtask
+
+  task automatic run_reset_credit();
+    int    list[$];
+    string sent;
+    string names[2] = '{"in_reset", "before_reset"};
+    string cycles[2] = '{"in the reset cycle", "in the cycle before"};
+
+    for (int i = 0; i < 2; i++) begin
+      cred_pages.push_back(new_page());
+    end
+    dummy_page = new_page();
+    for (int i = 0; i < maps.size(); i++) begin
+      list.push_back(i);
+    end
+    map_pages(list);
+    fill_delay_min = 2;
+    fill_delay_max = 8;
+
+    for (int e = 0; e < 6; e++) begin
+      reset_credit_episode(e);
+    end
+    fence();
+
+    foreach (cred_sent[i]) begin
+      sent = i == 0 ? $sformatf("%0d", cred_sent[i]) : $sformatf("%s/%0d", sent, cred_sent[i]);
+    end
+    $display("CASE reset_credit resets=%0d requests_without_credit=%s", resets_done, sent);
+    for (int kind = 0; kind < 2; kind++) begin
+      $display("CASE reset_credit credit_%s spent=4/2/1 episodes=%0d/%0d/%0d", names[kind], cred_cells[kind][0],
+               cred_cells[kind][1], cred_cells[kind][2]);
+      for (int s = 0; s < 3; s++) begin
+        if (cred_cells[kind][s] == 0) begin
+          fail($sformatf("reset_credit case: credit %s with %0d spent not reached", cycles[kind], 4 >> s));
+        end
+      end
+    end
+  endtask
+
+  // CORE RESET WITH A FILL BEAT ON THE PINS
+  // A set holds four lines, and a miss for a fifth waits for its fill. core_rst_n is then low for exactly one
+  // edge with l2_fill_valid high for that read's id: beat 0, beat 1 alone, or beat 1 after beat 0 went in the
+  // cycle before. The pages are mapped again in their first order, so that a stale tag or miss entry would
+  // name the same line. After the tag clear CACHE_STATUS must show an empty miss queue, and every line of the
+  // set must replay as a line miss, be read from the L2 again and read back whole. The first four misses
+  // take one way each, so the dropped beat's way gets a new fill.
+  int rf_sets[$] = '{0, 33, 63};
+  int rf_pages[$];
+  int rf_cells[3][3];                          // beat 0, beat 1 alone, beat 1 after beat 0; set
+  int rf_refetched = 0;                        // lines read again after a reset and read back
+  int rf_way_refilled = 0;                     // dropped beat's way filled again and read back
+
+  task automatic reset_fill_episode(int episode);
+    int          kind = episode % 3;
+    int          set_index = (episode + episode / 3) % rf_sets.size();
+    int          set = rf_sets[set_index];
+    int          miss_page = rf_pages[episode % rf_pages.size()];
+    int          old_pages[$];
+    int          order[$];
+    int          tags[$];
+    int          list[$];
+    int          way = -1;
+    bit          ways_taken[4] = '{default: 1'b0};
+    bit          on_target;
+    logic [35:0] line = line_at(miss_page, set);
+    logic [31:0] status;
+    longint      asked[$];
+    result_t     result;
+
+    foreach (rf_pages[i]) begin
+      if (rf_pages[i] != miss_page) begin
+        old_pages.push_back(rf_pages[i]);
+      end
+    end
+    fence();
+    wait_reads_done();
+    install_set(old_pages, set);
+    check_ways(old_pages, '{set});
+
+    // The fifth line's read is held
+    hold_fills = 1'b1;
+    tags.push_back(queue_load(0, address(miss_page, set, 0), 2'd3, 1'b0, next_cycle()));
+    wait_load(tags[0], result);
+    for (int c = 0; c < 32 && way < 0; c++) begin
+      @(posedge core_clk);
+      way = read_way(line);
+    end
+    hold_fills = 1'b0;
+    if (way < 0) begin
+      fail($sformatf("reset_fill episode %0d: no L2 read for line %h", episode, line));
+      return;
+    end
+
+    reset_length = 1;
+    reset_at     = next_cycle() + 6;
+    if (kind == 2) begin
+      void'(schedule_fill(line, reset_at - 1, episode));
+    end
+    reset_beat_on     = 1'b1;
+    reset_beat_line   = line;
+    reset_beat_number = kind != 0;
+    while (reset_at != NEVER || resetting) begin
+      @(posedge core_clk);
+    end
+    on_target = reset_beat_at == reset_start && (kind != 2 || reset_beat_first == reset_start - 1);
+
+    read_register(CACHE_STATUS, status);
+    if (status[11:8] != 4'd0 || status[2:0] != 3'(CREDITS)) begin
+      fail($sformatf("reset_fill episode %0d: CACHE_STATUS %h after the reset, %0d miss-queue entries and %0d credits",
+                     episode, status, status[11:8], status[2:0]));
+    end
+    for (int i = 0; i < maps.size(); i++) begin
+      list.push_back(i);
+    end
+    map_pages(list);
+
+    // The fifth line and three others back to back, then the last one
+    order.push_back(miss_page);
+    for (int i = 0; i < 4; i++) begin
+      order.push_back(old_pages[(i + episode) % 4]);
+    end
+    tags.delete();
+    for (int i = 0; i < 4; i++) begin
+      tags.push_back(queue_load(0, address(order[i], set, i), 2'd3, 1'b0, next_cycle() + i));
+    end
+    for (int i = 0; i < 5; i++) begin
+      logic [35:0] other = line_at(order[i], set);
+
+      if (i == 4) begin
+        wait_reads_done();
+        tags.push_back(queue_load(0, address(order[i], set, i), 2'd3, 1'b0, next_cycle()));
+      end
+      wait_load(tags[i], result);
+      asked.push_back(result.accepted);
+      if (result.hit || result.cause != 1) begin
+        fail($sformatf("reset_fill episode %0d: first load of line %h after the reset got %s cause %0d, not a line miss",
+                       episode, other, outcome(result.hit), result.cause));
+      end
+      for (int c = 0; c < 64 && !read_since(other, asked[i]); c++) begin
+        @(posedge core_clk);
+      end
+      if (!read_since(other, asked[i])) begin
+        fail($sformatf("reset_fill episode %0d: no new L2 read of line %h after its line miss", episode, other));
+      end else if (i < 4) begin
+        ways_taken[read_seen_way[other]] = 1'b1;
+      end
+      if (i == 3 && !(ways_taken[0] && ways_taken[1] && ways_taken[2] && ways_taken[3])) begin
+        fail($sformatf("reset_fill episode %0d: four misses to set %0d after the reset did not take one way each",
+                       episode, set));
+      end
+    end
+    wait_reads_done();
+    foreach (order[i]) begin
+      logic [35:0] other = line_at(order[i], set);
+
+      if (line_view(other, cycle) != RESIDENT) begin
+        continue;
+      end
+      read_line(order[i], set, episode);
+      wait_loads_done();
+      rf_refetched++;
+      if (read_since(other, asked[0]) && read_seen_way[other] == way) begin
+        rf_way_refilled++;
+      end
+    end
+    if (on_target) begin
+      rf_cells[kind][set_index]++;
+    end
+    if (verbose) begin
+      $display("TRACE reset_fill episode %0d kind %0d set %0d way %0d beat in %0d reset in %0d on target %0d", episode,
+               kind, set, way, reset_beat_at, reset_start, on_target);
+    end
+  endtask
+
+  task automatic run_reset_fill();
+    int    list[$];
+    string names[3] = '{"beat0", "beat1_alone", "beat1_after_beat0"};
+
+    for (int i = 0; i < 5; i++) begin
+      rf_pages.push_back(new_page());
+    end
+    for (int i = 0; i < maps.size(); i++) begin
+      list.push_back(i);
+    end
+    map_pages(list);
+    fill_delay_min = 2;
+    fill_delay_max = 8;
+
+    for (int e = 0; e < 6; e++) begin
+      reset_fill_episode(e);
+    end
+    fence();
+
+    $display("CASE reset_fill resets=%0d refetched=%0d dropped_way_refilled=%0d", resets_done, rf_refetched,
+             rf_way_refilled);
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("CASE reset_fill %s sets=%0d/%0d/%0d episodes=%0d/%0d/%0d", names[kind], rf_sets[0], rf_sets[1],
+               rf_sets[2], rf_cells[kind][0], rf_cells[kind][1], rf_cells[kind][2]);
+      if (rf_cells[kind][0] + rf_cells[kind][1] + rf_cells[kind][2] != 2) begin
+        fail($sformatf("reset_fill case: %0d of 2 episodes with %s on target", rf_cells[kind][0] + rf_cells[kind][1]
+                       + rf_cells[kind][2], names[kind]));
+      end
+    end
+    if (rf_way_refilled != resets_done) begin
+      fail($sformatf("reset_fill case: the dropped beat's way was filled again and read back after %0d of %0d resets",
+                     rf_way_refilled, resets_done));
+    end
+  endtask
+
   // RANDOM MIX
   int random_pages[$];
   int random_sets[$] = '{16, 17, 18, 19, 20, 21, 22, 23};
@@ -2989,6 +3637,21 @@ module l1d_hitway_tb;
     foreach (reset_kinds[i]) begin
       reset_kinds[i] = 0;
     end
+    foreach (inv_cells[i, j, k]) begin
+      inv_cells[i][j][k] = 0;
+    end
+    foreach (inv_taken[i, j]) begin
+      inv_taken[i][j] = 0;
+    end
+    foreach (inv_ways[i, j]) begin
+      inv_ways[i][j] = 0;
+    end
+    foreach (cred_cells[i, j]) begin
+      cred_cells[i][j] = 0;
+    end
+    foreach (rf_cells[i, j]) begin
+      rf_cells[i][j] = 0;
+    end
   endfunction
 
   // MAIN
@@ -3027,6 +3690,18 @@ module l1d_hitway_tb;
       "reset_write": begin
         watchdog = cycle + 40000;
         run_reset_write();
+      end
+      "inv_back_to_back": begin
+        watchdog = cycle + 40000;
+        run_inv_back_to_back();
+      end
+      "reset_credit": begin
+        watchdog = cycle + 20000;
+        run_reset_credit();
+      end
+      "reset_fill": begin
+        watchdog = cycle + 20000;
+        run_reset_fill();
       end
       "random": begin
         watchdog = cycle + 40000;
