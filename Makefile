@@ -289,7 +289,7 @@ layouts:
 	@$(MAKE) --no-print-directory LEVEL=toliara_l1d gds > $(PROJECT)/build/layout_toliara_l1d.log 2>&1 & standard=$$!; \
 	$(MAKE) --no-print-directory LEVEL=toliara_l1d_rf gds > $(PROJECT)/build/layout_toliara_l1d_rf.log 2>&1; \
 	derivative=$$?; wait $$standard; standard=$$?; \
-	tail -3 $(PROJECT)/build/layout_toliara_l1d.log $(PROJECT)/build/layout_toliara_l1d_rf.log; \
+	tail -n 3 $(PROJECT)/build/layout_toliara_l1d.log $(PROJECT)/build/layout_toliara_l1d_rf.log; \
 	test $$standard -eq 0 -a $$derivative -eq 0
 
 signoff-grades:

@@ -13,8 +13,10 @@ D10 to D12, and D13 to D15. The plan of release 1.4 (the hit-way
 data read) had a review of its own, from the requirements and that plan alone,
 which gave P1 and P2, and so did the plan of the derivative toliara_l1d_rf,
 which gave Q1 to Q5. The spare-cell plan had a review of its own, from the
-requirements and that plan alone, which gave S1 to S5. Every fix
-below is part of the Toliara-L1D specification.
+requirements and that plan alone, which gave S1 to S5. The plan of the
+1.1 GHz grade was reviewed from the requirements, the plan, the specification
+and the port interface, which gave G1 to G5. Every fix below is part of the
+Toliara-L1D specification.
 
 The column "Covered by" names the case of the testbench's review run (review
 O1 is its case O1), other testbench runs, the model run that gives a
@@ -563,3 +565,64 @@ result. A check marked planned has not been run.
        plan says that a fix beside a macro or the sensor may take the group
        on its own side. The worst straight-line reach is 25.3 um (runs N and P).
      - make spare-cells (straight line only)
+   * - G1
+     - The plan registered every L2 input, the invalidate among them. With
+       l2_inv_ready from internal state, invalidate A accepted in n is seen
+       in n+1 while ready is still high, B is accepted in n+1, and if a
+       fill's tag write holds the tag port in n+2, B is overwritten in the
+       boundary register and lost. With a skid entry instead, a load
+       accepted in n+2 keeps its hit against the interface's rule.
+     - serious
+     - The invalidate gets no new stage, and the next state of
+       l2_inv_ready stays taken from the pin handshake. The layout closed
+       at 0.909 ns met the invalidate's input paths (+27.9 ps in run AA), so
+       no L2 input was registered.
+     - locked testbench (invalidates in random traffic); hit-way bench run
+       inv_back_to_back, which fails on hitway_inv_ready_early.patch
+       (make hitway-bench-bad-input)
+   * - G2
+     - A new boundary credit or fill-valid flop captures a pulse on the pins
+       during a one-cycle core reset. After the reset the counter, just set
+       to 4, counts it and reaches 5 against the L2's 4 buffers, and a
+       captured fill beat reaches a miss entry that the reset cleared.
+     - serious
+     - Every new boundary valid flop is cleared at each edge at which
+       core_rst_n is low. No such flop was added, because the credit and
+       fill paths closed by placement and sizing (+28.6 and +12.1 ps in run
+       AA), and the present logic ignores both pulses in reset.
+     - hit-way bench runs reset_credit and reset_fill, which fail on
+       hitway_reset_counts_credit.patch and hitway_reset_takes_fill.patch
+   * - G3
+     - The closure baseline was release 1.3's layout. Release 1.4's
+       netlist left 9.34% SLVT at +52.9 ps at 1.000 ns, about -38 ps at
+       0.909 ns, and leakage rose about 5.5 uW a point of SLVT, so the SLVT
+       ceiling and the 55 uW leakage goal cannot both be spent.
+     - serious
+     - Release 1.5's layout timed at 0.909 ns is the baseline (run AB).
+       Fixes go RTL and placement first, sizing next and SLVT last, and the
+       Vt recovery runs as before.
+     - SLVT share and leakage of each run in the closure record of the
+       1.1 GHz grade; make slvt-share and make leakage on the release
+       layout
+   * - G4
+     - A raw capture of the fill id moves a beat's bank slot from m+1 to m+2
+       after it is on the pins, which changes which loads around a fill hit
+       and replay at the ports.
+     - moderate
+     - The slot is kept. The fill register is unchanged, because the fill
+       id's path closed at 0.909 ns (+21.7 ps in run AA), so the ports
+       behave exactly as in release 1.5 at every grade.
+     - locked testbench at the three periods and on the derivative;
+       hit-way bench runs fill_collision and lookup_fill against the
+       interface's windows
+   * - G5
+     - One second beat register and one drain word register drive the
+       write data of all four clusters, up to about 200 um apart, and the
+       write path read -51.3 ps at 0.909 ns on release 1.4's layout.
+     - moderate
+     - Copies per cluster were the prepared fix. The layout closed at
+       0.909 ns met the enables into the data macros at +23.7 ps and the
+       write data at +131.9 ps, so no register was copied and the pipeline
+       model's proof stands unchanged.
+     - write paths at SS in the closure record (runs AB and AA);
+       make path_report on the release layout

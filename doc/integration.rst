@@ -47,10 +47,12 @@ beside their pins, and all inputs go straight into flops.
 Clocks
 ======
 
-- core_clk clocks the load, store, TLB fill and L2 interfaces at 900 MHz, or
-  at 1.0 GHz for the faster speed grade. Both grades use the same layout and
-  views; only the SDC differs (``toliara_l1d.sdc`` and
-  ``toliara_l1d_1ghz.sdc``).
+- core_clk clocks the load, store, TLB fill and L2 interfaces at 900 MHz,
+  1.0 GHz or 1.1 GHz, by speed grade. The three grades are bins of one die,
+  so they use the same layout and views, and only the SDC differs
+  (``toliara_l1d.sdc``, ``toliara_l1d_1ghz.sdc`` and
+  ``toliara_l1d_1100mhz.sdc``). The ports behave the same at every grade,
+  and release 1.6 changes nothing at them.
 - fabric_clk at 450 MHz clocks the AHB-Lite slave and ts_alarm. The block
   treats it as asynchronous to core_clk. If the chip makes it by dividing
   core_clk, the divided clock itself, or its phase, must reach the fabric_clk

@@ -3,19 +3,19 @@ toliara_l1d,bench_cycles,5119
 toliara_l1d,bench_load_gbps,14.4
 toliara_l1d,bench_workload_end_ns,5683.9
 toliara_l1d,bench_workload_start_ns,1239.9
-toliara_l1d,cell_area_um2,7503.33
+toliara_l1d,cell_area_um2,7474.42
 toliara_l1d,core_area_um2,28741.8
 toliara_l1d,die_area_um2,29524.5
-toliara_l1d,excepted_endpoints,15695
+toliara_l1d,excepted_endpoints,15703
 toliara_l1d,exceptions,22
-toliara_l1d,hold_slack_ns,0.008028
+toliara_l1d,hold_slack_ns,0.007458
 toliara_l1d,max_delays_ns,16.555
 toliara_l1d,period_ns,1.111
-toliara_l1d,power_mw,56.3273
-toliara_l1d,setup_slack_ns,0.134389
-toliara_l1d,synth_cells,39781
+toliara_l1d,power_mw,56.2246
+toliara_l1d,setup_slack_ns,0.214059
+toliara_l1d,synth_cells,39945
 toliara_l1d,timed_endpoints,41852
-toliara_l1d,wire_length_um,679657
+toliara_l1d,wire_length_um,683437
 toliara_l1d-eco,bench_cycles,5119
 toliara_l1d-eco,bench_load_gbps,14.4
 toliara_l1d-eco,bench_workload_end_ns,5683.9
@@ -33,23 +33,40 @@ toliara_l1d-eco,setup_slack_ns,0.171515
 toliara_l1d-eco,synth_cells,38515
 toliara_l1d-eco,timed_endpoints,40315
 toliara_l1d-eco,wire_length_um,673831
+toliara_l1d_1100mhz,bench_cycles,5119
+toliara_l1d_1100mhz,bench_load_gbps,17.6
+toliara_l1d_1100mhz,bench_workload_end_ns,4650.4
+toliara_l1d_1100mhz,bench_workload_start_ns,1014.4
+toliara_l1d_1100mhz,cell_area_um2,7474.42
+toliara_l1d_1100mhz,core_area_um2,28741.8
+toliara_l1d_1100mhz,die_area_um2,29524.5
+toliara_l1d_1100mhz,excepted_endpoints,15703
+toliara_l1d_1100mhz,exceptions,22
+toliara_l1d_1100mhz,hold_slack_ns,0.007458
+toliara_l1d_1100mhz,max_delays_ns,16.353
+toliara_l1d_1100mhz,period_ns,0.909
+toliara_l1d_1100mhz,power_mw,61.3819
+toliara_l1d_1100mhz,setup_slack_ns,0.012059
+toliara_l1d_1100mhz,synth_cells,39945
+toliara_l1d_1100mhz,timed_endpoints,41852
+toliara_l1d_1100mhz,wire_length_um,683437
 toliara_l1d_1ghz,bench_cycles,5119
 toliara_l1d_1ghz,bench_load_gbps,16
 toliara_l1d_1ghz,bench_workload_end_ns,5116
 toliara_l1d_1ghz,bench_workload_start_ns,1116
-toliara_l1d_1ghz,cell_area_um2,7503.33
+toliara_l1d_1ghz,cell_area_um2,7474.42
 toliara_l1d_1ghz,core_area_um2,28741.8
 toliara_l1d_1ghz,die_area_um2,29524.5
-toliara_l1d_1ghz,excepted_endpoints,15695
+toliara_l1d_1ghz,excepted_endpoints,15703
 toliara_l1d_1ghz,exceptions,22
-toliara_l1d_1ghz,hold_slack_ns,0.008028
+toliara_l1d_1ghz,hold_slack_ns,0.007458
 toliara_l1d_1ghz,max_delays_ns,16.444
 toliara_l1d_1ghz,period_ns,1
-toliara_l1d_1ghz,power_mw,58.9177
-toliara_l1d_1ghz,setup_slack_ns,0.023389
-toliara_l1d_1ghz,synth_cells,39781
+toliara_l1d_1ghz,power_mw,58.8018
+toliara_l1d_1ghz,setup_slack_ns,0.103059
+toliara_l1d_1ghz,synth_cells,39945
 toliara_l1d_1ghz,timed_endpoints,41852
-toliara_l1d_1ghz,wire_length_um,679657
+toliara_l1d_1ghz,wire_length_um,683437
 toliara_l1d_1ghz-eco,bench_cycles,5119
 toliara_l1d_1ghz-eco,bench_load_gbps,16
 toliara_l1d_1ghz-eco,bench_workload_end_ns,5116
