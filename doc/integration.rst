@@ -115,39 +115,40 @@ measured from ideal sources at the M9 feed points down to the cell pins. The
 drop in the core's mesh and above adds to it and must fit in the rest of the
 chip's budget.
 
-Sign-off figures of releases 1.4 and 1.5
-========================================
+Sign-off figures of release 1.6
+===============================
 
-The release run of 1.4 (run V) signed off commit 95ff2db under the release
-bars at both grades, on one layout. Release 1.5 (commit 6a588c1, runs Y and
-Z) rebuilt that layout byte for byte and signed it off again with the same
-figures. Figures that pass through a memory rest on
-its typical-only view, and power and IR on the memories' estimated power and
-the assumed bump lattice, so they are estimates.
+The release run of 1.6 (run AD) signed off commit 472a805 under the release
+bars at the three grades, on one layout closed at 0.909 ns. The RTL and the
+ports are release 1.5's, so the notes above and the port interface hold
+unchanged. Figures that pass through a memory rest on its typical-only view,
+and power and IR on the memories' estimated power and the assumed bump
+lattice, so they are estimates.
 
-=========================================  =================  =================
-Figure                                     900 MHz            1.0 GHz
-=========================================  =================  =================
-setup slack, functional, SS / TT / FF      +134.4 / +234.5 /  +23.4 / +123.5 /
-                                           +288.8 ps          +177.8 ps
-hold slack, functional, FF                 +13.8 ps           +13.8 ps
-setup slack, shift, SS                     +904.6 ps          +904.6 ps
-hold slack, shift, FF                      +8.0 ps            +8.0 ps
-port skew                                  37.8 ps            37.8 ps
-power at the workload                      56.33 mW,          58.92 mW,
-                                           memories 47.5 mW   memories 49.2 mW
-static IR, VDD / VSS                       1.26% / 1.27%      1.36% / 1.37%
-placed cells                               54,863, of them    same layout
-                                           819 spares and
-                                           ties, none in use
-DRC, LVS                                   pass, pass         same layout
-=========================================  =================  =================
+====================================  ===========  ===========  ===========
+Figure                                1.1 GHz      1.0 GHz      900 MHz
+====================================  ===========  ===========  ===========
+setup slack, functional, SS           +12.1 ps     +103.1 ps    +214.1 ps
+setup slack, functional, TT           +84.1 ps     +175.1 ps    +286.1 ps
+setup slack, functional, FF           +120.6 ps    +211.6 ps    +322.6 ps
+hold slack, functional, FF            +13.9 ps     +13.9 ps     +13.9 ps
+setup slack, shift, SS                +908.0 ps    +908.0 ps    +908.0 ps
+hold slack, shift, FF                 +7.5 ps      +7.5 ps      +7.5 ps
+port skew, core_clk                   20.2 ps      20.2 ps      20.2 ps
+power at the workload                 61.38 mW     58.80 mW     56.22 mW
+of which memories                     50.8 mW      49.2 mW      47.5 mW
+static IR, VDD                        1.38%        1.28%        1.20%
+static IR, VSS                        1.57%        1.46%        1.35%
+====================================  ===========  ===========  ===========
 
-Release 1.3 (run R) drew 71.35 and 75.60 mW at the two grades. The data
-macros now clock only the hit way, which takes 14.8 mW off at 900 MHz and
-16.4 mW at 1.0 GHz (runs/hit_way_read.rst). The power goals of release 1.4,
-60.6 and 64.3 mW, are goals of the two sign-off configurations, and both
-passed. The grid was sized for 80 mW and keeps its margin.
+The layout places 54,754 cells, of them 819 spares and ties, none in use, and
+passes DRC and LVS. Its worst setup path at every grade is the fill
+register's clock-gate enable from ``l2_fill_valid`` (specification, section
+Speed grade 1.1 GHz), so the L2's driver of that pin should keep its 610 ps
+share. Release 1.5's layout (runs V and Z) drew 56.33 and 58.92 mW at 900 MHz
+and 1.0 GHz. The power goals, 68.0, 64.3 and 60.6 mW, are goals of the three
+sign-off configurations, and all passed. The grid was sized for 80 mW and
+keeps its margin at 1.1 GHz.
 
 Thermal sensor
 ==============
@@ -159,20 +160,19 @@ sheet gives the alarm as an asynchronous level, so the view gives it no arc
 from any clock. Its path to the two-flop synchronizer is bounded to one
 fabric_clk period in the functional constraints (one shift period in shift
 mode), with hold cut, and the synchronizer is listed as a crossing. Inside the
-block the outputs meet the following in release 1.4, from make sensor_report
-on the database of the release run (run V) at each grade.
+block the outputs meet the following in release 1.6, from make sensor_report
+on the database of the release run (run AD).
 
 =================================  ========  ========  ========
 Slack, functional mode             SS        TT        FF
 =================================  ========  ========  ========
-setup of valid and code            +6.47 ns  +6.54 ns  +6.58 ns
-hold of code                       +7.21 ns  +7.19 ns  +7.18 ns
-alarm against its 2,222 ps bound   +2.08 ns  +2.12 ns  +2.14 ns
+setup of valid and code            +6.48 ns  +6.54 ns  +6.58 ns
+hold of code                       +7.19 ns  +7.19 ns  +7.18 ns
+alarm against its 2,222 ps bound   +2.00 ns  +2.07 ns  +2.11 ns
 =================================  ========  ========  ========
 
 The sensor's clocks and the fabric_clk bound do not change with the grade, so
-both grades give the same figures (make sensor_report with each grade's
-constraints on its own run).
+the figures, taken with the 1.1 GHz constraints, hold at every grade.
 
 The capture flops take code and valid on the falling edge of sensor_clk, 7 ns
 after the outputs change and 8 ns before they may change again, so the margins
@@ -184,17 +184,18 @@ from the pin against the bound and fail when no path is timed from it.
 Sign-off's timing lists the same path from the pin under the bound, and its
 crossing check verifies the synchronizer.
 
-Static IR at the sensor's pins, from the release run (run V) at the
+Static IR at the sensor's pins, from the release run (run AD) at the
 workload's power of each grade:
 
-=============  ======================  ======================  ==========
-Pin            900 MHz, 56.33 mW       1.0 GHz, 58.92 mW       Limit
-=============  ======================  ======================  ==========
-u_tsens/VDD    3.09 mV, 0.44%          3.24 mV, 0.46%          1%
-u_tsens/VSS    2.77 mV, 0.40%          2.89 mV, 0.41%          1%
-C, VDD         4.54 mV, 0.65%          4.89 mV, 0.70%          --
-C, VSS         6.83 mV, 0.98%          7.30 mV, 1.04%          --
-=============  ======================  ======================  ==========
+=============  ================  ================  ================  =====
+Pin            1.1 GHz,          1.0 GHz,          900 MHz,          Limit
+               61.38 mW          58.80 mW          56.22 mW
+=============  ================  ================  ================  =====
+u_tsens/VDD    3.36 mV, 0.48%    3.21 mV, 0.46%    3.06 mV, 0.44%    1%
+u_tsens/VSS    3.00 mV, 0.43%    2.88 mV, 0.41%    2.75 mV, 0.39%    1%
+C, VDD         6.53 mV, 0.93%    6.07 mV, 0.87%    5.60 mV, 0.80%    --
+C, VSS         9.10 mV, 1.30%    8.51 mV, 1.22%    7.93 mV, 1.13%    --
+=============  ================  ================  ================  =====
 
 The drop at C is the worst of the four supply nodes nearest the corner. Both
 figures add to the drop in the core's mesh above the block.
@@ -219,9 +220,9 @@ left unread, reach the block's logic.
 Spare cells
 ===========
 
-The base layers of release 1.4 hold 39 groups of spare cells for fixes in
-metal alone, 741 cells and 78 tie cells in all (1.35% of the standard cells,
-run V), none of them in use. The groups stand on a grid of 9 x 5 cells of
+The base layers of release 1.6 hold 39 groups of spare cells for fixes in
+metal alone, 741 cells and 78 tie cells in all (1.36% of the standard cells,
+run AD), none of them in use. The groups stand on a grid of 9 x 5 cells of
 27 um over the core, placed before global placement. Their mix, grid and
 reach, and how a fix should clock, reset and scan a register built from them,
 are in the Toliara-L1D specification, section Spare cells. In short:
@@ -234,7 +235,7 @@ are in the Toliara-L1D specification, section Spare cells. In short:
   BUFx2 and x4, two NAND2x1, two NOR2x1, AND2x2, AOI21x1, OAI21x1, AOI22x1,
   OAI22x1, XOR2x2, AO22x1, two SDFHx1 and ICGx2, all LVT.
 - Every register of the block has a full group within 30 um in a straight
-  line (18.6 um at worst, run V).
+  line (18.8 um at worst, run AD).
 - Every input is on one of the group's TIELO cells, and every output is open.
   A fix lifts the inputs it needs from the tie in metal.
 - The placement stage writes ``spare_cells.tsv`` beside the layout, with each
@@ -251,14 +252,15 @@ are recorded in runs/eco_alarm_seen.rst.
 Hand-off views
 ==============
 
-Release 1.5 is commit 6a588c1. Its views of the standard block come from
-the release run Z, which built the layout from a clean checkout, byte for
-byte release 1.4's (commit 95ff2db, run V), and signed it off at both grades
-under the release bars. The views have the same ports and outline as
-releases 1.2 and 1.3 (commits f707e1c and 7ab5123), and their netlist and GDS
-hold every spare cell and tie by name. Release 1.1 (commit 3140dfa, run M)
-had the same set of views with the sensor's earlier alarm arc, and release
-1.0 (commit 9428903, run K) one SDC, at 900 MHz.
+Release 1.6 is commit 472a805. Its views of the standard block come from the
+release run AD, which built the layout closed at 0.909 ns from a clean
+checkout and signed it off at the three grades under the release bars. The
+views have the same ports and outline as releases 1.2 to 1.5, and their
+netlist and GDS hold every spare cell and tie by name. Release 1.5 (commit
+6a588c1, runs Y and Z) and release 1.4 (commit 95ff2db, run V) had the layout
+closed at 1.000 ns with two SDCs, release 1.1 (commit 3140dfa, run M) the
+sensor's earlier alarm arc, and release 1.0 (commit 9428903, run K) one SDC,
+at 900 MHz.
 
 =============  ===========================================  ===================
 View           Content                                      File, written by
@@ -281,8 +283,9 @@ SDC            the functional constraints without the       toliara_l1d.sdc
                input driving cell and with every port       (900 MHz),
                delay resolved to a number, one file for     toliara_l1d_1ghz.sdc
                each grade; the models were written from     (1.0 GHz),
-               the 900 MHz one, and the grades differ only  make views
-               in the core_clk period
+               the 900 MHz one, and the grades differ only  toliara_l1d_1100mhz
+               in the core_clk period                       .sdc (1.1 GHz),
+                                                            make views
 sensor views   the sensor's abstract and the Liberty of     macros/, committed;
                each corner                                  make sensor_views
                                                             writes them again
@@ -294,10 +297,10 @@ the functional constraints, once with each grade's SDC. make check_views_alarm
 reads only the views (netlist, slow-corner SPEF and Liberty, and each grade's
 SDC) in a timing session and requires the sensor alarm's path to its
 synchronizer to be timed within its bound. On the
-release run, check_views passed all 17 items with each grade's SDC,
-check_views_bad_inputs saw each of its five bad inputs fail on its own item,
-and check_views_alarm timed the alarm from the sensor's pin at +2.08 ns with
-either SDC and failed on an SDC without the alarm's bound. The note above on the IR drop at the sensor's pins and the timing
+release run, check_views passed all 17 items with each of the three grades'
+SDCs, check_views_bad_inputs saw each of its five bad inputs fail on its own
+item, and check_views_alarm timed the alarm from the sensor's pin at
++2,002.1 ps with each SDC and failed on an SDC without the alarm's bound. The note above on the IR drop at the sensor's pins and the timing
 across its interface is handed over with them. Note the following when using the views:
 
 - The kit's technology LEF has no OVERLAP layer, so the abstract's SIZE is the

@@ -9,25 +9,45 @@ runs/signoff.csv holds the recorded sign-off figures.
 =======  =======  ======================  =====================================  =================================
 Release  Commit   Run and record          What it added                          ``signoff lock`` on its checkout
 =======  =======  ======================  =====================================  =================================
-1.5      6a588c1  Y and Z,                the derivative toliara_l1d_rf, the     passes
-                  runs/release_1_5.rst    standard block unchanged
-1.4      95ff2db  V,                      hit-way data read, alarm-seen flag in  fails on 1 of 10 locked files: it
-                  runs/release_1_4.rst    the RTL, spares before placement, Vt   has no limits of the derivative
+1.6      472a805  AD,                     the 1.1 GHz grade on a layout closed   passes
+                  runs/release_1_6.rst    at 0.909 ns, signed off at three
+                                          grades, the derivative unchanged
+1.5      6a588c1  Y and Z,                the derivative toliara_l1d_rf, the     fails on 2 of 11 locked files: the
+                  runs/release_1_5.rst    standard block unchanged               1.1 GHz limits are missing and the
+                                                                                 derivative's lack its outline
+1.4      95ff2db  V,                      hit-way data read, alarm-seen flag in  fails on 2 of 11, as release 1.5
+                  runs/release_1_4.rst    the RTL, spares before placement, Vt
                                           recovery
-1.3      7ab5123  R,                      alarm-seen flag as a metal-only ECO    fails on 3 of 10: the
-                  runs/release_1_3.rst    on release 1.2's layout                derivative's limits, and its tb/
-                                          (runs/eco_alarm_seen.rst)              lacks the alarm-seen test of the
-                                                                                 locked testbench
-1.2      f707e1c  P,                      spare cells (runs/spares.rst), the     fails on 3 of 10, as release 1.3
+1.3      7ab5123  R,                      alarm-seen flag as a metal-only ECO    fails on 4 of 11: as release 1.5,
+                  runs/release_1_3.rst    on release 1.2's layout                and its tb/ lacks the alarm-seen
+                                          (runs/eco_alarm_seen.rst)              test of the locked testbench
+1.2      f707e1c  P,                      spare cells (runs/spares.rst), the     fails on 4 of 11, as release 1.3
                   runs/release_1_2.rst    alarm's bound, the forwarding test
-1.1      3140dfa  M,                      the 1.0 GHz grade                      fails on 3 of 10, as release 1.3
+1.1      3140dfa  M,                      the 1.0 GHz grade                      fails on 4 of 11, as release 1.3
                   runs/release_1_1.rst
-1.0      9428903  K, runs/release.rst     the block at 900 MHz                   fails on 4 of 10: as release 1.3,
+1.0      9428903  K, runs/release.rst     the block at 900 MHz                   fails on 5 of 11: as release 1.3,
                                                                                  and it holds no 1.0 GHz limits
 =======  =======  ======================  =====================================  =================================
 
-The lock column was written with the record of release 1.5 (1b539b0), when ten files were locked. Commit
-0822318 locked an eleventh, the limits of the 1.1 GHz grade, and the column was not read again after it.
+The lock column was read again with the record of release 1.6, on a checkout of each commit, with the
+eleven locked files of that time.
+
+Release 1.6
+-----------
+
+Release 1.6 (commit 472a805, run AD) adds the 1.1 GHz grade. The standard block has a new layout closed
+at 0.909 ns, signed off under the release bars at 1.1 GHz, 1.0 GHz and 900 MHz, and the derivative is
+signed off again at 900 MHz on its unchanged layout (runs/release_1_6.rst). The commits after 472a805 hold
+records and documents only.
+
+Closed in release 1.6:
+
+- The 1.1 GHz grade with no change of RTL or ports: the layout closed at 0.909 ns met every path that
+  release 1.5's layout missed there by up to 67.6 ps, at 1.0% SLVT and 31.3 uW of TT leakage, and setup
+  at 1.0 GHz rose from +23.4 to +103.1 ps (runs/grade_1100mhz.rst). Review cases G1 to G5 each have their
+  run or test, and the hit-way bench gained three runs with a faulty copy each.
+- Cluster reach limits derived from stage F's budget for each outline (D15), the specification's cell
+  plan corrected from the measured additions (D14), and a short README with the history here (D13).
 
 Release 1.5
 -----------

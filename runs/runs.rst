@@ -56,6 +56,10 @@ Z      2026-12-22 09:35  6a588c1          release       0      0      +7.4   13 
 CR1    2026-12-22 15:09  0822318 + edits  detail route  0      0      +7.4   72     0      14,564  54,619
 CR2    2026-12-22 15:23  0822318 + edits  placement     --     --     --     --     --     --      --
 CR3    2026-12-22 15:24  0822318 + edits  placement     --     --     --     --     --     --      --
+AA     2026-12-22 15:13  0822318 + edits  sign-off      0      0      +7.5   90     0      14,564  54,754
+AB     2026-12-22 15:40  1b539b0          slack only    -67.6  --     +8.0   80     0      14,593  54,863
+AC     2026-12-22 16:25  b2532b2          sign-off      0      0      +7.5   90     0      14,564  54,754
+AD     2026-12-22 17:10  472a805          release       0      0      +7.5   90     0      14,564  54,754
 =====  ================  ===============  ============  =====  =====  =====  =====  =====  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
@@ -139,7 +143,16 @@ standard block at 0.909 ns through detailed routing and the Vt recovery stage, w
 run U where sign-off read 54,863). CR2 and CR3 are the standard block at 0.909 ns and the derivative placed
 with the limits in their flow settings (runs/cluster_reach.rst).
 
-Records: releases (the releases and their commits), cluster_reach (runs CR1 to CR3, the cluster reach),
+Runs AA to AD are the 1.1 GHz grade. AA is the standard block built at CORE_PERIOD=909 from 0822318's
+sources, AB release 1.5's layout rebuilt from 1b539b0 and timed at 0.909 ns (slack only), AC make signoff
+with --record on b2532b2 at the four configurations, and AD the release run of 1.6 from a fresh clone. AA,
+AC and AD have the same routed DEF, and CR1 is that layout built on 4 threads. Their timing and hold
+columns are sign-off's at 0.909 ns (setup +12.1 ps at SS, +103.1 ps at 1.000 ns and +214.1 ps at 1.111 ns),
+and their cells are the count of make slvt-share, which is sign-off's (runs/grade_1100mhz.rst,
+runs/release_1_6.rst).
+
+Records: release_1_6 (run AD, release 1.6), grade_1100mhz (runs AA to AD, the 1.1 GHz grade), releases
+(the releases and their commits), cluster_reach (runs CR1 to CR3, the cluster reach),
 release_1_5 (runs X, Y and Z, release 1.5), derivative_rf (runs W1 to W3, the derivative), release_1_4 (run V, release 1.4), hit_way_read (runs U and V, the hit-way data read),
 power_recovery (runs T0, T and U, the spares before placement, Vt recovery and clock gates),
 release_1_3 (run R, release 1.3), eco_alarm_seen (runs Q0, Q and R, the ECO), ci_time (runs CI1 to

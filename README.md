@@ -5,43 +5,45 @@ Toliara-L1D is the 16 KB four-way L1 data cache of a server core, built on ASAP7
 a line holds a one-hot vector naming its TLB entry, and a hit is the AND-OR of that vector with the TLB's
 match lines. It serves two load pipes and a store pipe, with a 32-entry CAM TLB, a 21-entry write-through
 store buffer, an 8-entry miss queue, an AHB-Lite slave, 21 SRAM macros and a black-box thermal sensor. One
-layout is signed off at 900 MHz (core_clk 1.111 ns) and 1.0 GHz (1.000 ns).
+layout, closed at core_clk 0.909 ns, is signed off at three speed grades: 1.1 GHz, 1.0 GHz and 900 MHz.
 
-![Routed block with its spare groups](runs/toliara_l1d_release_1_4.png)
+![Routed block with its spare groups](runs/toliara_l1d_release_1_6.png)
 
-The routed block of releases 1.4 and 1.5, with the notch at the north-east and the spare groups in red.
+The routed block of release 1.6, with the notch at the north-east and the spare groups in red.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit 6a588c1, signed off by runs Y and Z from fresh clones (runs/release_1_5.rst). The
-standard block is release 1.4's layout byte for byte, and its figures are those of runs V, X, Y and Z.
+Release 1.6 is commit 472a805, signed off by run AD from a fresh clone (runs/release_1_6.rst). The RTL is
+release 1.5's, and the standard block has a new layout closed at 0.909 ns (runs/grade_1100mhz.rst). Every
+figure below is run AD's at SS, 0.63 V and 100 C unless named.
 
-| Target | Limit | 900 MHz | 1.0 GHz | Source |
-|---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C | >= 0 | +134.4 ps | +23.4 ps | sign-off |
-| Hold, FF | >= 0 | +8.0 ps shift, +13.8 ps func | same | sign-off |
-| Port budgets | met | met, skew 37.8 ps | same | sign-off |
-| Power at the workload (goal) | 60.6; 64.3 mW | 56.33 mW | 58.92 mW | sign-off |
-| Throughput (two hits a cycle); latency | 14.4; 16.0 GB/s; 4 cycles | 14.40 GB/s; 4 | 16.00 GB/s; 4 | testbench |
-| Placed cells (specification's plan) | about 55,300 | 54,863 (-0.8%), 819 spares and ties | same | sign-off |
-| Die area, fixed at RTL freeze | 29,524.5 um2 | 29,524.5 um2 | same | sign-off |
-| Utilization of the L at floorplan | 52% | 53.3% | same | `check_floorplan` |
-| SLVT share | 32% | 0.2% | same | `slvt-share` |
-| Cell leakage at TT (goal) | 55 uW | 23.6 uW, spares 1.0 | same | `leakage` |
-| Static IR, VDD / VSS | 2.5% | 1.26% / 1.27% | 1.36% / 1.37% | sign-off |
-| IR at the sensor's pins | 1% | 0.44% / 0.40% | 0.46% / 0.41% | `sensor-ir` |
-| Slew, capacitance, M1 to M7, DRC, LVS | met | pass | same | sign-off |
-| Coverage; mutants | 90%; 26 of 30, 14 of 20 | 100%; 96.7%, 95.0% | same | sign-off |
-| Alarm to its synchronizer | 2.222 ns | +2.08 ns at SS | same | `sensor_report` |
+| Target | Limit | 1.1 GHz | 1.0 GHz | 900 MHz | Source |
+|---|---|---|---|---|---|
+| core_clk setup, SS | >= 0 (1.0 GHz goal +80 ps) | +12.1 ps | +103.1 ps | +214.1 ps | sign-off |
+| Hold, FF | >= 0 | +7.5 ps shift, +13.9 ps func | same | same | sign-off |
+| Port budgets; port skew | met; 5% of the period | met; 20.2 ps | same | same | sign-off |
+| Power at the workload (goal) | 68.0; 64.3; 60.6 mW | 61.38 mW | 58.80 mW | 56.22 mW | sign-off |
+| Throughput (two hits a cycle); latency | 17.6; 16.0; 14.4 GB/s; 4 cycles | 17.6 GB/s; 4 | 16.0 GB/s; 4 | 14.4 GB/s; 4 | testbench |
+| Placed cells (specification's plan) | about 55,300; within 10% of 54,863 | 54,754 (-1.0%; -0.2%) | same | same | sign-off |
+| Die area, fixed at RTL freeze | 29,524.5 um2 | 29,524.5 um2 | same | same | sign-off |
+| Utilization of the L at floorplan | 52% | 53.3% | same | same | `check_floorplan` |
+| SLVT share | 32% | 1.0% | same | same | `slvt-share` |
+| Cell leakage at TT (goal) | 55 uW | 31.3 uW, spares 1.0 | same | same | `leakage` |
+| Static IR, VDD / VSS | 2.5% | 1.38% / 1.57% | 1.28% / 1.46% | 1.20% / 1.35% | sign-off |
+| IR at the sensor's pins | 1% | 0.48% / 0.43% | 0.46% / 0.41% | 0.44% / 0.39% | `sensor-ir` |
+| Slew, capacitance, M1 to M7, DRC, LVS | met | pass | same | same | sign-off |
+| Coverage; mutants | 90%; 26 of 30, 14 of 20 | 100%; 96.7%, 95.0% | same | same | sign-off |
+| Alarm to its synchronizer | 2.222 ns | +2.00 ns at SS | same | same | `sensor_report` |
 
-The cell row compares the placed count with the specification's corrected plan (section Placed size).
-Power, IR and memory paths rest on estimated memory views.
+The cell row compares the placed count with the specification's corrected plan (section Placed size) and
+with release 1.5. Power, IR and memory paths rest on estimated memory views.
 
 ## Derivative toliara_l1d_rf
 
 The same RTL with two-port register files as data arrays, in a 233.28 x 116.64 um L. Its ports behave as
 the standard block's, and its notch and pins move (doc/integration.rst). `make LEVEL=toliara_l1d_rf` builds
-it in build/rf. Runs Y and Z sign it off at 900 MHz on run W3's layout, and the figures are run Z's.
+it in build/rf. Its layout is run W3's byte for byte, and runs Z (release 1.5) and AD sign it off at 900 MHz
+with the same figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -57,17 +59,20 @@ it in build/rf. Runs Y and Z sign it off at 900 MHz on run W3's layout, and the 
 
 ## Closed and open
 
-Release 1.5 closed the derivative (review cases Q1 to Q5) and two gaps of the hit-way bench (D11, D12).
+Release 1.6 closed the 1.1 GHz grade with no change of RTL or ports (review cases G1 to G5), the cluster
+reach limits from stage F's budget (D15), the corrected cell plan (D14) and this shorter README (D13).
 Every release and what it added are in runs/releases.rst. Open:
 
 - The memories have typical-only views (10% derate) and estimated power, and IR assumes a bump lattice.
 - The alarm pin has no arc, so the timer warns (STA-1554). `make sensor_report` times the bound.
-- Two drawn mutants survive within the bars, and the hit-way bench leaves TLB and AHB-Lite traffic to the
-  locked bench.
-- Setup at 1.0 GHz is +23.4 ps after the Vt recovery (+60.5 ps in release 1.3).
+- Setup at 1.1 GHz is +12.1 ps, on the fill register's clock-gate enable from `l2_fill_valid`, so the Vt
+  recovery kept that slack rather than its 20 ps margin, and a later metal fix has little room there.
+- Two drawn mutants survive within the bars. The hit-way bench leaves TLB operations and most AHB-Lite
+  traffic to the locked bench, and a fill beat taken by the fill register in a core reset shows nothing at
+  the ports, so no run can see it.
 - A clock gate ahead of 30 buffers would save about 0.3 mW. It is not made.
 - The cluster reach limits rest on run CR1's routed timing, where way 3's F path kept +24.7 ps at 0.909 ns.
-- The derivative is not signed off at 1.0 GHz.
+- The derivative is a 900 MHz part and is not signed off at 1.0 or 1.1 GHz.
 
 ## Using the repository
 
@@ -75,9 +80,9 @@ Every release and what it added are in runs/releases.rst. Open:
 |---|---|
 | `make ci` | the test command: sources, both benches with coverage and mutants, both layouts placed and checked |
 | `make gds` | synthesis to GDS into build/flow (`LEVEL=toliara_l1d_rf`: build/rf, here and below) |
-| `make signoff` | both layouts, the three sign-offs and the own checks; `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff` | both layouts, the four sign-offs and the own checks; `SIGNOFF_FLAGS=--release` for a release |
 | `make own-checks`, `own-checks-bad-inputs` | scan shift, reset X, SLVT, sensor IR, spares; each on its bad input |
-| `make hitway-bench-bad-input` | the hit-way bench on the RTL and on four faulty copies |
+| `make hitway-bench-bad-input` | the hit-way bench on the RTL and on seven faulty copies |
 | `make views`, `check_views` | hand-off views into build/views, and their checks |
 | `make path_report`, `sensor_report`, `leakage` | worst paths, the sensor's slacks, leakage at TT |
 | `make eco`, `model` | the repair ECO (6_eco, not released); the Murphi models (needs rumur) |
