@@ -201,8 +201,9 @@ different words may become visible in either order.
 or sent to the L2 and not yet acknowledged by ``l2_store_ack``. It comes from a
 flop and is low in cycle n+1 after a store accepted in cycle n. When that
 store replays and nothing else is outstanding, it is high again by cycle n+5.
-After the last outstanding acknowledgement it rises within 3 cycles. A fence
-waits for st_sb_empty.
+After the last outstanding acknowledgement it rises within 3 cycles, or within
+4 cycles of the second beat of the last of back-to-back fills into the way of
+the last entry's line, whichever is later. A fence waits for st_sb_empty.
 
 Context
 =======
@@ -261,7 +262,10 @@ long as the L2 takes to return credits. An entry that lines in the L1 may
 still name is then swept from the tags (64 cycles). A fill reads all 32 PPNs
 first (32 cycles), so tlbf_ready stays low for at least 32 cycles. A fill whose
 PPN search finds an entry that an earlier fill wrote waits until a load has hit
-through that entry or 512 cycles have passed since it was written.
+through that entry or 512 cycles have passed since it was written. Because a
+hit by any load ends that wait, a load whose line fills more slowly than other
+loads through the same page can lose its entry at each same-PPN fill while
+those loads go on.
 
 While an operation runs, loads and stores may or may not still match a
 removed entry. A fill writes its new entry in the cycle before tlbf_ready
@@ -269,7 +273,9 @@ rises, so a load or store accepted up to two cycles before that rise may
 already match it. From the cycle in which tlbf_ready is high again, all
 accepted loads and stores see the complete result. A load or store that
 matched a removed entry before it was cleared completes with the old
-translation, and a store drains to the old physical address.
+translation, and a store drains to the old physical address. A load or store
+accepted in the cycle in which an operation is accepted sees the TLB as before
+it.
 
 L2 link
 =======
@@ -296,8 +302,9 @@ l2_store_ack    in   1      one-cycle pulse, one earlier write is visible to
 The block holds L2_CREDITS credits after reset, and each request spends one.
 The L2 returns a credit with a one-cycle pulse when it frees the request's
 buffer, at the earliest in the cycle after the request. A credit returned in
-cycle c can be spent from cycle c+1. The L2 does not return more credits than
-were spent. Reads and writes share the credits, and when both wait they take
+cycle c can be spent from cycle c+1. A request that waits for a credit
+returned in cycle c is on the pins in cycle c+2. The L2 does not return more
+credits than were spent. Reads and writes share the credits, and when both wait they take
 turns.
 
 There is at most one outstanding read for a line, and at most one for a set
@@ -335,7 +342,8 @@ and its second fill beat:
 - a store takes a new entry or merges into one for its line in the cycle its
   read is sent or later,
 - an L2 invalidate names its set and way,
-- its TLB entry is removed.
+- its TLB entry is removed,
+- a flush clears its set.
 
 Invalidates
 -----------
@@ -390,8 +398,10 @@ ahb_hreadyout, ahb_hresp and ahb_hrdata[31:0] come from flops.
   handshake. hreadyout is low for a few cycles, fewer than 16 fabric_clk
   cycles while core_clk runs, and the access then ends with OKAY.
 - A core-domain access ends with the two-cycle ERROR response when the core
-  domain is in reset at its start, or enters reset before it completes. A
-  write is then not done.
+  domain is in reset at its start, or enters reset 4 or more fabric_clk
+  cycles before it completes. A write is then not done. One that completes
+  sooner may end OKAY, and a read then returns the value sampled before the
+  reset.
 - hrdata is 0 except in the last cycle of a read's OKAY data phase, and hresp
   is 0 except in an ERROR response. hreadyout is 1 during ahb_hresetn and
   after it.
@@ -412,7 +422,11 @@ Offset  Name            Access  Domain  Fields
                                         wraps
 0x10    CACHE_CTRL      RW      core    write [0] = 1 starts a flush, read [0]
                                         flush busy
-0x14    CACHE_STATUS    RO      core    [2:0] credits available, [7:3]
+0x14    CACHE_STATUS    RO      core    [2:0] credits available (a
+                                        request's credit is spent in the
+                                        cycle before it is on the pins, and
+                                        a returned credit counts from the
+                                        cycle after its pulse), [7:3]
                                         store-buffer entries used, [11:8]
                                         miss-queue entries used, [12]
                                         st_sb_empty, [13] TLB busy
@@ -447,8 +461,10 @@ ts_alarm   out  1      over-temperature alarm, fabric_clk
 
 ts_alarm follows the sensor's asynchronous alarm level through a two-flop
 synchronizer and an output flop, within 4 fabric_clk cycles. It is not gated
-by SENSOR_CTRL, and SENSOR_STATUS[24] shows the same synchronized level. It is
-0 during ahb_hresetn.
+by SENSOR_CTRL, and SENSOR_STATUS[24] shows the same synchronized level. A
+read returns bit 24 as the synchronizer gives it at the end of the address
+phase, one fabric_clk cycle ahead of ts_alarm. ts_alarm is 0 during
+ahb_hresetn.
 
 Alarm seen
 ----------
@@ -508,8 +524,10 @@ Loads and stores
 - Two loads on one bank and one row share the read, and both can hit.
 - When two loads meet on one bank with different rows, pipe 0 goes ahead
   and pipe 1 replays with conflict.
-- A store lookup borrows pipe 1 (ld1_req_ready low) and wins its bank over a
-  pipe 0 load, which replays with conflict unless both read the same row.
+- A store lookup borrows pipe 1 (ld1_req_ready low) in the slot of the cycle
+  in which ld1_req_ready is low, so it meets the pipe-0 load accepted in that
+  cycle. It wins its bank over that load, which replays with conflict unless
+  both read the same row.
 - A fill-beat write or a store-buffer write into a data macro of a load's
   bank makes the load replay with conflict. The bank order is fill write,
   store-buffer write, store lookup, pipe 0, pipe 1.
@@ -520,7 +538,8 @@ Loads and fills
 ---------------
 
 - The two fill beats write all four banks of the victim way in the two cycles
-  after they arrive, so a load whose read falls in one of them replays.
+  after they arrive, so a load of another line whose read falls in one of
+  them replays.
 - A load accepted two or more cycles after the second beat finds the line
   installed. An earlier load to that line may hit by bypass or replay with
   line miss, and the order is free.
@@ -532,6 +551,9 @@ Loads and fills
 - When a store meets a line with a miss outstanding and the read is not yet
   sent, the read waits for the store's write and the fill carries the store.
   If the read was already sent, the fill is not installed.
+- While stores to a line keep entering the buffer, a miss of that line may
+  wait, and the reads of other misses with it. They go once no store to the
+  line is unsent.
 
 Invalidates, flush and the TLB
 ------------------------------
@@ -569,8 +591,10 @@ While core_rst_n is sampled low, from the first such edge on:
 - l2_fill_valid, l2_req_credit, l2_store_ack and l2_inv_valid are ignored,
 - credits return to L2_CREDITS, and the TLB, the store buffer, the miss queue,
   the replacement state and the counters are cleared,
-- a core-domain AHB access ends with ERROR, and fabric-domain registers and
-  ts_alarm are unaffected.
+- a core-domain AHB access that is in reset at its start, or enters reset 4
+  or more fabric_clk cycles before it completes, ends with ERROR. One that
+  completes sooner may end OKAY, and a read then returns the value sampled
+  before the reset. Fabric-domain registers and ts_alarm are unaffected.
 
 Requests in flight are dropped without a response. Chip integration must reset
 the L2 and core ends of these interfaces in the same cycles, so that

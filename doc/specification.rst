@@ -401,8 +401,8 @@ Misses, fills and invalidates
   that, from a second beat register. The tag vector (the one-hot TLB index) is
   written into both copies in the cycle in which the second beat takes the
   banks, one edge before that beat's data land, unless the miss was marked
-  no-allocate (also by an L2 invalidate of its set and way, or by the eviction
-  of its TLB entry).
+  no-allocate (also by an L2 invalidate of its set and way, by a flush that
+  clears its set, or by the eviction of its TLB entry).
 - A miss entry stays two cycles after its fill's tag write, so loads that
   read the old tag replay with line miss instead of allocating a duplicate.
 - ``l2_inv`` writes a zero vector into both tag copies at its set and way,
@@ -449,6 +449,10 @@ it, and the protected entry stays valid, so its own loads can still hit and end
 the protection. The VPN search, the invalidates and the round-robin victim
 ignore protection. Without it, two VAs of one PA that the walker fills in turn
 could evict each other before either load hits, and the pair would livelock.
+A hit through the entry by any load ends its protection, so the pair
+progresses, but a load whose line fills more slowly than other loads through
+the same page can lose its entry at each same-PPN fill while those loads go
+on.
 
 We know of one weakness. A ``tag_ref_set`` that arrives after the entry's
 index has left ``index_busy`` would be lost, and the entry would retire
@@ -1024,8 +1028,9 @@ row and enables into the data macros                -51.3    +23.7
 second beat and drain word to the write data        +67.3    +131.9
 ==================================================  =======  =======
 
-So the ports show exactly release 1.5's behaviour at every grade. A credit
-returned in cycle c can still be spent from c+1, a fill beat still takes its
+So the ports show exactly release 1.5's behaviour at every grade. A request
+that waits for a credit returned in cycle c is still on the pins in cycle c+2,
+a fill beat still takes its
 banks in the cycle after it is on the pins, ``l2_inv_ready`` is made as before,
 and no write moves by an edge, so the pipeline model's proof of the hit-way
 schedule stands unchanged.

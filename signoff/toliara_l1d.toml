@@ -1,4 +1,4 @@
-# The 900 MHz grade. The layout is the one closed at 1.000 ns for the 1.0 GHz grade.
+# The 900 MHz grade, signed off on the layout closed at 0.909 ns for the 1.1 GHz grade.
 include = ["signoff/toliara_l1d.limits.toml", "signoff/toliara_l1d_common.toml", "signoff/toliara_l1d_files.toml"]
 design = "design.json"
 
