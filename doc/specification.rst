@@ -520,6 +520,15 @@ reset while either reset is asserted. core_rst_n is stretched by two core_clk
 cycles before its synchronizer into fabric_clk, because a one-cycle core reset
 was otherwise missed.
 
+The fabric end of the AHB handshake raises request only while it sees the
+acknowledge low. After a reset of its own, the core end serves a request only
+once it has seen request low, because a request still held from before the
+reset may already have been served. Its response register is therefore
+loaded once for each request, and a read that the fabric completes before it
+sees a core reset returns the value loaded before that reset. The fabric end
+sees the stretched core reset before an acknowledge raised after it, so a
+read waiting across the reset otherwise ends with ERROR.
+
 The sensor's code and valid change 3 ns after the rising edge of sensor_clk and
 hold for 15 ns. They are captured on the falling edge (flops on the inverted
 clk_out), which leaves 7 ns of setup and 8 ns of hold margin. The next rising

@@ -304,6 +304,7 @@ module l1d_ahb_regs (
 
   // CORE ACCESS, CORE END
   logic request_seen;
+  logic request_cleared;                  // request seen low since the last reset
   logic acknowledge;
   logic serve;
   logic response_clk;
@@ -321,15 +322,21 @@ module l1d_ahb_regs (
     .q   (acknowledge_seen)
   );
 
-  assign serve = request_seen && !acknowledge && !core_handshake_reset;
+  // After a reset of its own, the core end serves only once it has seen
+  // request low. A request still held from before the reset may already have
+  // been served, and serving it again would reload response while the fabric
+  // end can be completing the access with it.
+  assign serve = request_seen && request_cleared && !acknowledge && !core_handshake_reset;
 
   always_ff @(posedge core_clk) begin
     if (core_handshake_reset) begin
-      acknowledge <= 1'b0;
-      flush_start <= 1'b0;
+      request_cleared <= 1'b0;
+      acknowledge     <= 1'b0;
+      flush_start     <= 1'b0;
     end else begin
-      acknowledge <= request_seen;
-      flush_start <= serve && request_flush && !flush_busy;
+      request_cleared <= request_cleared || !request_seen;
+      acknowledge     <= request_seen && request_cleared;
+      flush_start     <= serve && request_flush && !flush_busy;
     end
   end
 
@@ -422,7 +429,8 @@ module l1d_ahb_regs (
 
   // CORE READ DATA
   // The response register keeps the value of one core_clk cycle, which is
-  // the CACHE_STATUS snapshot, and stays still while acknowledge is high.
+  // the CACHE_STATUS snapshot. It is loaded once for each request and holds
+  // until the next one, across a core reset too.
   always_comb begin
     case ({2'b0, request_word})
       WORD_CACHE_CTRL:   core_read_data = {31'b0, flush_busy};

@@ -80,7 +80,7 @@ reason = "loaded only while request and acknowledge are both low, and read by co
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.response"]
-reason = "loaded before acknowledge rises and still while it is high, read by fabric_clk once the synchronized acknowledge is high"
+reason = "loaded once for each request, at the edge at which acknowledge rises, and held until the next request, since after a reset the core end serves only once it has seen request low; read by fabric_clk while request and the synchronized acknowledge are high"
 
 [[crossing]]
 scheme = "synchroniser"
