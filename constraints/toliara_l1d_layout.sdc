@@ -10,3 +10,8 @@ set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 # scan_en is static in functional mode, and in shift mode the sensor-domain flops shift on fabric_clk behind
 # the clock mux, so no path from scan_en is timed against sensor_clk.
 set_false_path -from [get_ports scan_en] -to [get_clocks sensor_clk]
+# Each clock times scan_en from its own input delay. Paired with the other clock's flops, that delay would
+# fall under the crossing's maximum delay, which drops the capture clock's latency but keeps the launch
+# latency inside the input delay, so the tree would get about 310 ps less than at its own clock's flops.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
