@@ -1368,6 +1368,45 @@ because its reset cycle carries random noise on l2_req_credit. The last copy
 leaves a miss entry out of the reset when its id has a beat on the pins, so
 the entry waits for a fill that never comes.
 
+A third testbench (``l1d_ahb_tb``) drives the AHB-Lite slave around both
+resets at the ports alone, under sign-off's coverage and mutants checks. It
+reads LOAD_REPLAYS, which loads into an empty TLB make nonzero, so that its
+value before and after a core reset differs. Before each trial the low phase
+of fabric_clk is stretched to put its next rising edge a chosen delay after
+a core_clk edge, and the 23 delays of a run step by 100 ps over the whole
+fabric_clk period from a base that the seed picks.
+
+===========  ==================================================================
+Run          Content
+===========  ==================================================================
+reset_read   a read whose address phase is 0 to 19 core_clk cycles ahead of a
+             core reset of 1, 2 or 3 cycles, at each of the 23 phases (1,380
+             trials), at 0.909 ns, at 1.000 ns and at the configuration's
+             period
+ahb_reset    an ahb_hresetn pulse of 1 to 3 fabric_clk cycles, 1 to 8 cycles
+             after a read's address phase, then a read in the first cycle
+             after it (552 trials)
+reset_first  reads from fabric_clk cycle 1 to 6 after a core reset of 1 to 3
+             cycles (414 trials)
+===========  ==================================================================
+
+Every read must end within 64 cycles. An OKAY read must return the value
+from before the reset, and one that completes 4 or more fabric_clk cycles
+after core_rst_n is sampled low must end with the two-cycle ERROR response.
+After each trial the block must serve normally again: the ready outputs rise
+together in cycles 65 to 72, a read returns the value after the reset, and
+the counter counts again. hrdata must be 0 outside an OKAY data phase.
+
+make ahb-bench-bad-input runs the bench on the project's RTL, where no run
+may fail, and on a copy whose core end serves a request still held from
+before its own reset. Every reset_read run must fail on the copy, where reads
+cut by a short reset end OKAY with 0. ahb_reset and reset_first pass on that
+copy. The bench does not write: a CACHE_CTRL flush cut by a reset is not
+tested, nor any counter but LOAD_REPLAYS. A copy whose fabric-end request is
+not cleared by ahb_hresetn made no run fail, and it was not found whether
+that change can be seen at the ports. The simulation has no delays, so a
+word caught in transition cannot appear in it.
+
 The locked testbench has these limits:
 
 - writes by another core happen only while the store buffer is empty,

@@ -205,3 +205,52 @@ hitway-bench-bad-input:
 	@$(call hitway_failed,$(HITWAY_BAD_DIR)/reset_takes_fill/run); \
 	echo "hit-way bench with a miss entry kept by a fill beat in a core reset: $$failed runs failed"; \
 	$(call hitway_must_fail,$(HITWAY_BAD_DIR)/reset_takes_fill,test=reset_fill$(comma)seed=1)
+
+# AHB-LITE BENCH ON A FAULTY DESIGN
+# The AHB-Lite bench must fail on a copy of the slave whose core end serves a request again after a short core
+# reset, so that a read cut by the reset can end OKAY with the counter's value after it. As for the hit-way
+# bench, its runs are judged from their own logs in sign-off's coverage check: first on the project's RTL,
+# where none may fail, then on the faulty copy, where every reset_read run must fail. Sign-off keeps each
+# bench's logs in a folder of its own, numbered in the order of the configuration from the locked testbench
+# at line0, so this bench's are in line2.
+AHB_BAD_DIR = $(PROJECT)/build/ahb_bad
+AHB_JOBS = -j $(or $(CI_CORES),4)
+
+# Count the runs of the bench in a sign-off run folder, and the failed ones
+ahb_failed = logs=$(1)/coverage/line2; \
+  test -f "$$logs/test=reset_read,seed=1,period_ns=0.909.log" || { echo "no run of the AHB-Lite bench in $$logs"; exit 1; }; \
+  runs=0; failed=0; \
+  for log in $$logs/test=*.log; do \
+    runs=$$((runs + 1)); \
+    { grep -q '^BENCH PASS' $$log && ! grep -q -e '^BENCH FAIL' -e '^ERROR' $$log; } || { failed=$$((failed + 1)); \
+      echo "fails: $$(basename $$log): $$(grep -m1 -e ERROR -e 'BENCH FAIL' $$log)"; }; \
+  done
+
+# Every reset_read run must have a log in the run folder, and none may pass
+ahb_must_fail = logs=$(1)/coverage/line2; found=0; passed=""; \
+  for log in $$logs/test=reset_read$(comma)*.log; do \
+    test -f "$$log" || continue; \
+    found=$$((found + 1)); \
+    { grep -q '^BENCH PASS' $$log && ! grep -q -e '^BENCH FAIL' -e '^ERROR' $$log; } && passed="$$passed $$(basename $$log .log)"; \
+  done; \
+  test $$found -gt 0 || { echo "no reset_read run in $$logs"; exit 1; }; \
+  if [ -n "$$passed" ]; then echo "passed on the faulty copy:$$passed"; exit 1; fi
+
+.PHONY: ahb-bench-bad-input
+ahb-bench-bad-input:
+	rm -rf $(AHB_BAD_DIR)
+	mkdir -p $(AHB_BAD_DIR)/rtl
+	patch -s -o $(AHB_BAD_DIR)/rtl/l1d_ahb_regs.sv $(PROJECT)/rtl/l1d_ahb_regs.sv \
+	  $(PROJECT)/tests/cases/ahb_serve_after_reset.patch
+	sed 's|"rtl/l1d_ahb_regs.sv"|"build/ahb_bad/rtl/l1d_ahb_regs.sv"|' $(PROJECT)/design.json > $(AHB_BAD_DIR)/design.json
+	sed 's|^design = .*|design = "build/ahb_bad/design.json"|' $(PROJECT)/signoff/toliara_l1d.toml > $(AHB_BAD_DIR)/config.toml
+	cd $(PROJECT) && signoff run signoff/toliara_l1d.toml --only design,coverage --out build/ahb_bad/good \
+	  $(AHB_JOBS) > $(AHB_BAD_DIR)/good.log 2>&1
+	-cd $(PROJECT) && signoff run build/ahb_bad/config.toml --only design,coverage --out build/ahb_bad/run \
+	  $(AHB_JOBS) > $(AHB_BAD_DIR)/run.log 2>&1
+	@$(call ahb_failed,$(AHB_BAD_DIR)/good); \
+	echo "AHB-Lite bench on the project's RTL: $$failed of $$runs runs failed"; \
+	test $$failed -eq 0
+	@$(call ahb_failed,$(AHB_BAD_DIR)/run); \
+	echo "AHB-Lite bench on the faulty copy: $$failed of $$runs runs failed"; \
+	$(call ahb_must_fail,$(AHB_BAD_DIR)/run)

@@ -116,3 +116,15 @@ plusargs = ["+test=fill_collision +seed=1", "+test=fill_collision +seed=2", "+te
   "+test=random +seed=2", "+test=random +seed=3", "+test=random +seed=4", "+test=random +seed=5",
   "+test=lookup_fill +seed=1", "+test=clear_drain +seed=1", "+test=reset_write +seed=1",
   "+test=inv_back_to_back +seed=1", "+test=reset_credit +seed=1", "+test=reset_fill +seed=1"]
+
+# AHB-LITE BENCH
+# Core-domain reads of the AHB-Lite slave around both resets, beside the locked testbench: a counter read with
+# a core reset of 1 to 3 cycles from 0 to 19 core_clk cycles after its address phase, an ahb_hresetn pulse of
+# 1 to 3 cycles during a read and a read in the first cycle after it, and reads from fabric_clk cycle 1 to 6
+# after a core reset, each at 23 phases of fabric_clk. Runs that name no period take core_clk's from the design.
+[[extra_bench]]
+top = "l1d_ahb_tb"
+files = ["tb/l1d_bench_pkg.sv", "tests/bench/l1d_ahb_tb.sv"]
+plusargs = ["+test=reset_read +seed=1 +period_ns=0.909", "+test=reset_read +seed=2 +period_ns=1.000",
+  "+test=reset_read +seed=3", "+test=ahb_reset +seed=1 +period_ns=0.909", "+test=ahb_reset +seed=2",
+  "+test=reset_first +seed=1 +period_ns=0.909", "+test=reset_first +seed=2"]
