@@ -3,19 +3,19 @@ toliara_l1d,bench_cycles,5119
 toliara_l1d,bench_load_gbps,14.4
 toliara_l1d,bench_workload_end_ns,5683.9
 toliara_l1d,bench_workload_start_ns,1239.9
-toliara_l1d,cell_area_um2,7474.42
+toliara_l1d,cell_area_um2,7361.47
 toliara_l1d,core_area_um2,28741.8
 toliara_l1d,die_area_um2,29524.5
-toliara_l1d,excepted_endpoints,15703
+toliara_l1d,excepted_endpoints,15701
 toliara_l1d,exceptions,22
-toliara_l1d,hold_slack_ns,0.007458
+toliara_l1d,hold_slack_ns,0.008591
 toliara_l1d,max_delays_ns,16.555
 toliara_l1d,period_ns,1.111
-toliara_l1d,power_mw,56.2246
-toliara_l1d,setup_slack_ns,0.214059
-toliara_l1d,synth_cells,39945
-toliara_l1d,timed_endpoints,41852
-toliara_l1d,wire_length_um,683437
+toliara_l1d,power_mw,56.4103
+toliara_l1d,setup_slack_ns,0.224457
+toliara_l1d,synth_cells,39848
+toliara_l1d,timed_endpoints,41857
+toliara_l1d,wire_length_um,686869
 toliara_l1d-eco,bench_cycles,5119
 toliara_l1d-eco,bench_load_gbps,14.4
 toliara_l1d-eco,bench_workload_end_ns,5683.9
@@ -37,36 +37,36 @@ toliara_l1d_1100mhz,bench_cycles,5119
 toliara_l1d_1100mhz,bench_load_gbps,17.6
 toliara_l1d_1100mhz,bench_workload_end_ns,4650.4
 toliara_l1d_1100mhz,bench_workload_start_ns,1014.4
-toliara_l1d_1100mhz,cell_area_um2,7474.42
+toliara_l1d_1100mhz,cell_area_um2,7361.47
 toliara_l1d_1100mhz,core_area_um2,28741.8
 toliara_l1d_1100mhz,die_area_um2,29524.5
-toliara_l1d_1100mhz,excepted_endpoints,15703
+toliara_l1d_1100mhz,excepted_endpoints,15701
 toliara_l1d_1100mhz,exceptions,22
-toliara_l1d_1100mhz,hold_slack_ns,0.007458
+toliara_l1d_1100mhz,hold_slack_ns,0.008591
 toliara_l1d_1100mhz,max_delays_ns,16.353
 toliara_l1d_1100mhz,period_ns,0.909
-toliara_l1d_1100mhz,power_mw,61.3819
-toliara_l1d_1100mhz,setup_slack_ns,0.012059
-toliara_l1d_1100mhz,synth_cells,39945
-toliara_l1d_1100mhz,timed_endpoints,41852
-toliara_l1d_1100mhz,wire_length_um,683437
+toliara_l1d_1100mhz,power_mw,61.6097
+toliara_l1d_1100mhz,setup_slack_ns,0.022457
+toliara_l1d_1100mhz,synth_cells,39848
+toliara_l1d_1100mhz,timed_endpoints,41857
+toliara_l1d_1100mhz,wire_length_um,686869
 toliara_l1d_1ghz,bench_cycles,5119
 toliara_l1d_1ghz,bench_load_gbps,16
 toliara_l1d_1ghz,bench_workload_end_ns,5116
 toliara_l1d_1ghz,bench_workload_start_ns,1116
-toliara_l1d_1ghz,cell_area_um2,7474.42
+toliara_l1d_1ghz,cell_area_um2,7361.47
 toliara_l1d_1ghz,core_area_um2,28741.8
 toliara_l1d_1ghz,die_area_um2,29524.5
-toliara_l1d_1ghz,excepted_endpoints,15703
+toliara_l1d_1ghz,excepted_endpoints,15701
 toliara_l1d_1ghz,exceptions,22
-toliara_l1d_1ghz,hold_slack_ns,0.007458
+toliara_l1d_1ghz,hold_slack_ns,0.008591
 toliara_l1d_1ghz,max_delays_ns,16.444
 toliara_l1d_1ghz,period_ns,1
-toliara_l1d_1ghz,power_mw,58.8018
-toliara_l1d_1ghz,setup_slack_ns,0.103059
-toliara_l1d_1ghz,synth_cells,39945
-toliara_l1d_1ghz,timed_endpoints,41852
-toliara_l1d_1ghz,wire_length_um,683437
+toliara_l1d_1ghz,power_mw,59.0086
+toliara_l1d_1ghz,setup_slack_ns,0.113457
+toliara_l1d_1ghz,synth_cells,39848
+toliara_l1d_1ghz,timed_endpoints,41857
+toliara_l1d_1ghz,wire_length_um,686869
 toliara_l1d_1ghz-eco,bench_cycles,5119
 toliara_l1d_1ghz-eco,bench_load_gbps,16
 toliara_l1d_1ghz-eco,bench_workload_end_ns,5116
@@ -88,16 +88,16 @@ toliara_l1d_rf,bench_cycles,5119
 toliara_l1d_rf,bench_load_gbps,14.4
 toliara_l1d_rf,bench_workload_end_ns,5683.9
 toliara_l1d_rf,bench_workload_start_ns,1239.9
-toliara_l1d_rf,cell_area_um2,7282.81
+toliara_l1d_rf,cell_area_um2,7269.78
 toliara_l1d_rf,core_area_um2,26458.6
 toliara_l1d_rf,die_area_um2,27209.8
-toliara_l1d_rf,excepted_endpoints,15739
+toliara_l1d_rf,excepted_endpoints,15749
 toliara_l1d_rf,exceptions,22
-toliara_l1d_rf,hold_slack_ns,0.007364
+toliara_l1d_rf,hold_slack_ns,0.011652
 toliara_l1d_rf,max_delays_ns,16.555
 toliara_l1d_rf,period_ns,1.111
-toliara_l1d_rf,power_mw,55.9431
-toliara_l1d_rf,setup_slack_ns,0.060276
-toliara_l1d_rf,synth_cells,39955
-toliara_l1d_rf,timed_endpoints,42124
-toliara_l1d_rf,wire_length_um,625858
+toliara_l1d_rf,power_mw,55.8189
+toliara_l1d_rf,setup_slack_ns,0.03339
+toliara_l1d_rf,synth_cells,39762
+toliara_l1d_rf,timed_endpoints,42129
+toliara_l1d_rf,wire_length_um,622617
