@@ -51,8 +51,7 @@ Clocks
   1.0 GHz or 1.1 GHz, by speed grade. The three grades are bins of one die,
   so they use the same layout and views, and only the SDC differs
   (``toliara_l1d.sdc``, ``toliara_l1d_1ghz.sdc`` and
-  ``toliara_l1d_1100mhz.sdc``). The ports behave the same at every grade,
-  and release 1.6 changes nothing at them.
+  ``toliara_l1d_1100mhz.sdc``). The ports behave the same at every grade.
 - fabric_clk at 450 MHz clocks the AHB-Lite slave and ts_alarm. The block
   treats it as asynchronous to core_clk. If the chip makes it by dividing
   core_clk, the divided clock itself, or its phase, must reach the fabric_clk
@@ -115,38 +114,35 @@ measured from ideal sources at the M9 feed points down to the cell pins. The
 drop in the core's mesh and above adds to it and must fit in the rest of the
 chip's budget.
 
-Sign-off figures of release 1.6
-===============================
+Sign-off figures of release 1.6.1
+=================================
 
-The release run of 1.6 (run AD) signed off commit 472a805 under the release
-bars at the three grades, on one layout closed at 0.909 ns. The RTL and the
-ports are release 1.5's, so the notes above and the port interface hold
-unchanged. Figures that pass through a memory rest on its typical-only view,
-and power and IR on the memories' estimated power and the assumed bump
-lattice, so they are estimates.
+The release run of 1.6.1 (run AH) signed off commit 6b20dd6 under the
+release bars at the three grades, on one layout closed at 0.909 ns. Figures
+that pass through a memory rest on its typical-only view, and power and IR
+on the memories' estimated power and the assumed bump lattice, so they are
+estimates.
 
 ====================================  ===========  ===========  ===========
 Figure                                1.1 GHz      1.0 GHz      900 MHz
 ====================================  ===========  ===========  ===========
-setup slack, functional, SS           +12.1 ps     +103.1 ps    +214.1 ps
-setup slack, functional, TT           +84.1 ps     +175.1 ps    +286.1 ps
-setup slack, functional, FF           +120.6 ps    +211.6 ps    +322.6 ps
-hold slack, functional, FF            +13.9 ps     +13.9 ps     +13.9 ps
-setup slack, shift, SS                +908.0 ps    +908.0 ps    +908.0 ps
-hold slack, shift, FF                 +7.5 ps      +7.5 ps      +7.5 ps
-port skew, core_clk                   20.2 ps      20.2 ps      20.2 ps
-power at the workload                 61.38 mW     58.80 mW     56.22 mW
+setup slack, functional, SS           +22.5 ps     +113.5 ps    +224.5 ps
+setup slack, functional, TT           +93.1 ps     +184.1 ps    +295.1 ps
+setup slack, functional, FF           +125.4 ps    +216.4 ps    +327.4 ps
+hold slack, functional, FF            +8.6 ps      +8.6 ps      +8.6 ps
+setup slack, shift, SS                +954.4 ps    +954.4 ps    +954.4 ps
+hold slack, shift, FF                 +8.6 ps      +8.6 ps      +8.6 ps
+port skew, core_clk                   21.5 ps      21.5 ps      21.5 ps
+power at the workload                 61.61 mW     59.01 mW     56.41 mW
 of which memories                     50.8 mW      49.2 mW      47.5 mW
-static IR, VDD                        1.38%        1.28%        1.20%
-static IR, VSS                        1.57%        1.46%        1.35%
+static IR, VDD                        1.39%        1.30%        1.21%
+static IR, VSS                        1.45%        1.36%        1.27%
 ====================================  ===========  ===========  ===========
 
-The layout places 54,754 cells, of them 819 spares and ties, none in use, and
-passes DRC and LVS. Its worst setup path at every grade is the fill
-register's clock-gate enable from ``l2_fill_valid`` (specification, section
-Speed grade 1.1 GHz), so the L2's driver of that pin should keep its 610 ps
-share. Release 1.5's layout (runs V and Z) drew 56.33 and 58.92 mW at 900 MHz
-and 1.0 GHz. The power goals, 68.0, 64.3 and 60.6 mW, are goals of the three
+The layout places 53,225 cells, of them 819 spares and ties, none in use, and
+passes DRC and LVS. Its worst setup path at every grade is ``l2_fill_data``
+into the fill register, so the L2's driver of that pin should keep its 610 ps
+share. The power goals, 68.0, 64.3 and 60.6 mW, are goals of the three
 sign-off configurations, and all passed. The grid was sized for 80 mW and
 keeps its margin at 1.1 GHz.
 
@@ -160,15 +156,15 @@ sheet gives the alarm as an asynchronous level, so the view gives it no arc
 from any clock. Its path to the two-flop synchronizer is bounded to one
 fabric_clk period in the functional constraints (one shift period in shift
 mode), with hold cut, and the synchronizer is listed as a crossing. Inside the
-block the outputs meet the following in release 1.6, from make sensor_report
-on the database of the release run (run AD).
+block the outputs meet the following in release 1.6.1, from make
+sensor_report on the database of the release run (run AH).
 
 =================================  ========  ========  ========
 Slack, functional mode             SS        TT        FF
 =================================  ========  ========  ========
-setup of valid and code            +6.48 ns  +6.54 ns  +6.58 ns
-hold of code                       +7.19 ns  +7.19 ns  +7.18 ns
-alarm against its 2,222 ps bound   +2.00 ns  +2.07 ns  +2.11 ns
+setup of valid and code            +6.55 ns  +6.59 ns  +6.61 ns
+hold of code                       +7.12 ns  +7.14 ns  +7.14 ns
+alarm against its 2,222 ps bound   +2.05 ns  +2.10 ns  +2.13 ns
 =================================  ========  ========  ========
 
 The sensor's clocks and the fabric_clk bound do not change with the grade, so
@@ -184,17 +180,17 @@ from the pin against the bound and fail when no path is timed from it.
 Sign-off's timing lists the same path from the pin under the bound, and its
 crossing check verifies the synchronizer.
 
-Static IR at the sensor's pins, from the release run (run AD) at the
+Static IR at the sensor's pins, from the release run (run AH) at the
 workload's power of each grade:
 
 =============  ================  ================  ================  =====
 Pin            1.1 GHz,          1.0 GHz,          900 MHz,          Limit
-               61.38 mW          58.80 mW          56.22 mW
+               61.61 mW          59.01 mW          56.41 mW
 =============  ================  ================  ================  =====
-u_tsens/VDD    3.36 mV, 0.48%    3.21 mV, 0.46%    3.06 mV, 0.44%    1%
-u_tsens/VSS    3.00 mV, 0.43%    2.88 mV, 0.41%    2.75 mV, 0.39%    1%
-C, VDD         6.53 mV, 0.93%    6.07 mV, 0.87%    5.60 mV, 0.80%    --
-C, VSS         9.10 mV, 1.30%    8.51 mV, 1.22%    7.93 mV, 1.13%    --
+u_tsens/VDD    3.33 mV, 0.48%    3.18 mV, 0.45%    3.03 mV, 0.43%    1%
+u_tsens/VSS    2.96 mV, 0.42%    2.84 mV, 0.41%    2.72 mV, 0.39%    1%
+C, VDD         5.37 mV, 0.77%    5.01 mV, 0.72%    4.65 mV, 0.67%    --
+C, VSS         7.76 mV, 1.11%    7.30 mV, 1.04%    6.84 mV, 0.98%    --
 =============  ================  ================  ================  =====
 
 The drop at C is the worst of the four supply nodes nearest the corner. Both
@@ -220,9 +216,9 @@ left unread, reach the block's logic.
 Spare cells
 ===========
 
-The base layers of release 1.6 hold 39 groups of spare cells for fixes in
-metal alone, 741 cells and 78 tie cells in all (1.36% of the standard cells,
-run AD), none of them in use. The groups stand on a grid of 9 x 5 cells of
+The base layers of release 1.6.1 hold 39 groups of spare cells for fixes in
+metal alone, 741 cells and 78 tie cells in all (1.40% of the standard cells,
+run AH), none of them in use. The groups stand on a grid of 9 x 5 cells of
 27 um over the core, placed before global placement. Their mix, grid and
 reach, and how a fix should clock, reset and scan a register built from them,
 are in the Toliara-L1D specification, section Spare cells. In short:
@@ -235,7 +231,7 @@ are in the Toliara-L1D specification, section Spare cells. In short:
   BUFx2 and x4, two NAND2x1, two NOR2x1, AND2x2, AOI21x1, OAI21x1, AOI22x1,
   OAI22x1, XOR2x2, AO22x1, two SDFHx1 and ICGx2, all LVT.
 - Every register of the block has a full group within 30 um in a straight
-  line (18.8 um at worst, run AD).
+  line (18.3 um at worst, run AH).
 - Every input is on one of the group's TIELO cells, and every output is open.
   A fix lifts the inputs it needs from the tie in metal.
 - The placement stage writes ``spare_cells.tsv`` beside the layout, with each
@@ -252,12 +248,13 @@ are recorded in runs/eco_alarm_seen.rst.
 Hand-off views
 ==============
 
-Release 1.6 is commit 472a805. Its views of the standard block come from the
-release run AD, which built the layout closed at 0.909 ns from a clean
+Release 1.6.1 is commit 6b20dd6. Its views of the standard block come from
+the release run AH, which built the layout closed at 0.909 ns from a clean
 checkout and signed it off at the three grades under the release bars. The
-views have the same ports and outline as releases 1.2 to 1.5, and their
-netlist and GDS hold every spare cell and tie by name. Release 1.5 (commit
-6a588c1, runs Y and Z) and release 1.4 (commit 95ff2db, run V) had the layout
+views have the same ports and outline as releases 1.2 to 1.6, and their
+netlist and GDS hold every spare cell and tie by name. Release 1.6 (commit
+472a805, run AD) had a layout closed at 0.909 ns before the AHB core end's
+mend, release 1.5 (commit 6a588c1, runs Y and Z) and release 1.4 (commit 95ff2db, run V) had the layout
 closed at 1.000 ns with two SDCs, release 1.1 (commit 3140dfa, run M) the
 sensor's earlier alarm arc, and release 1.0 (commit 9428903, run K) one SDC,
 at 900 MHz.
@@ -300,7 +297,7 @@ synchronizer to be timed within its bound. On the
 release run, check_views passed all 17 items with each of the three grades'
 SDCs, check_views_bad_inputs saw each of its five bad inputs fail on its own
 item, and check_views_alarm timed the alarm from the sensor's pin at
-+2,002.1 ps with each SDC and failed on an SDC without the alarm's bound. The note above on the IR drop at the sensor's pins and the timing
++2,053.1 ps with each SDC and failed on an SDC without the alarm's bound. The note above on the IR drop at the sensor's pins and the timing
 across its interface is handed over with them. Note the following when using the views:
 
 - The kit's technology LEF has no OVERLAP layer, so the abstract's SIZE is the
@@ -332,8 +329,8 @@ Derivative toliara_l1d_rf). Its ports, protocols, clocks, resets and L2 rules
 are the standard block's, so a core's logic needs no change. Its floorplan
 does, because the notch is smaller and the notch-edge pins move with C. The
 saving assumes that the integer execution cluster is floorplanned into the
-smaller notch. Release 1.5 signs it off at 900 MHz only (runs Y and Z, commit
-6a588c1).
+smaller notch. It is signed off at 900 MHz only, on a layout built again in
+release 1.6.1 (run AH, commit 6b20dd6).
 
 ==========================  =======================  =======================
 Item                        Standard block           Derivative
@@ -362,16 +359,16 @@ the M9 straps). The VSS straps lie on the same 5 um lattice as the standard
 block's.
 
 ==========================================  ====================
-Figure (run Z, 900 MHz)                     Derivative
+Figure (run AH, 900 MHz)                    Derivative
 ==========================================  ====================
-setup slack, functional, SS                 +60.3 ps
-hold slack, worst (shift, FF)               +7.4 ps
-power at the workload                       55.94 mW, memories
+setup slack, functional, SS                 +33.4 ps
+hold slack, worst (shift, FF)               +11.7 ps
+power at the workload                       55.82 mW, memories
                                             47.6 mW
-static IR, VDD / VSS                        1.20% / 1.24%
-IR at the sensor's VDD / VSS pins           0.39% / 0.37%
-IR near C, VDD / VSS                        0.46% / 0.67%
-placed cells                                52,582
+static IR, VDD / VSS                        1.21% / 1.24%
+IR at the sensor's VDD / VSS pins           0.38% / 0.37%
+IR near C, VDD / VSS                        0.52% / 0.94%
+placed cells                                52,485
 ==========================================  ====================
 
 make LEVEL=toliara_l1d_rf views writes the derivative's views into
@@ -379,7 +376,7 @@ build/rf/views with the file stem toliara_l1d_rf (GDS, LEF, Liberty per
 corner, netlist, SPEF per corner and one SDC at 900 MHz). The cell in them
 is still named toliara_l1d, as the top module is. make LEVEL=toliara_l1d_rf
 check_views and check_views_alarm check them as for the standard block.
-On run Z, check_views passed all 17 items on them and check_views_alarm
-timed the alarm at +2.19 ns. make LEVEL=toliara_l1d_rf sensor_report gave
-+6.55 ns setup of valid and code, +7.16 ns hold of code and +2.19 ns on the
+On run AH, check_views passed all 17 items on them and check_views_alarm
+timed the alarm at +2,005.7 ps. make LEVEL=toliara_l1d_rf sensor_report gave
++6.53 ns setup of valid and code, +7.17 ns hold of code and +2.01 ns on the
 alarm's bound at SS, and no worse at TT and FF.

@@ -1021,21 +1021,23 @@ of their first flop and into the data macros' enables. A raw capture of the
 credit and the fill id, and a copy of the write-data registers in each way
 cluster, were the prepared fixes. The first layout closed at 0.909 ns (run AA)
 met every path with the RTL unchanged, because synthesis, placement and
-repair then work against the shorter period from the start:
+repair then work against the shorter period from the start. The layout of
+release 1.6.1 (runs AF to AH) was built again after the AHB core end's mend,
+with scan_en's cross-clock pairs cut in the layout constraints:
 
-==================================================  =======  =======
-Path at SS, 0.909 ns, ``make path_report``          Run AB   Run AA
-==================================================  =======  =======
-``l2_req_credit`` to the credit counter             -67.6    +28.6
-``l2_fill_id`` to the fill register                 -65.8    +21.7
-``l2_fill_valid`` to the fill register or its gate  +4.2     +12.1
-L2 invalidate to the tag holding register           +18.5    +27.9
-miss queue to the store buffer's send hold          -57.9    +26.4
-T, tag macro to a data macro's enable               +55.8    +78.9
-F, data macro to the response flops                 +5.3     +35.7
-row and enables into the data macros                -51.3    +23.7
-second beat and drain word to the write data        +67.3    +131.9
-==================================================  =======  =======
+==================================================  =======  =======  =======
+Path at SS, 0.909 ns, ``make path_report``          Run AB   Run AA   Run AH
+==================================================  =======  =======  =======
+``l2_req_credit`` to the credit counter             -67.6    +28.6    +33.1
+``l2_fill_id`` to the fill register                 -65.8    +21.7    +26.4
+``l2_fill_valid`` to the fill register or its gate  +4.2     +12.1    +29.7
+L2 invalidate to the tag holding register           +18.5    +27.9    +27.8
+miss queue to the store buffer's send hold          -57.9    +26.4    +31.1
+T, tag macro to a data macro's enable               +55.8    +78.9    +102.3
+F, data macro to the response flops                 +5.3     +35.7    +60.2
+row and enables into the data macros                -51.3    +23.7    +32.8
+second beat and drain word to the write data        +67.3    +131.9   +148.8
+==================================================  =======  =======  =======
 
 So the ports show exactly release 1.5's behaviour at every grade. A request
 that waits for a credit returned in cycle c is still on the pins in cycle c+2,
@@ -1044,13 +1046,13 @@ banks in the cycle after it is on the pins, ``l2_inv_ready`` is made as before,
 and no write moves by an edge, so the pipeline model's proof of the hit-way
 schedule stands unchanged.
 
-The worst path is the fill register's clock gate enable, which is driven by
-``l2_fill_valid``. The gate takes its clock about 150 ps ahead of the mean
-register arrival that the port budget counts from, and its enable setup is
-52 ps, so this path is where the grade's margin ends. Before the Vt recovery
-the layout had 12.51% SLVT cells and +11.9 ps in the flow's timing. The
-recovery then kept setup at that slack instead of 20 ps, since the stage never
-takes a layout below its own slack, and it left 1.00% SLVT.
+The worst path of run AH is ``l2_fill_data`` into the fill register (+22.5 ps),
+an L2 input whose budget leaves the least inside the block. Before the Vt
+recovery the layout had 11.81% SLVT cells and +22.3 ps in the flow's timing,
+and the recovery stopped at its 20 ps margin with 0.85% SLVT. On run AA the
+fill register's clock gate enable from ``l2_fill_valid`` was the worst path,
+because the gate takes its clock about 150 ps ahead of the mean register
+arrival that the port budget counts from and its enable setup is 52 ps.
 
 Verification
 ============

@@ -9,28 +9,51 @@ runs/signoff.csv holds the recorded sign-off figures.
 =======  =======  ======================  =====================================  =================================
 Release  Commit   Run and record          What it added                          ``signoff lock`` on its checkout
 =======  =======  ======================  =====================================  =================================
-1.6      472a805  AD,                     the 1.1 GHz grade on a layout closed   passes
-                  runs/release_1_6.rst    at 0.909 ns, signed off at three
-                                          grades, the derivative unchanged
-1.5      6a588c1  Y and Z,                the derivative toliara_l1d_rf, the     fails on 2 of 11 locked files: the
-                  runs/release_1_5.rst    standard block unchanged               1.1 GHz limits are missing and the
-                                                                                 derivative's lack its outline
-1.4      95ff2db  V,                      hit-way data read, alarm-seen flag in  fails on 2 of 11, as release 1.5
+1.6.1    6b20dd6  AH,                     the AHB core end's mend, both layouts  passes
+                  runs/release_1_6_1.rst  built again, the AHB-Lite bench
+1.6      472a805  AD,                     the 1.1 GHz grade on a layout closed   fails on 2 of 13 locked files: the
+                  runs/release_1_6.rst    at 0.909 ns, signed off at three       derivative's 1.0 and 1.1 GHz
+                                          grades, the derivative unchanged       limits are missing
+1.5      6a588c1  Y and Z,                the derivative toliara_l1d_rf, the     fails on 4 of 13: as release 1.6,
+                  runs/release_1_5.rst    standard block unchanged               the 1.1 GHz limits are missing and
+                                                                                 the derivative's lack its outline
+1.4      95ff2db  V,                      hit-way data read, alarm-seen flag in  fails on 4 of 13, as release 1.5
                   runs/release_1_4.rst    the RTL, spares before placement, Vt
                                           recovery
-1.3      7ab5123  R,                      alarm-seen flag as a metal-only ECO    fails on 4 of 11: as release 1.5,
+1.3      7ab5123  R,                      alarm-seen flag as a metal-only ECO    fails on 6 of 13: as release 1.5,
                   runs/release_1_3.rst    on release 1.2's layout                and its tb/ lacks the alarm-seen
                                           (runs/eco_alarm_seen.rst)              test of the locked testbench
-1.2      f707e1c  P,                      spare cells (runs/spares.rst), the     fails on 4 of 11, as release 1.3
+1.2      f707e1c  P,                      spare cells (runs/spares.rst), the     fails on 6 of 13, as release 1.3
                   runs/release_1_2.rst    alarm's bound, the forwarding test
-1.1      3140dfa  M,                      the 1.0 GHz grade                      fails on 4 of 11, as release 1.3
+1.1      3140dfa  M,                      the 1.0 GHz grade                      fails on 6 of 13, as release 1.3
                   runs/release_1_1.rst
-1.0      9428903  K, runs/release.rst     the block at 900 MHz                   fails on 5 of 11: as release 1.3,
+1.0      9428903  K, runs/release.rst     the block at 900 MHz                   fails on 7 of 13: as release 1.3,
                                                                                  and it holds no 1.0 GHz limits
 =======  =======  ======================  =====================================  =================================
 
-The lock column was read again with the record of release 1.6, on a checkout of each commit, with the
-eleven locked files of that time.
+The lock column was read again with the record of release 1.6.1, on a checkout of each commit, with the
+thirteen locked files of that time.
+
+Release 1.6.1
+-------------
+
+Release 1.6.1 (commit 6b20dd6, run AH) mends the AHB-Lite slave's core end, which served a request
+again after a short core reset, so that a read cut by the reset could end OKAY with the value after it
+(runs/ahb_core_reset.rst). Both layouts were built again from synthesis, and the layout constraints no
+longer time scan_en from one clock's input delay into the other clock's flops. The four configurations
+are signed off under the release bars (runs/release_1_6_1.rst). The commits after 6b20dd6 hold records
+and documents only.
+
+Closed in release 1.6.1:
+
+- A read of a core-domain register cut by a core reset of 1 to 3 cycles ends OKAY with the value from
+  before the reset, or with ERROR. The AHB-Lite bench checks it at 23 phases of fabric_clk and fails on
+  the old core end.
+- The interface and the specification state the flush among the causes of a no-allocate miss, the rise
+  of st_sb_empty after back-to-back fills, ERROR and OKAY across a core reset, the credit, TLB, alarm
+  and store-lookup timing, and the progress limits of stores to one line and of same-PPN fills.
+- The derivative's 1.0 and 1.1 GHz limits are copied from the lock, so the lock check passes again. No
+  configuration signs them off yet.
 
 Release 1.6
 -----------

@@ -60,6 +60,10 @@ AA     2026-12-22 15:13  0822318 + edits  sign-off      0      0      +7.5   90 
 AB     2026-12-22 15:40  1b539b0          slack only    -67.6  --     +8.0   80     0      14,593  54,863
 AC     2026-12-22 16:25  b2532b2          sign-off      0      0      +7.5   90     0      14,564  54,754
 AD     2026-12-22 17:10  472a805          release       0      0      +7.5   90     0      14,564  54,754
+AE     2026-12-23 02:50  3a7fa65 + edits  Vt recovery   -23.1  --     +0.7   --     --     --      --
+AF     2026-12-23 03:00  d9c393a          fill cells    0      0      +7.3   117    0      14,451  53,225
+AG     2026-12-23 04:33  d9c393a          sign-off      0      0      +8.6   117    0      14,451  53,225
+AH     2026-12-23 06:28  6b20dd6          release       0      0      +8.6   117    0      14,451  53,225
 =====  ================  ===============  ============  =====  =====  =====  =====  =====  ======  ======
 
 Times are in ps and areas in um2. Cells of run A were counted only after the tree (43,688), and those of
@@ -151,7 +155,16 @@ columns are sign-off's at 0.909 ns (setup +12.1 ps at SS, +103.1 ps at 1.000 ns 
 and their cells are the count of make slvt-share, which is sign-off's (runs/grade_1100mhz.rst,
 runs/release_1_6.rst).
 
-Records: release_1_6 (run AD, release 1.6), grade_1100mhz (runs AA to AD, the 1.1 GHz grade), releases
+Runs AE to AH build both layouts again for the AHB core end's mend. AE is the standard block of the mended
+sources at 0.909 ns before the layout constraints cut scan_en's cross-clock pairs, read at the Vt recovery
+stage (its overflow, router markers and area were not read before AF overwrote its logs), AF the same with
+the cut, AG make signoff with --record on AF's sources at the four configurations, and AH the release run
+of 1.6.1 from a fresh clone. AF, AG and AH have the same routed DEFs (standard 16ff5ca7, derivative
+02084fa5). AF's timing is the flow's after the Vt recovery (+20.2 ps at SS), AG's and AH's sign-off's at
+0.909 ns (+22.5 ps), and the derivative's, given in runs/ahb_core_reset.rst, is +33.4 ps at 1.111 ns.
+
+Records: ahb_core_reset (runs AE to AH, the AHB core end and the new layouts), release_1_6_1 (run AH,
+release 1.6.1), release_1_6 (run AD, release 1.6), grade_1100mhz (runs AA to AD, the 1.1 GHz grade), releases
 (the releases and their commits), cluster_reach (runs CR1 to CR3, the cluster reach),
 release_1_5 (runs X, Y and Z, release 1.5), derivative_rf (runs W1 to W3, the derivative), release_1_4 (run V, release 1.4), hit_way_read (runs U and V, the hit-way data read),
 power_recovery (runs T0, T and U, the spares before placement, Vt recovery and clock gates),
