@@ -422,11 +422,11 @@ Offset  Name            Access  Domain  Fields
                                         wraps
 0x10    CACHE_CTRL      RW      core    write [0] = 1 starts a flush, read [0]
                                         flush busy
-0x14    CACHE_STATUS    RO      core    [2:0] credits available (a
-                                        request's credit is spent in the
-                                        cycle before it is on the pins, and
-                                        a returned credit counts from the
-                                        cycle after its pulse), [7:3]
+0x14    CACHE_STATUS    RO      core    [2:0] credits available (in a
+                                        cycle, L2_CREDITS less the requests
+                                        on the pins up to and including it,
+                                        plus the credits returned before
+                                        it, both counted from reset), [7:3]
                                         store-buffer entries used, [11:8]
                                         miss-queue entries used, [12]
                                         st_sb_empty, [13] TLB busy
